@@ -1,0 +1,498 @@
+Fulnek-TXCAL specification
+==========================
+
+Fulnek-TXCAL measures the pulse response of the four interleaved DAC phases
+of one 72 GBd PAM4 transmit lane and trims their delay and gain. It taps the
+lane's transmit word, pairs each equivalent-time monitor sample with the
+symbols around its instant, averages the products into eight banks, and
+transforms each DAC phase's response into a spectrum. Gauss-Newton steps on
+that spectrum estimate a delay and a gain error for each phase, and a code
+update writes four 8-bit delay codes and four 8-bit gain codes to the DAC.
+
+The block is one flat level, ``fulnek_txcal``, in ASAP7 at 1.125 GHz. Eight
+lanes carry one copy each, chained on one control ring. The numerics of the
+normal-equation unit and the solver are in the companion document
+*Fulnek-TXCAL numerics*; the ports, registers and ordering rules seen from
+outside are in *Fulnek-TXCAL interface*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - clocks
+   * - clk_word
+     - port, west
+     - 888.889 ps
+     - tap and sampler capture, history, window select, offset code port
+       register, the divider counter, reset sequencing
+   * - clk_acc
+     - clk_word through a clock gate, divide by 2
+     - 1777.778 ps
+     - sweep, correlator, accumulator, banks, deconvolution, spectrum store
+       write port
+   * - clk_sol
+     - clk_word through a clock gate, divide by 4
+     - 3555.556 ps
+     - spectrum store read port, normal-equation unit, normal store, solver,
+       sequencer, trim registers, core side of the ring crossings
+   * - ring_clk
+     - port, north
+     - 10 ns
+     - ring node and ring side of the crossings; asynchronous to the others
+   * - scan_clk
+     - port, south
+     - 10 ns
+     - every register in scan shift
+
+Divider
+~~~~~~~
+
+The divider is two integrated clock gates on the clk_word root, after the
+scan clock mux. A two-bit counter ``phase`` of clk_word registers counts
+0, 1, 2, 3 and wraps. The acc gate's enable is ``phase[0]``, so clk_acc passes
+the clk_word edges at which ``phase`` goes from 1 to 2 and from 3 to 0. The
+sol gate's enable is ``phase == 3``, so clk_sol passes the edge at which
+``phase`` goes from 3 to 0. Each divided pulse is one clk_word high phase
+(444 ps), every clk_sol edge is also a clk_acc edge, and the generated clocks
+are declared with edges {1 2 5} and {1 2 9} of clk_word.
+
+The counter is cleared by the clk_word reset and counts from the cycle after
+it ends. It never jumps: alignment only holds it for one cycle, which skips one
+divided pulse and never makes a short one.
+
+Alignment to the sampler strobe
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``smp_strobe`` is registered at its pin (``strobe_q``). The required phase is
+``phase[0] == 0`` in each cycle in which ``strobe_q`` is high. After the
+clk_word reset ends, the first cycle with ``strobe_q`` high decides:
+
+- if ``phase[0]`` is 0 there, the counter goes on and the divider is aligned;
+- otherwise the counter holds its value for that one cycle, which puts the
+  next strobe on ``phase[0] == 0``, and the divider is aligned from the
+  following cycle.
+
+After alignment the counter never holds again until the next clk_word reset.
+A later ``strobe_q`` in a cycle with ``phase[0] == 1`` sets the sticky status
+bit ``STROBE_PHASE``. With this phase, the pair register of the capture unit
+(loaded at the edge that ends a ``strobe_q`` cycle) is read by the clk_acc edge
+one clk_word period later.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous, active-low pins.
+Each reaches only a two-flop synchronizer in its own clock, and every register
+after that uses a synchronous, active-high reset.
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` is synchronized into clk_word (``rst_word``). While ``rst_word`` is
+asserted the divider counter is held at 0, so clk_acc and clk_sol are stopped,
+and ``rst_acc`` and ``rst_sol`` (clk_word registers) are asserted. After
+``rst_word`` ends:
+
+1. the counter runs, and the first strobe aligns the divider;
+2. eight clk_word cycles after alignment ``rst_acc`` is released, at a
+   clk_acc edge, after at least four clk_acc edges with it asserted;
+3. eight clk_word cycles later ``rst_sol`` is released, after at least two
+   clk_sol edges with it asserted;
+4. in the first clk_sol cycle out of reset the trim registers drive their
+   reset codes and ``trim_update`` pulses for one clk_sol cycle, so the DAC
+   holds the same codes as the block;
+5. ``core_ready`` (a clk_word register) rises 64 clk_word cycles after
+   ``rst_word`` ended, and not before step 4.
+
+``core_ready`` is low from the first cycle of ``rst_word`` and stays low for
+at least 64 clk_word cycles (57 ns). That is longer than three ring_clk periods,
+so the ring node always sees it low, even for the shortest core reset.
+
+Without strobes the divider never aligns, and the acc and sol logic stays in
+reset with ``core_ready`` low.
+
+The minimum ``rst_n`` low time is 8 clk_word cycles (9 ns): two for the
+synchronizer and the rest as margin. Everything behind ``rst_n`` is cleared by
+the sequence above. A core reset clears every run, status bit, configuration
+copy and estimate in the core, and returns the trim codes to 128. It does not
+touch the ring node.
+
+Ring reset
+~~~~~~~~~~
+
+``ring_rst_n`` is synchronized into ring_clk (``rst_ring``). Its minimum low
+time is 4 ring_clk cycles (40 ns). It clears the frame parser, the ring output
+registers, the request and acknowledge of both crossings on the ring side,
+and the sticky ring status. It does not clear the configuration holding
+registers, so a transfer that the core is capturing at that moment sees stable
+data. The core's copies and any run in progress are not affected.
+
+Ring and core crossings
+-----------------------
+
+Configuration (ring to core)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node keeps holding registers for every writable register. After an
+accepted write frame it raises ``cfg_req`` (ring_clk). The core side
+synchronizes it with two clk_sol flops, copies all holding registers into its
+own configuration registers in the cycle in which it sees the request, acts on
+the start and abort bits, and raises ``cfg_ack``. The ring node synchronizes
+``cfg_ack`` into ring_clk, drops ``cfg_req``, and the core drops ``cfg_ack``
+when it sees the request low. This is a four-phase handshake; the holding
+registers do not change while ``cfg_req`` or the synchronized ``cfg_ack`` is
+high, because the node refuses write frames then.
+
+The core side's acknowledge resets to 1, and it takes a new request only after
+it has seen ``cfg_req`` low. So a request that was high when the core left
+reset is never taken.
+
+When the synchronized ``core_ready`` is low, the ring node withdraws a pending
+request (drops ``cfg_req`` before any acknowledge), sets the sticky status bit
+``WRITE_LOST`` and refuses write frames with the status *not ready*.
+
+Snapshot (core to ring)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core side loads a snapshot register set in clk_sol: every read-only
+register of the map below (status, counters, configuration copies, trim codes,
+readback row and estimates). It then raises
+``snap_req``; the ring side copies the whole set into its shadow registers
+when it sees the synchronized request, and acknowledges. The core drops the
+request on the synchronized acknowledge and loads the next snapshot once the
+acknowledge has dropped. The snapshot repeats without pause, so the shadow is
+at most about 100 ns old, and every shadow copy is one consistent set taken in
+one clk_sol cycle. A read frame is answered from a copy of the shadow that is
+frozen at its command byte.
+
+Control ring
+------------
+
+Each lane's node has an 8-bit data input and output and a frame flag, clocked
+by ring_clk. Bytes with the frame flag high form a frame; a frame ends at the
+first cycle with the flag low. A node forwards every byte with a fixed latency
+of two ring_clk cycles, changing only the bytes described below. Idle cycles
+(flag low) are forwarded with data 0.
+
+Frame format: ``hop``, ``command``, ``n`` data bytes, ``status``.
+
+- ``hop``: the node whose hop byte arrives as 0 is addressed. Every node
+  forwards ``hop - 1`` (modulo 256), so the first node is hop 0, the second
+  hop 1, and nodes after the addressed one see 255, 254 and so on.
+- ``command``: bit 7 is 1 for a write and 0 for a read; bits 6..0 are the
+  first register address. Data bytes access that address and the following
+  ones in order.
+- data: a write carries the values; a read carries any bytes, which the
+  addressed node replaces with the register values.
+- ``status``: the last byte of the frame. The addressed node replaces it with
+  the frame status. A frame of two bytes or fewer is ignored.
+
+Frame status:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - meaning
+   * - 0x01
+     - done
+   * - 0x02
+     - refused: a run is busy (write of a configuration register or start)
+   * - 0x04
+     - refused: core not ready
+   * - 0x08
+     - refused: the previous write's transfer to the core has not finished
+   * - 0x10
+     - bad address (some byte fell outside the register map); nothing written
+
+A write frame is taken whole or not at all: the holding registers are
+written at the status byte, and only if the status is done. Reads are never
+refused; they return the shadow (readback and status are valid only while
+``CORE_READY`` reads 1).
+
+Registers
+~~~~~~~~~
+
+Writable registers (holding register in the node, copy in the core, reset
+value of the copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00
+     - CONTROL
+     - 0 start, 1 abort
+     - 0
+     - write only; read as 0. Start is refused while busy; abort is taken at
+       any time the core is ready and ends a run at the next step boundary
+   * - 0x01
+     - DEPTH
+     - 4..0
+     - 4
+     - samples per offset and pass: 2^DEPTH, values above 16 taken as 16
+   * - 0x02
+     - ITERATIONS
+     - 3..0
+     - 2
+     - Gauss-Newton iterations per run; 0 taken as 1
+   * - 0x03
+     - LATENCY
+     - 4..0
+     - 8
+     - L, word cycles from the tap word to its sample's strobe; taken
+       within 4..19
+   * - 0x04
+     - SLOT_BASE
+     - 3..0
+     - 0
+     - k: pass p samples slot 4k + p
+   * - 0x05
+     - DWELL
+     - 4..0
+     - 0
+     - strobes per fine offset: 2^DWELL, taken as at most 2^DEPTH
+   * - 0x06
+     - DELAY_STEP
+     - 7..0
+     - 8
+     - largest delay code change per run
+   * - 0x07
+     - GAIN_STEP
+     - 7..0
+     - 8
+     - largest gain code change per run
+   * - 0x08
+     - READ_SPACE
+     - 1..0 space, 5..2 bank
+     - 0
+     - readback source: 0 bank (lags 2b, 2b+1), 1 spectrum store, 2 normal
+       store
+   * - 0x09
+     - READ_ROW
+     - 6..0
+     - 0
+     - readback row
+
+A write to any of 0x01..0x09 or a start is refused while a run is busy. A
+write of READ_SPACE or READ_ROW while idle starts a readback of that row.
+
+Read-only registers (from the shadow):
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - meaning
+   * - 0x10
+     - STATUS
+     - 0 BUSY, 1 DONE, 2 PIVOT (a pivot fell below the floor), 3 SATURATED
+       (a code was clamped at 0 or 255), 4 STROBE_PHASE, 5 ABORTED,
+       6 CORE_READY (the ring's synchronized copy), 7 WRITE_LOST
+   * - 0x11
+     - RUNS
+     - completed runs, modulo 256
+   * - 0x12..0x18
+     - CONFIG
+     - the core's copies of 0x01..0x07, in that order
+   * - 0x19
+     - READ_TAG
+     - READ_SPACE of the row now in READ_DATA, bit 7 set when valid
+   * - 0x1A
+     - READ_TAG_ROW
+     - its row
+   * - 0x1B
+     - LANES
+     - complex MAC lanes in the normal-equation unit (CMAC_COUNT)
+   * - 0x1C..0x1D
+     - BUILD_CYCLES
+     - clk_sol cycles of the last normal-equation build, low byte first
+   * - 0x1E..0x1F
+     - SOLVE_CYCLES
+     - clk_sol cycles of the last solve, low byte first
+   * - 0x20..0x23
+     - DELAY_CODE0..3
+     - delay codes of DAC phases 0..3
+   * - 0x24..0x27
+     - GAIN_CODE0..3
+     - gain codes of DAC phases 0..3
+   * - 0x28..0x2F
+     - READ_DATA
+     - the readback row, byte 0 = bits 7..0
+   * - 0x30..0x3F
+     - ESTIMATE
+     - the last run's estimates d0..d3, a0..a3, 16 bits each, low byte first
+   * - 0x40..0x42
+     - SAMPLES
+     - samples accumulated in the last run, low byte first
+
+DONE, PIVOT, SATURATED and ABORTED clear at a start. STROBE_PHASE clears at a
+core reset only. WRITE_LOST is a ring bit and clears at a ring reset or when
+STATUS is read. Other addresses up to 0x4F read 0 and are bad for writes;
+addresses above 0x4F are bad.
+
+Sampler contract and capture
+----------------------------
+
+Symbols. A word holds 64 PAM4 symbols; symbol i is ``tap_data[2i+1:2i]`` and
+symbol 0 is sent first. The code is the DAC's level code: 00 is -3, 01 is -1,
+10 is +1, 11 is +3.
+
+The block drives ``ofs_code[10:0] = {slot[5:0], fine[4:0]}``: the sampler's
+next sample is taken at symbol ``slot`` of a word, plus fine/32 UI. Each
+sample comes back after a fixed pipeline delay, with ``smp_tag`` equal to the
+fine offset it used and ``smp_data`` a signed 10-bit value. The sample whose
+strobe is at the pins in word cycle t belongs to the word at the tap pins in
+cycle t - L.
+
+Capture pipeline (clk_word):
+
+1. ``tap_q`` registers ``tap_data`` at the pins.
+2. ``word_cur <= tap_q``, ``word_prev <= word_cur``.
+3. The window select forms 16 symbols of the 128-symbol sequence
+   {word_prev, word_cur} ending at symbol ``slot`` of word_cur: lag l is
+   symbol ``slot - l`` (of word_prev where negative, at 64 + slot - l). The
+   32-bit window, lag l at bits 2l+1..2l, enters history entry 0.
+4. The history shifts every cycle; entry j holds the window of the word that
+   was at the tap pins 3 + j cycles earlier, j = 0..17.
+5. ``smp_data``, ``smp_tag`` and ``smp_strobe`` are registered at their
+   pins. In a cycle with ``strobe_q`` high, the pair register loads the sample,
+   its tag and history entry L - 2, and ``pair_valid`` is high for the next
+   clk_word cycle.
+
+The slot used by the window select is the pass's slot, 4k + p, held by the
+sweep for the whole pass.
+
+Sweep
+-----
+
+A run measures four passes, p = 0, 1, 2, 3, with slot 4k + p. The fine offset
+starts at 0 at the pass start and steps by one (modulo 32) after every
+``dwell`` strobes, where dwell = 2^min(DWELL, DEPTH). The offset code port is
+a clk_word register loaded from the sweep every clk_word cycle.
+
+The first 32 samples of a pass are discarded (the flush), which covers L, the
+history and the sampler pipeline. The next 32 x 2^DEPTH samples are
+accumulated, each into row {p, smp_tag}, and the pass then ends. Because a
+pass spans whole sweeps of 32 x dwell strobes, every fine offset gets exactly
+2^DEPTH samples, whatever the sampler's pipeline delay. The first sample of a
+row in a pass writes its products into the row; later ones add to it, so no
+clearing is needed. When no run is busy, the offset code holds its last value
+(0 after reset).
+
+Correlator and accumulator
+--------------------------
+
+Each accumulated sample s (signed 10 bits) gives 16 products
+``s x level(lag l)`` of 12 bits. Row = {p[1:0], tag[4:0]}. Bank b holds lag 2b
+in bits 31..0 and lag 2b + 1 in bits 63..32, as signed 32-bit bins. A bin
+holds at most 2^16 products of at most 1533, so it never overflows.
+
+Pipeline (clk_acc): the correlator registers the products, row, valid and a
+first-of-row flag. At edge k the read address is the row of sample k. During
+cycle k, each bank's write data is the product plus either 0 (first sample of
+the row in this pass), the sum registered at edge k (the previous sample went
+to the same row), or the bank's read data. At edge k + 1 the banks write and
+the sum is registered. Back-to-back samples to one row never stall, and no
+read depends on the macro's behaviour when reading a row being written.
+
+Deconvolution
+-------------
+
+After the four passes, the transform computes for each DAC phase q and bin
+k = 0..15:
+
+  Y_q[k] = sum over l = 0..15 and o = 0..31 of B(row {(q + l) mod 4, o}, lag l)
+  x W^(k n), with n = 32 l + o and W = exp(-j 2 pi / 512).
+
+Lag l of row {p, o} holds the symbol sent by DAC phase (p - l) mod 4, so this
+gathers phase q's response at times l + o/32 UI.
+
+Twiddles. T[i] = round(32767 sin(pi i / 256)) for i = 0..127, and T[128] =
+32767. For m = (k n) mod 512, quadrant Q = m[8:7] and i = m[6:0]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - cos
+     - sin
+   * - 0
+     - T[128 - i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[128 - i]
+   * - 2
+     - -T[128 - i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[128 - i]
+
+The accumulators (57 bits each) sum ``B x cos(m)`` into the real part and
+``-B x sin(m)`` into the imaginary part, exactly. At the end,
+``re = sat32((acc_re + 2^(s-1)) >>> s)`` with s = 15 + DEPTH, likewise im, and
+row {q[1:0], k[3:0]} of the spectrum store gets {re in bits 31..0, im in bits
+63..32}. The order is q = 0..3, then k = 0..15, then l = 0..15, then
+o = 0..31, one term per clk_acc cycle: 32,768 cycles.
+
+Run sequence
+------------
+
+A start (when idle and ready) clears DONE, PIVOT, SATURATED and ABORTED, sets
+BUSY, and sets the estimates to d = 0 and a = 1. Then:
+
+1. four passes, p = 0..3;
+2. the transform;
+3. ITERATIONS Gauss-Newton iterations, each a normal-equation build then a
+   solve, on the stored spectrum;
+4. one code update: each code moves by the rounded estimate, limited to
+   DELAY_STEP or GAIN_STEP and saturated to 0..255; ``trim_update`` pulses for
+   one clk_sol cycle with the new codes on the trim ports;
+5. RUNS increments, DONE is set and BUSY clears.
+
+A pivot below the floor ends the run after the solve with PIVOT set and no code
+update. Abort ends the run at the next step boundary (after the current pass,
+transform, build or solve) with ABORTED set and no code update. Formats,
+cycle counts and the code update are in *Fulnek-TXCAL numerics*.
+
+Trim outputs
+------------
+
+``trim_delay[8q+7:8q]`` and ``trim_gain[8q+7:8q]`` carry phase q's codes from
+clk_sol registers at the east pins. ``trim_clk`` is clk_sol forwarded to the
+pin; the DAC's trim registers load on a rising ``trim_clk`` edge while
+``trim_update`` is high, and only then. Codes reset to 128.
+
+Readback
+--------
+
+A write of READ_SPACE or READ_ROW while idle reads one row: a bank row
+(READ_SPACE bank b, the bank's 64-bit row), a spectrum store row or a normal
+store row. The data appears in READ_DATA with READ_TAG and READ_TAG_ROW once
+the snapshot has carried it, within a microsecond.
+
+Unit interfaces
+---------------
+
+Instance names and modules are fixed: u_clock_reset (clock_reset), u_capture
+(pattern_capture), u_sweep (sweep_control), u_correlator (correlator),
+u_accumulator (accumulator, with u_bank_0..7 of bank_ram), u_deconvolution
+(deconvolution), u_spectrum_ram (store_ram), u_normal_equation
+(normal_equation), u_normal_ram (store_ram), u_solver (solver), u_sequencer
+(calibration_sequencer), u_ring (control_ring). Wrappers: clock_gate (ICG),
+clock_mux, sync_2ff, bank_ram (fakeregfile_128x64), store_ram
+(fakeregfile_64x64). Between units of different synchronous clocks,
+handshakes are levels: a ``*_go`` level held until the matching ``*_done``
+level rises, then dropped, after which ``*_done`` drops.
