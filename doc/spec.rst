@@ -483,6 +483,22 @@ A write of READ_SPACE or READ_ROW while idle reads one row: a bank row
 store row. The data appears in READ_DATA with READ_TAG and READ_TAG_ROW once
 the snapshot has carried it, within a microsecond.
 
+Clock trees
+-----------
+
+All three synchronous trees are built to one arrival target of about 325 ps
+at their registers, at SS with the late derate. The caps are 350 ps for
+clk_word and 420 ps for clk_acc and clk_sol (through the divider gates), so
+with 5% OCV the late arrival is about 341 ps, inside both. Skew is bounded to
+80 ps within each domain and at every register pair that crosses between
+clk_word, clk_acc and clk_sol. Unequal targets (for example 290 ps and
+340 ps) would use the whole 80 ps at the crossings before any spread within
+a tree, because the trees share only the root mux.
+
+The bank clock pins are taken off the tree before clock tree synthesis and
+hung on the register tree afterwards, so the banks are clocked with the
+registers that feed them.
+
 Unit interfaces
 ---------------
 
