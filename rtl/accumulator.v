@@ -49,9 +49,9 @@ module accumulator (
     end
 
     // FORWARD SELECT
-    // A sample to the row that the add stage writes at this edge takes the
-    // registered sum instead, and its read is not issued, so no read ever
-    // meets a write to the same row.
+    // When the add stage holds the same row, its write and this sample's read
+    // would fall on one edge. The sample takes the registered sum instead and
+    // issues no read, so a read never meets a write to its row.
     wire forward_next = add_valid && (add_row == prod_row);
 
     wire accumulate_read = prod_valid && !first_next && !forward_next;

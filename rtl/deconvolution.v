@@ -56,7 +56,7 @@ module deconvolution (
     end
 
     always @(posedge clk_acc) begin
-        if (start) begin
+        if (rst_acc || start) begin
             phase <= 2'd0;
             bin <= 4'd0;
             lag <= 4'd0;
@@ -77,6 +77,7 @@ module deconvolution (
         end
     end
 
+    // BANK ADDRESS
     // Lag l of DAC phase q lies in row {(q + l) mod 4, o} of bank l / 2.
     wire [1:0] row_phase = phase + lag[1:0];
 
