@@ -37,7 +37,274 @@ mean over p of Z_p[k] = Y_p[k] exp(+j w_k d_p) / a_p.
 
 .. NORMAL-EQUATION BUILD (section owned by the normal-equation unit)
 
-.. SOLVER AND CODE UPDATE (section owned by the solver)
+Solver and code update
+----------------------
+
+The solver factors A = L D L^T in place in the normal store, solves for the
+step and adds it to the estimates. Every product goes through one signed
+32 x 32 bit multiplier. A and b are brought into 32-bit words by one block
+shift, so that the largest diagonal lies in a fixed binade, and each pivot's
+reciprocal comes from a small seed table and two Newton-Raphson steps.
+
+Notation
+~~~~~~~~
+
+All values are integers.
+
+- ``rnd(v, s)`` rounds half up: for s > 0 it is ``(v + 2^(s-1)) >> s`` with an
+  arithmetic (floor) shift, for s = 0 it is v, and for s < 0 it is
+  ``v * 2^-s``, exact.
+- ``sat32(v)`` clamps v to -2^31 .. 2^31 - 1.
+- ``lead(v)`` is the position of the leading one of a positive v (lead(1) = 0).
+- ``r(i, j)`` is the normal-store row of entry (i, j), i <= j, as in the
+  formats table.
+
+Block shift
+~~~~~~~~~~~
+
+M is the largest of the eight diagonal entries A_jj (signed 64 bits). The
+shift is ``sA = lead(M) - 29`` if M > 0, otherwise sA = 0, so sA lies in
+-29 .. 33. The working copies are
+
+- ``A'_ij = sat32(rnd(A_ij, sA))``,
+- ``b'_i = sat32(rnd(b_i, sA + 14))``,
+- ``M' = sat32(rnd(M, sA))``, which lies in 2^29 .. 2^30 when M > 0.
+
+The extra 14 bits on b set the range of the step. A' dx = b' 2^14 is the
+system in estimate LSBs, and with the largest diagonal near 2^30 a 32-bit b'
+still holds a step of 2^15 LSB on the strongest unknown.
+
+Each entry is rounded once, from the 64-bit store value, when the
+factorization first reads it. No shifted copy is written back.
+
+Factorization and forward substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The factorization is left-looking, column j = 0 .. 7 in order. Row 8 of the
+working matrix is the right-hand side, so the forward substitution and the
+division by D come out of the same loop. For column j:
+
+.. code-block:: text
+
+   D_j  = sat32(rnd(A'_jj * 2^20 - sum_{k<j} L_jk * W_jk, 20))
+   W_ij = sat32(rnd(A'_ij * 2^20 - sum_{k<j} L_ik * W_jk, 20))    i = j+1 .. 7
+   y_j  = sat32(rnd(b'_j  * 2^26 - sum_{k<j} z_k  * W_jk, 26))
+   L_ij = sat32(rnd(W_ij * r_j, 11 + p_j))                           i = j+1 .. 7
+   z_j  = sat32(rnd(y_j  * r_j,  5 + p_j))
+
+Each sum is exact before the single rounding (the accumulator is 66 bits
+wide), so the order of its terms does not matter. The formats are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - scale
+   * - A'_ij, W_ij, D_j
+     - signed 32
+     - A 2^-sA
+   * - b'_i, y_i
+     - signed 32
+     - b 2^-(sA+14)
+   * - L_ij
+     - signed 32
+     - 2^-20 (range +-2^11)
+   * - z_i, x_i
+     - signed 32
+     - 2^-12 estimate LSB
+   * - r_j
+     - signed 32, positive
+     - 2^61 / n_j
+   * - accumulator
+     - signed 66
+     - product
+
+W_ij is L_ij D_j before the division. The L and y sums use 2^26 because z is
+kept in 2^-12 estimate LSBs: z_k W_jk / 2^26 equals L_jk y_k.
+
+Pivot floor
+~~~~~~~~~~~
+
+The floor is ``F = M' >> 20``, between 2^9 and 2^10, which is 2^-20 of the
+largest diagonal within a factor of two. A pivot fails when ``D_j <= 0`` or
+``D_j < F``. The solve then stops, PIVOT is reported with ``solve_done``, the
+estimates are left unchanged and no row of column j or later is written.
+
+We chose 2^-20 for three reasons:
+
+- For a positive semi-definite A, ``L_ij^2 D_j <= A'_ii <= M'``, so a pivot
+  at the floor keeps ``|L_ij| <= 2^10``. The L format holds 2^11.
+- A' carries 30 bits below the largest diagonal. At the floor a pivot still
+  has about ten significant bits after up to seven rounded updates.
+- The gain diagonals sit below the delay diagonals by the squared ratio of
+  the two LSBs, 2^4 w_k, which is 2^8 to 2^11 over the bins used. With the
+  common-mode penalty in place, the floor leaves about 2^9 for the
+  conditioning within each block, and a solve that gets below it has lost the
+  digits that matter for the step.
+
+M <= 0 makes sA = 0 and D_0 <= 0, so that case fails at column 0.
+
+Reciprocal
+~~~~~~~~~~
+
+For a pivot that passes, ``p_j = lead(D_j)`` (9 .. 30) and
+``n_j = D_j * 2^(30 - p_j)``, so n_j lies in 2^30 .. 2^31 - 1. The seed is
+``r = T[(n_j >> 25) - 32] * 2^22``, with the table below, and two
+Newton-Raphson steps follow:
+
+.. code-block:: text
+
+   e = sat32(rnd(2^61 - n_j * r, 29))
+   r = sat32(r + rnd(r * e, 32))
+
+After the second step r_j = r, about 2^61 / n_j with a relative error near
+2^-24, and 1 / D_j is r_j 2^-(31 + p_j). r_j reaches 2^31 - 1 only for
+n_j = 2^30, where the sat32 clamps it.
+
+``T[i] = round(2^14 / (32.5 + i))``, i = 0 .. 31:
+
+.. code-block:: text
+
+   504 489 475 462 449 437 426 415 405 395 386 377 368 360 352 345
+   338 331 324 318 312 306 301 295 290 285 280 275 271 266 262 258
+
+Back substitution and step
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For i = 7 down to 0:
+
+.. code-block:: text
+
+   x_i = sat32(rnd(z_i * 2^20 - sum_{k>i} L_ki * x_k, 20))
+
+so x_7 = z_7. The step in estimate LSBs is ``dx_i = rnd(x_i, 12)``, and it is
+added to the estimates with saturation to their formats:
+
+- ``d_q = clamp(d_q + dx_q, -32768, 32767)``
+- ``a_q = clamp(a_q + dx_(4+q), 0, 65535)``
+
+A positive dx means a later phase or a stronger gain, as in the model of
+Y_q[k] above. Every estimate is updated only when all eight pivots pass.
+
+Normal store after a solve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The solve overwrites the rows below, column by column. A readback after a run
+returns them. Values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - bits 63..32
+     - bits 31..0
+   * - r(j, j)
+     - 0
+     - D_j
+   * - r(j, i), j < i
+     - L_ij
+     - W_ij
+   * - 36 + j
+     - z_j
+     - y_j
+   * - 44 + i
+     - sign extension of x_i
+     - x_i
+
+Rows 52 .. 63 are not touched. After a PIVOT at column j, the rows of
+columns 0 .. j-1 and rows 36 .. 35+j hold their new values and every other row
+keeps the values of the build.
+
+Schedule and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule does not depend on the data. Cycle 0 is the clk_sol cycle after
+the edge at which the solver first samples ``solve_go`` high.
+
+- Cycles 0 .. 7 read the eight diagonal rows, and sA is ready after cycle 9.
+- Column j issues (9 - j)(j + 1) multiply-accumulate reads back to back: the
+  D_j row, the W_ij rows and the y_j row, each stream starting with its base
+  entry. Two Newton-Raphson steps (8 cycles) follow, then 8 - j L and z
+  products. Columns start at cycles 9, 35, 67, 103, 141, 179, 215 and 247.
+- The back substitution streams start 28 cycles after column 7 and are 3, 3,
+  3, 4, 5, 6 and 7 cycles apart, for i = 6 down to 0.
+
+``solve_done`` rises in cycle 316 for a solve that passes every pivot, well
+inside the budget of about 400 cycles. A PIVOT at column j raises it in cycle
+C_j + j + 6, where C_j is the column's start, and in cycle 15 for column 0.
+
+Code update
+~~~~~~~~~~~
+
+The code update runs once at the end of a run, from the estimates of the last
+solve. A delay code LSB is 2^-7 UI (8 LSB of d) and a gain code LSB is 2^-9
+(32 LSB of a). A higher code means more delay or more gain. The correction
+removes the estimated error: a phase estimated late has its delay code
+lowered, and a phase estimated strong has its gain code lowered.
+
+For each phase q:
+
+.. code-block:: text
+
+   cd_q = clamp(rnd(d_q, 3),         -DELAY_STEP, DELAY_STEP)
+   cg_q = clamp(rnd(a_q - 16384, 5), -GAIN_STEP,  GAIN_STEP)
+   delay_code_q = clamp(delay_code_q - cd_q, 0, 255)
+   gain_code_q  = clamp(gain_code_q  - cg_q, 0, 255)
+
+DELAY_STEP and GAIN_STEP are the unsigned ring values (0 .. 255); a step of 0
+freezes that kind of code. SATURATED is set when any of the eight differences
+falls outside 0 .. 255 before the last clamp. A code that lands exactly on 0
+or 255 does not set it. The estimates are not changed by the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - estimate
+     - step limit
+     - correction
+     - new code
+     - SATURATED
+   * - 128
+     - d = 12 (1.5 codes)
+     - 8
+     - 2
+     - 126
+     - no
+   * - 128
+     - d = -12
+     - 8
+     - -1
+     - 129
+     - no
+   * - 128
+     - d = 200
+     - 8
+     - 8
+     - 120
+     - no
+   * - 252
+     - d = -48
+     - 8
+     - -6
+     - 255
+     - yes
+   * - 1
+     - a = 16384 + 128
+     - 8
+     - 4
+     - 0
+     - yes
+   * - 3
+     - a = 16384 - 16
+     - 8
+     - 0
+     - 3
+     - no
+
+All eight new codes reach the trim ports together and ``trim_update`` is high
+for exactly one clk_sol cycle with them.
 
 DAC and sampler model
 ---------------------
