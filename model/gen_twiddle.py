@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the quarter-wave twiddle table of the transform as a Verilog ROM."""
-
 import math
 import sys
 
