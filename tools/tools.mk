@@ -1,0 +1,64 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+PNR_TOOL := laypnr
+
+# The layout flow runs OpenROAD scripts on the team's place-and-route binary.
+OPENROAD_EXE ?= $(shell command -v $(PNR_TOOL))
+export OPENROAD_EXE
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBERTY := $(sort $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
+MACRO_LIBERTY := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+MACRO_NAMES := fakeregfile_128x64 fakeregfile_64x64
+
+# LINT
+LINT_LOG := $(BUILD)/lint/lint.log
+
+define run_lint
+mkdir -p $(dir $(LINT_LOG))
+$(SYNTH_TOOL) lint --top $(TOP) --rules chip --ours $(RTL_FILES) $(addprefix --blackbox ,$(MACRO_NAMES)) $(MACRO_MODELS) 2>&1 | tee $(LINT_LOG); test $${PIPESTATUS[0]} -eq 0
+endef
+
+# SYNTHESIS
+$(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(SYN_DIR)
+	$(SYNTH_TOOL) --run-record $(SYN_DIR)/record.txt tools/synth.tcl $(SYN_DIR) $(or $(CMAC_COUNT),default) $(THREADS) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-9]|PROOF-001" $(SYN_DIR)/synth.log
+
+# SIMULATION
+# One run per plusargs entry of the bench, each with its own seed and log.
+define run_bench
+mkdir -p $(SIM_DIR)
+status=0; index=0; \
+while IFS= read -r plusargs; do \
+  index=$$((index + 1)); \
+  $(SIM_TOOL) sim --top $(BENCH_TOP) --seed $$index --threads $(THREADS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(WORD_PERIOD_NS) \
+    > $(SIM_DIR)/run_$$index.log 2>&1; code=$$?; \
+  if [ $$code -eq 0 ] && tail -1 $(SIM_DIR)/run_$$index.log | grep -q "BENCH PASS"; then echo "PASS $$plusargs"; \
+  else echo "FAIL $$plusargs (see $(SIM_DIR)/run_$$index.log)"; status=1; fi; \
+done < $(SIM_DIR)/runs.txt; \
+test $$index -gt 0 && exit $$status
+endef
+
+# EQUIVALENCE
+# The checker refuses links and inputs in its own folder, so each job runs in
+# the real build folder with its inputs one level down.
+EQ_REAL = $(realpath $(BUILD))/eq/$(1)
+
+define run_equiv
+rm -rf $(call EQ_REAL,$(1)) && mkdir -p $(call EQ_REAL,$(1))/in
+$(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --blackbox ,$(MACRO_NAMES)) \
+  --remove-port scan_out --findings $(call EQ_REAL,$(1))/in/findings.txt -o $(call EQ_REAL,$(1))/in/ref.v $(MACRO_MODELS) $(RTL_FILES) \
+  > $(call EQ_REAL,$(1))/ref.log 2>&1 || { tail -20 $(call EQ_REAL,$(1))/ref.log; exit 1; }
+python3 tools/strip_ports.py $(2) $(call EQ_REAL,$(1))/in/net.v $(TOP) scan_out
+cp -r $(SYN_DIR)/hints $(call EQ_REAL,$(1))/in/hints
+sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBERTY),'$(lib)'))|" -e 's|@HINTS@|in/hints|' -e 's|@THREADS@|$(THREADS)|' \
+  tools/equiv_job.yaml.in > $(call EQ_REAL,$(1))/job.yaml
+cd $(call EQ_REAL,$(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; code=$$?; tail -5 run.log; \
+  if [ $$code -eq 0 ]; then echo "EQUIVALENT $(1)"; else echo "NOT PROVED $(1) (exit $$code)"; exit 1; fi
+endef
+
+space := $(empty) $(empty)
+comma := ,
