@@ -317,26 +317,48 @@ the two agree bit for bit. Products and sums are signed 64-bit.
 Symbol source
 ~~~~~~~~~~~~~
 
-Symbols come from a 31-bit linear feedback shift register ``r`` with the
-polynomial x^31 + x^28 + 1 and the seed 31'h1A2B3C4D. One step is::
-
-  b = r[30] ^ r[27]
-  r = {r[29:0], b}
-
-and its output is ``b``. Each symbol takes two steps. The first output bit is
-bit 1 of the level code and the second is bit 0. The 64 symbols of a word are
-formed in order, symbol 0 first, and symbol i goes to ``tap_data[2i+1:2i]``.
-From the seed, the first word is 128'h3C85BFB6A1CEA8BE0A3E06C1813E5B96
-(codes 2, 1, 1, 2, 3, 2, ...).
+The symbols are chosen so that, within each fine offset of a pass, symbols at
+different distances from the sampling instant are exactly uncorrelated. The
+bank rows then hold the averaged pulse response without the data noise of
+random symbols, and a short run measures the phase errors to a small fraction
+of a code (random symbols at DEPTH 8 still leave gain errors of about 10
+codes).
 
 The source is restarted at the start of every pass. The restart cycle c0 is
 the first clk_word cycle in which ``ofs_code`` at the pins shows the slot of
 the new pass, that is, the first cycle whose slot field differs from the
-previous cycle's. The word driven on ``tap_data`` in cycle c0 is word 0, and
-word u is driven in cycle c0 + u. The register is loaded with the seed before
-word u is formed in every cycle with u mod N = 0, where N = 64 x 2^DEPTH, so
-the symbols repeat with a period of N words. Before the first restart and
-after the last pass the source simply keeps stepping.
+previous cycle's. Word u is the word driven on ``tap_data`` in cycle c0 + u,
+and it belongs to the strobe index::
+
+  J = floor((u + 1 - e) / 2) mod (32 x 2^DEPTH)
+
+where e = (t - L - c0) mod 2 for the strobe cycles t. The sample of strobe
+index j is taken on word 2j + e (see Sampler timing below), and the word
+before it has the same index. Symbol i of word u, sent on
+``tap_data[2i+1:2i]``, has the level code::
+
+  c    = i mod 32
+  code = {parity(J & mask(2c + 1)), parity(J & mask(2c + 2))} ^ K[2i+1:2i]
+
+with K = 128'h3C85BFB6A1CEA8BE0A3E06C1813E5B96, d = min(DWELL, DEPTH) the
+dwell exponent in use, and::
+
+  y       = x mod 2^DEPTH
+  mask(x) = y[d-1:0] | ((y >> d) << (d + 5))
+
+J[d+4:d] is the fine offset of the strobe, so a mask selects only bits of J
+that change within one fine offset. Over the 2^DEPTH strobes of one offset,
+every non-zero mask gives a parity of zero mean, and two different masks give
+orthogonal parities. For DEPTH 7 and above the 64 masks used in a word are
+different and non-zero. At DEPTH 5 and 6 a few masks repeat, and at DEPTH 6
+mask(64) is zero, which leaves an error of about one gain code per 3 LSB of
+``sampler_offset``. Below DEPTH 5 the bank rows are still exact, but they are
+no longer a clean measurement of the pulse.
+
+For DEPTH 5, DWELL 0 and J = 165 the word is
+128'h229BA1A8BFD0B6A0142018DF9F204588, and for J = 0 it is K. The symbols
+repeat every 64 x 2^DEPTH words. Words outside the passes reach only samples
+that the flush discards, so their content is free.
 
 A pass is found only through its slot change. Consecutive passes of a run
 always change the slot, and so does the first pass of a run that follows
@@ -364,10 +386,9 @@ We rely on two properties of the sweep, and the testbench asserts both:
 The samples of a pass are therefore taken at words u = 2j + e, j = 0, 1, ...,
 with e = (L + F) mod 2 and fine offset f = floor(j / dwell) mod 32. The pass
 accumulates 32 x 2^DEPTH consecutive strobes after its flush. Fine offset and
-symbols repeat together with exactly that period (2^DEPTH / dwell sweeps, and
-N words at two words per strobe), so every bank row is the sum over
-j = 0 .. 32 x 2^DEPTH - 1 with the words taken modulo N, whichever strobes the
-flush leaves. Only the parity e of L + F enters the result.
+symbols repeat together with exactly that period, so every bank row is the sum
+over j = 0 .. 32 x 2^DEPTH - 1, whichever strobes the flush leaves. The result
+depends on L and F only through e.
 
 DAC and sampler
 ~~~~~~~~~~~~~~~
