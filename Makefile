@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+TOP := fulnek_txcal
+BUILD := build
+THREADS ?= 4
+
+design = $(shell python3 -c 'import json, sys; value = json.load(open("design.json")); [value := value[key] for key in sys.argv[1:]]; print(" ".join(value) if isinstance(value, list) else value)' $(1))
+
+RTL_FILES := $(call design,files)
+MACRO_MODELS := $(wildcard rtl/macros/*.v)
+SDC_FUNC := constraints/fulnek_txcal_func.sdc
+SDC_SHIFT := constraints/fulnek_txcal_shift.sdc
+SIGNOFF_CONFIG := signoff/fulnek_txcal.toml
+
+# CMAC_COUNT is left empty to keep the RTL default; set it only for trial builds.
+CMAC_COUNT ?=
+SYN_DIR := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/$(TOP).v
+
+SIM_DIR := $(BUILD)/sim
+BENCH_TOP = $(call design,bench top)
+BENCH_FILES = $(call design,bench files)
+WORD_PERIOD_NS := 0.888889
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: lint sim synth eqcheck eqcheck-placed signoff-design signoff-bench signoff-early
+
+# RTL
+lint:
+	$(run_lint)
+
+sim: $(SIM_DIR)/runs.txt
+	$(run_bench)
+
+$(SIM_DIR)/runs.txt: design.json
+	mkdir -p $(SIM_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+
+# SYNTHESIS
+synth: $(SYN_NETLIST)
+	python3 scripts/unit_cells.py $(SYN_NETLIST) | tee $(SYN_DIR)/unit_cells.txt
+
+# EQUIVALENCE
+eqcheck: $(SYN_NETLIST)
+	$(call run_equiv,synth,$(SYN_NETLIST))
+
+# The last netlist of the layout flow, written by flow/layout.mk.
+eqcheck-placed: $(PLACED_NETLIST)
+	$(call run_equiv,placed,$(PLACED_NETLIST))
+
+# SIGN-OFF
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$@
+
+signoff-design:
+	$(SIGNOFF_RUN) --only lock,design
+
+signoff-bench:
+	$(SIGNOFF_RUN) --only lock,design,bench
+
+signoff-early: $(SYN_NETLIST)
+	$(SIGNOFF_RUN) --early $(SYN_NETLIST)

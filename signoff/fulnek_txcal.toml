@@ -1,0 +1,69 @@
+include = "signoff/fulnek_txcal.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/fulnek_txcal.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fulnek_txcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fulnek_txcal_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the layout flow after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift every register is clocked by scan_clk and the reset synchronizers are scan flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_req", "u_ring.snap_ack", "u_ring.cfg_ack", "u_ring.snap_req"]
+reason = "four-phase handshake between ring_clk and clk_sol, each level through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_reset.core_ready"]
+reason = "core ready into ring_clk, through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_*"]
+reason = "configuration holding registers, stable while the request or acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snap_*"]
+reason = "snapshot registers, loaded before the request rises and held until the acknowledge drops"
