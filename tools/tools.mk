@@ -16,9 +16,11 @@ MACRO_NAMES := fakeregfile_128x64 fakeregfile_64x64
 # LINT
 LINT_LOG := $(BUILD)/lint/lint.log
 
+# Kit cells that the RTL instantiates are declared as empty boxes for lint.
 define run_lint
 mkdir -p $(dir $(LINT_LOG))
-$(SYNTH_TOOL) lint --top $(TOP) --rules chip --ours $(RTL_FILES) $(addprefix --blackbox ,$(MACRO_NAMES)) $(MACRO_MODELS) 2>&1 | tee $(LINT_LOG); test $${PIPESTATUS[0]} -eq 0
+$(SYNTH_TOOL) lint --top $(TOP) --rules chip --empty-blackboxes --ours tools/lint_cells.v $(addprefix --ours ,$(MACRO_MODELS)) $(RTL_FILES) \
+  > $(LINT_LOG) 2>&1; code=$$?; grep -v "^generated-by\|BASE-00" $(LINT_LOG); exit $$code
 endef
 
 # SYNTHESIS
