@@ -35,7 +35,277 @@ The angular frequency of bin k is w_k = 2 pi k / 16 rad per UI, and the model
 of phase q's spectrum is Y_q[k] = a_q exp(-j w_k d_q) R[k], where R[k] is the
 mean over p of Z_p[k] = Y_p[k] exp(+j w_k d_p) / a_p.
 
-.. NORMAL-EQUATION BUILD (section owned by the normal-equation unit)
+Normal-equation build
+---------------------
+
+The build linearizes the residual of every point {q, k},
+r_q[k] = Y_q[k] - M_q R[k] with M_q = a_q exp(-j w_k d_q), around the current
+estimates. Its exact derivatives are dr_q/dd_p = j w_k M_q H_qp and
+dr_q/da_p = -M_q H_qp / a_p, with H_qp = delta_qp R - Z_p / 4.
+
+We weight each point by 1/a_q^2, taken at the current estimates and held
+fixed for the step. Because M_q has magnitude a_q and Y_q = M_q Z_q, the weighted
+problem is the same as the one in the aligned domain, where the residual and
+its derivatives at the current estimates are
+
+- rho_q = Z_q - R,
+- d rho_q / dd_p = j w_k H_qp,
+- d rho_q / da_p = -H_qp / a_p.
+
+The unit therefore never rotates back to the measured phase and never
+multiplies by a_q. The weight does not move a noise-free solution, and both
+unobservable directions stay exactly null: a common delay step, and a gain
+step proportional to (a_0, ..., a_3), leave every weighted residual unchanged.
+
+Arithmetic
+~~~~~~~~~~
+
+Every quantity is a two's complement integer. Two operations lose bits:
+
+- round(x, s) = (x + 2^(s-1)) >>> s, an arithmetic shift, so halves round up;
+- sat_n(x) clamps x to the signed n-bit range.
+
+All sums are exact and no other rounding or saturation occurs. On a complex
+value both operations act on each part. Multiplying by j maps x + jy to
+-y + jx.
+
+Tables
+~~~~~~
+
+The three tables are written by ``model/gen_ne_tables.py`` into the RTL table
+module ``rtl/ne_tables.v`` and into ``model/ne_tables.json`` for the model.
+No entry falls on a tie, so the nearest integer is unambiguous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - entries
+     - value
+   * - T (coarse sine)
+     - i = 0..128
+     - round to nearest of 16384 sin(pi i / 256)
+   * - F (fine sine)
+     - f = 0..31
+     - round to nearest of 16384 sin(2 pi f / 16384)
+   * - W (bin frequency)
+     - k = 0..15
+     - round to nearest of 256 x 2 pi k
+
+Reciprocals
+~~~~~~~~~~~
+
+Once per build, before the first point, each gain estimate is clamped to
+a'_p = min(max(a_p, 8192), 32767), that is to 0.5 up to just below 2.0, and
+
+  inv_p = floor(2^28 / a'_p)
+
+is 1/a_p with LSB 2^-14, between 8192 and 32768. The clamp only keeps a
+corrupt estimate from dividing by zero, since gains stay within 0.5 to 1.5 in
+practice. The estimates are sampled at the start of the build and held.
+
+Rotation
+~~~~~~~~
+
+For bin k and phase p, the phase word is the low 14 bits of the product of k
+and the signed delay estimate d_p:
+
+  phi = (k d_p) mod 2^14, in turns of 2^-14, since w_k d_p = 2 pi k d_p / 2^14.
+
+With Q = phi[13:12], i = phi[11:5] and f = phi[4:0], the coarse pair is
+
+.. list-table::
+   :header-rows: 1
+
+   * - Q
+     - c0
+     - s0
+   * - 0
+     - T[128 - i]
+     - T[i]
+   * - 1
+     - -T[i]
+     - T[128 - i]
+   * - 2
+     - -T[128 - i]
+     - -T[i]
+   * - 3
+     - T[i]
+     - -T[128 - i]
+
+and the fine step turns it by 2 pi f / 2^14 to first order:
+
+  c = c0 - round(s0 F[f], 14),   s = s0 + round(c0 F[f], 14).
+
+So c + js is 2^14 exp(+j w_k d_p) within about two LSBs.
+
+Aligned spectra
+~~~~~~~~~~~~~~~
+
+Row {p, k} of the spectrum store gives y = sat_21(Y_p[k]); the transform
+keeps the magnitude of Y below 786,432, so the clamp never acts on a real spectrum. Then, for
+each p,
+
+- X_p = round(y (c + js), 14), that is round(y_re c - y_im s, 14) and
+  round(y_re s + y_im c, 14),
+- Z_p = round(X_p inv_p, 14), the aligned spectrum Y_p exp(+j w_k d_p) / a_p,
+- D_p = round(Z_p W[k], 16), which is 2 pi k 2^-8 Z_p,
+- G_p = round(Z_p inv_p, 22), which is 2^-8 Z_p / a_p,
+
+and over the four phases of bin k, S = sum of Z_p and SD = sum of D_p.
+
+Jacobian and residual
+~~~~~~~~~~~~~~~~~~~~~
+
+Point {q, k} has eight complex columns J_0..J_7 (J_p for delay d_p, J_{4+p}
+for gain a_p) and the complex residual term r:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - p = q
+     - p != q
+   * - J_p (delay)
+     - j (SD - D_q)
+     - -j D_p
+   * - J_{4+p} (gain)
+     - -round((S - Z_q) inv_q, 22)
+     - G_p
+   * - r
+     - S - 4 Z_q
+     -
+
+J_i is 256 times the derivative of the weighted residual per estimate LSB
+(2^-10 UI for delay, 2^-14 for gain), and r/4 is 256 times the negated
+weighted residual, both in units of the aligned spectrum. The four delay
+columns of every point add up to exactly zero, so the common delay is null in
+A and b without rounding error.
+
+Entries and penalty
+~~~~~~~~~~~~~~~~~~~
+
+With Re(conj(u) v) = u_re v_re + u_im v_im, summed over the 64 points,
+
+- A_ij = sum Re(conj(J_i) J_j) + P_ij, for 0 <= i <= j <= 7,
+- b_i = 64 x sum Re(conj(J_i) r),
+
+where P_ij = lambda = 2^24 when i and j are both delays (below 4) or both
+gains (4 and above), and 0 otherwise. A and b are then 2^16 times the weighted
+J^T J and J^T(-rho), and A dx = b gives the step in estimate LSBs. Entry e is
+written to normal-store row e as a signed 64-bit value: e = i x 8 -
+i(i - 1)/2 + (j - i) for A_ij, and e = 36 + i for b_i.
+
+The penalty adds lambda (sum of the step over the block)^2 to the quadratic
+model. The columns give no gradient along the common delay, nor along a gain
+step proportional to the estimates, so the solution is the same for every
+lambda above zero, up to rounding. Lambda only sets the pivot that the solver
+meets on the common mode, about 4 lambda. We chose it near the gain diagonal of
+a moderate spectrum: a pulse of 12,000 at bin 0 gives gain diagonals of about
+1.7 x 10^7 and delay diagonals of about 3 x 10^8, and full-scale spectra give
+about 2^12 times more.
+
+Widths
+~~~~~~
+
+The bounds below are on the magnitude of the complex value, which also bounds
+each part. They follow from magnitudes of at most 2^20 sqrt(2) for y and
+16,387 for c + js, and from inv_p <= 2^15. No value can overflow its width, so there is no saturation
+after the input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - signed width per part
+     - bound
+   * - y
+     - 21
+     - 1,482,911
+   * - c, s
+     - 16
+     - 16,385 per part
+   * - X_p
+     - 22
+     - 1,483,200
+   * - Z_p
+     - 23
+     - 2,966,300
+   * - D_p
+     - 22
+     - 1,092,100
+   * - SD
+     - 24
+     - 4,368,100
+   * - G_p
+     - 16
+     - 23,200
+   * - S
+     - 25
+     - 11,865,000
+   * - S - Z_q
+     - 25
+     - 8,898,800
+   * - delay columns
+     - 23
+     - 3,276,100
+   * - gain columns
+     - 18
+     - 69,600
+   * - r
+     - 26
+     - 17,797,500
+   * - one term Re(conj(J_i) v)
+     - 47
+     - 2^45.8
+   * - sum over 64 points
+     - 53
+     - 2^51.8
+   * - b_i
+     - 59
+     - 2^57.8
+
+Order and cycles
+~~~~~~~~~~~~~~~~
+
+Points run k-major: n = 4k + q for k = 0..15 and q = 0..3. The spectrum is
+read one row per clk_sol cycle in the same order, row {p, k} for p = 0..3
+within each k, so the four rows of bin k are in the unit before its four
+points leave it.
+
+Entries are accumulated entry-major by CMAC_COUNT lanes (C). In pass
+s = 0 .. ceil(44 / C) - 1, lane m takes entry e = sC + m, or is idle when
+e > 43. It sums that entry over the 64 points in its own 64-bit register,
+then moves the sum, with lambda added or the factor 64 applied, into its
+result register and starts the next entry from zero. The result registers of
+pass s are written to the normal store one per cycle, lane 0 first, during
+pass s + 1, and those of the last pass after its last point. Every sum is
+exact, so the order of the points does not change a result, and a model may
+compute each entry directly.
+
+The reciprocals take four cycles and overlap the first reads. ``build_done``
+rises 64 ceil(44 / C) + C + 18 clk_sol cycles after the edge at which the unit
+first samples ``build_go`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - passes
+     - build cycles
+     - build cycles x C
+   * - 1
+     - 44
+     - 2,835
+     - 2,835
+   * - 2
+     - 22
+     - 1,428
+     - 2,856
+   * - 3
+     - 15
+     - 981
+     - 2,943
 
 Solver and code update
 ----------------------
