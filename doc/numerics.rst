@@ -338,7 +338,8 @@ shift is ``sA = lead(M) - 29`` if M > 0, otherwise sA = 0, so sA lies in
 
 - ``A'_ij = sat32(rnd(A_ij, sA))``,
 - ``b'_i = sat32(rnd(b_i, sA + 14))``,
-- ``M' = sat32(rnd(M, sA))``, which lies in 2^29 .. 2^30 when M > 0.
+
+so the largest diagonal of A' lies in 2^29 .. 2^30 when M > 0.
 
 The extra 14 bits on b set the range of the step. A' dx = b' 2^14 is the
 system in estimate LSBs, and with the largest diagonal near 2^30 a 32-bit b'
@@ -396,15 +397,16 @@ kept in 2^-12 estimate LSBs: z_k W_jk / 2^26 equals L_jk y_k.
 Pivot floor
 ~~~~~~~~~~~
 
-The floor is ``F = M' >> 20``, between 2^9 and 2^10, which is 2^-20 of the
-largest diagonal within a factor of two. A pivot fails when ``D_j <= 0`` or
-``D_j < F``. The solve then stops, PIVOT is reported with ``solve_done``, the
+The floor is the ten leading bits of M, ``F = floor(M * 2^-(sA+20))``, between
+2^9 and 2^10 - 1 (F = 0 when M <= 0). It is 2^-20 of the largest diagonal of
+A' within a factor of two, and it is taken from M before rounding, so it needs
+no adder. A pivot fails when ``D_j <= 0`` or ``D_j < F``. The solve then stops, PIVOT is reported with ``solve_done``, the
 estimates are left unchanged and no row of column j or later is written.
 
 We chose 2^-20 for three reasons:
 
-- For a positive semi-definite A, ``L_ij^2 D_j <= A'_ii <= M'``, so a pivot
-  at the floor keeps ``|L_ij| <= 2^10``. The L format holds 2^11.
+- For a positive semi-definite A, ``L_ij^2 D_j <= A'_ii <= 2^30``, so a
+  pivot at the floor keeps ``|L_ij| <= 2^10.5``. The L format holds 2^11.
 - A' carries 30 bits below the largest diagonal. At the floor a pivot still
   has about ten significant bits after up to seven rounded updates.
 - The gain diagonals sit below the delay diagonals by the squared ratio of
