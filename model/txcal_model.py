@@ -384,7 +384,12 @@ def solve(matrix, rhs):
     block = lead(largest) - 29 if largest > 0 else 0
     work = [[sat32(rnd(matrix[min(i, j)][max(i, j)], block)) for j in range(8)] for i in range(8)]
     right = [sat32(rnd(rhs[i], block + 14)) for i in range(8)]
-    floor = sat32(rnd(largest, block)) >> 20
+    if largest <= 0:
+        floor = 0
+    elif block + 20 >= 0:
+        floor = largest >> (block + 20)
+    else:
+        floor = largest << -(block + 20)
 
     lower = [[0] * 8 for _ in range(8)]     # L_ij, i > j
     partial = [[0] * 8 for _ in range(8)]   # W_ij, i > j
