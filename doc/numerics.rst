@@ -754,8 +754,13 @@ least 5 and both step limits at 8. It requires that:
 
 - after every run, each code whose deviation was more than 2 codes has moved
   toward its target and does not pass it by more than 2 codes;
-- after the third run, every deviation is within plus or minus 2 codes;
+- after the third run, every deviation is within plus or minus 1 code;
 - the mean of each kind of code stays within 1 code of 128;
-- with a sampler_delay, sampler_gain or sampler_offset inside its range and
-  the same phase errors, the codes after each run differ from those of the run
-  without it by at most 1 code.
+- with sampler_delay and sampler_gain anywhere in their ranges,
+  sampler_offset within plus or minus 2 and the same phase errors, the codes
+  after each run differ from those of the run without them by at most 1 code,
+  and PIVOT is never set.
+
+The reference model's self-test checks the first three rules on three sets
+of phase errors, and the last with the sampler parameters at both ends of
+their ranges.

@@ -225,7 +225,9 @@ class ClosedLoop(unittest.TestCase):
 
     def test_common_sampler_errors(self):
         reference = self.loop(PHASE_ERRORS, 3)
-        for delay, gain, offset in ((40, 67500, 2), (-40, 63500, -2), (127, 65536, 0)):
+        corners = [(delay, gain, offset) for delay in (-127, 127) for gain in (62259, 68813)
+                   for offset in (-2, 2)]
+        for delay, gain, offset in corners + [(40, 67500, 0)]:
             dac = model.Dac(PHASE_ERRORS.delay_error, PHASE_ERRORS.gain_error, delay, gain, offset)
             for base, result in zip(reference, self.loop(dac, 3)):
                 self.assertFalse(result.status & model.PIVOT)
