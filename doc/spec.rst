@@ -381,6 +381,12 @@ starts at 0 at the pass start and steps by one (modulo 32) after every
 ``dwell`` strobes, where dwell = 2^min(DWELL, DEPTH). The offset code port is
 a clk_word register loaded from the sweep every clk_word cycle.
 
+A step of the fine offset reaches ``ofs_code`` four clk_word cycles after the
+strobe that completes its dwell: with that strobe at the pins in cycle t, the
+new offset is at the pins from cycle t + 4 (F = 4). The slot and fine offset of
+a new pass appear together, one clk_word cycle after a clk_acc edge, so
+``ofs_code`` changes only in cycles of that parity.
+
 The first 32 samples of a pass are discarded (the flush), which covers L, the
 history and the sampler pipeline. The next 32 x 2^DEPTH samples are
 accumulated, each into row {p, smp_tag}, and the pass then ends. Because a
