@@ -659,8 +659,10 @@ The samples of a pass are therefore taken at words u = 2j + e, j = 0, 1, ...,
 with e = (L + F) mod 2 and fine offset f = floor(j / dwell) mod 32. The pass
 accumulates 32 x 2^DEPTH consecutive strobes after its flush. Fine offset and
 symbols repeat together with exactly that period, so every bank row is the sum
-over j = 0 .. 32 x 2^DEPTH - 1, whichever strobes the flush leaves. The result
-depends on L and F only through e.
+over j = 0 .. 32 x 2^DEPTH - 1, whichever strobes the flush leaves. Because
+the symbols depend on the strobe index alone, the bank rows do not depend on L
+or F either. A wrong e in the testbench pairs each sample with the words of
+two different indices, and the rows then no longer match.
 
 DAC and sampler
 ~~~~~~~~~~~~~~~

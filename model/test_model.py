@@ -192,6 +192,86 @@ class SymbolSource(unittest.TestCase):
                     self.assertEqual(int(np.argmax(bins[32 * phase + fine])), 2)
 
 
+class StrobeLevel(unittest.TestCase):
+    """One pass strobe by strobe from the sampler rule, against the model's periodic shortcut."""
+
+    words = {}
+
+    def word(self, config, cycle, restart, parity, old_words):
+        if cycle < restart:
+            return old_words[cycle % len(old_words)]
+        key = (config.depth, config.dwell, parity, cycle - restart)
+        if key not in self.words:
+            self.words[key] = model.word_value(config, cycle - restart)
+        return self.words[key]
+
+    def symbol(self, words, index):
+        return (words[index // 64] >> (2 * (index % 64))) & 3
+
+    def sample(self, config, dac, codes, pulse, words, slot, fine):
+        delay = model.phase_delay(dac, codes)
+        gain = model.phase_gain(dac, codes)
+        value = 0
+        for m in model.WINDOW:
+            index = 64 + slot - m
+            x = 256 * m + 8 * fine + dac.sampler_delay - delay[(slot - m) % 4]
+            height = int(pulse[x]) if 0 <= x < model.PULSE_LENGTH else 0
+            value += (2 * self.symbol(words, index) - 3) * gain[(slot - m) % 4] * height
+        return max(-512, min(511, ((value * dac.sampler_gain + (1 << 39)) >> 40) + dac.sampler_offset))
+
+    def run_pass(self, config, dac, phase, first_counted, pulse, wrong_parity=False):
+        config = config.clamped()
+        source = model.replace(config, offset_delay=config.offset_delay + int(wrong_parity))
+        dwell = 1 << config.dwell
+        slot = 4 * config.slot_base + phase
+        restart = 1000
+        strobe_parity = (restart - config.offset_delay) % 2
+        parity = (config.latency + config.offset_delay) % 2
+        generator = np.random.default_rng(first_counted + 10)
+        old_words = [int.from_bytes(generator.bytes(16), "little") for _ in range(7)]
+        bins = np.zeros((32, 16), dtype=np.int64)
+        counted = 0
+        strobe = restart - config.offset_delay + 2 * first_counted
+        while counted < 32 + 32 * (1 << config.depth):
+            if strobe % 2 == strobe_parity:
+                cycle = strobe - config.latency
+                words = [self.word(source, cycle + k, restart, parity ^ int(wrong_parity), old_words)
+                         for k in (-1, 0, 1)]
+                if cycle >= restart:
+                    fine = ((cycle - restart) // (2 * dwell)) % 32
+                    sample_slot = slot
+                else:
+                    fine, sample_slot = 31, (slot + 63) % 64
+                value = self.sample(config, dac, model.Codes(), pulse, words, sample_slot, fine)
+                if counted >= 32:
+                    for lag in range(16):
+                        level = 2 * self.symbol(words[:2], 64 + slot - lag) - 3
+                        bins[fine, lag] += value * level
+                counted += 1
+            strobe += 1
+        return bins
+
+    def test_pass_matches_the_model(self):
+        lane = model.Lane()
+        dac = model.Dac([30, -12, 5, -20], [1500, -800, 200, -600], 17, 66000, 3)
+        for depth, dwell, latency, slot_base in ((2, 0, 4, 15), (2, 1, 19, 1), (3, 5, 7, 8)):
+            config = model.replace(WORKLOAD, depth=depth, dwell=dwell, latency=latency,
+                                   slot_base=slot_base)
+            want = model.measure(config.clamped(), dac, model.Codes(), lane.pulse)
+            for phase in (0, 3):
+                for first_counted in (-3, 0, 2):
+                    got = self.run_pass(config, dac, phase, first_counted, lane.pulse)
+                    self.assertTrue((got == want[32 * phase:32 * phase + 32]).all(),
+                                    (depth, dwell, latency, slot_base, phase, first_counted))
+
+    def test_comparison_rejects_the_wrong_parity(self):
+        lane = model.Lane()
+        config = model.replace(WORKLOAD, depth=2, latency=8)
+        want = model.measure(config.clamped(), PHASE_ERRORS, model.Codes(), lane.pulse)
+        got = self.run_pass(config, PHASE_ERRORS, 0, 0, lane.pulse, wrong_parity=True)
+        self.assertFalse((got == want[:32]).all())
+
+
 class ClosedLoop(unittest.TestCase):
     """The convergence rules of the numerics document, DAC and sampler model."""
 
