@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the DAC pulse table used by the testbench and the reference model."""
 
 import argparse
 import math
@@ -30,7 +29,7 @@ def pulse_table():
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--output", default="tests/cases/dac_pulse.hex")
     args = parser.parse_args()
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench's expected results into tests/cases/."""
 
 import argparse
 import os
@@ -103,7 +102,7 @@ def write_case(name, case, offset_delay, directory):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--output", default=CASES_DIR)
     parser.add_argument("--offset-delay", type=int, default=model.Config.offset_delay)

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Checks of the reference model against floating-point references and the closed loop."""
 
 import json
 import os

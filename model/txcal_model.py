@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of Fulnek-TXCAL and of the DAC and sampler that drive it."""
 
 import argparse
 import math
@@ -580,7 +579,7 @@ def print_run(number, result, rows, out):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--dwell", type=int, default=0)
     parser.add_argument("--latency", type=int, default=8)
