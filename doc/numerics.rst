@@ -650,8 +650,8 @@ testbench sets LATENCY to L.
 We rely on two properties of the sweep, and the testbench asserts both:
 
 - ``ofs_code`` changes only in cycles c with c - t = F (mod 2), where t is any
-  strobe cycle and F is the delay from a strobe at the pins to the change of
-  ``ofs_code`` that it causes (the specification, Sweep);
+  strobe cycle and F = 4 is the delay from a strobe at the pins to the change
+  of ``ofs_code`` that it causes (the specification, Sweep);
 - after the slot changes in cycle c0, the fine offset at the pins is
   floor((c - c0) / (2 x dwell)) mod 32 until the next slot change.
 
@@ -732,9 +732,10 @@ common to all phases.
 
 Within these ranges the window m = -2 .. 17 holds every symbol with x inside
 the table. With unit gains the largest sample is 375, so a run stays clear of
-saturation unless gains and codes together exceed about 1.3. The worst case
-(all ranges at their limits and a code at 255) can saturate, and the model
-computes that case by the same rule.
+saturation unless gains and codes together exceed about 1.3. The runs that
+drive codes to 0 and 255 use phase errors beyond these ranges (300 and
+18,000). The window and the arithmetic stay as above, so the testbench and the
+model still agree there.
 
 Convergence in closed loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
