@@ -1,0 +1,872 @@
+`timescale 1ns/1ps
+
+module fulnek_txcal_tb;
+
+    // CLOCKS
+    logic    clk_word = 1'b0;
+    logic    ring_clk = 1'b0;
+    logic    scan_clk = 1'b0;
+    real     word_period = 0.888889;
+    real     ring_period = 10.0;
+    int      word_cycle = 0;
+    int      word_falls = 0;
+    realtime word_rise_time = 0.0;
+    realtime word_fall_time = 0.0;
+    int      seed = 1;
+
+    initial begin
+        realtime high;
+        realtime low;
+        void'($value$plusargs("period_ns=%f", word_period));
+        high = $rtoi(word_period * 500.0 + 0.5) / 1000.0;
+        low = $rtoi(word_period * 1000.0 + 0.5) / 1000.0 - high;
+        forever begin
+            #(low);
+            word_cycle++;
+            word_rise_time = $realtime;
+            clk_word = 1'b1;
+            #(high);
+            word_falls++;
+            word_fall_time = $realtime;
+            clk_word = 1'b0;
+        end
+    end
+
+    // ring_clk starts at a phase set by the seed, so crossings are not always hit alike.
+    initial begin
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        #(($urandom % 1000) / 100.0);
+        forever begin
+            #(ring_period / 2.0);
+            ring_clk = ~ring_clk;
+        end
+    end
+
+    initial begin
+        forever begin
+            #5.0;
+            scan_clk = ~scan_clk;
+        end
+    end
+
+    // DESIGN
+    logic         rst_n = 1'b0;
+    logic         ring_rst_n = 1'b0;
+    logic [127:0] tap_data;
+    logic [9:0]   smp_data;
+    logic [4:0]   smp_tag;
+    logic         smp_strobe;
+    logic [10:0]  ofs_code;
+    logic         trim_clk;
+    logic [31:0]  trim_delay;
+    logic [31:0]  trim_gain;
+    logic         trim_update;
+    logic [7:0]   ring_in_data = 8'h00;
+    logic         ring_in_frame = 1'b0;
+    logic [7:0]   ring_out_data;
+    logic         ring_out_frame;
+    logic         scan_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic [15:0]  scan_in = 16'h0000;
+    logic [15:0]  scan_out;
+
+    fulnek_txcal dut (
+        .clk_word       (clk_word),
+        .rst_n          (rst_n),
+        .tap_data       (tap_data),
+        .smp_data       (smp_data),
+        .smp_tag        (smp_tag),
+        .smp_strobe     (smp_strobe),
+        .ofs_code       (ofs_code),
+        .trim_clk       (trim_clk),
+        .trim_delay     (trim_delay),
+        .trim_gain      (trim_gain),
+        .trim_update    (trim_update),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_frame  (ring_in_frame),
+        .ring_out_data  (ring_out_data),
+        .ring_out_frame (ring_out_frame),
+        .scan_clk       (scan_clk),
+        .scan_mode      (scan_mode),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    int lane_errors;
+    int monitor_errors;
+    bit phase_check = 1'b1;
+
+    lane_model lane (
+        .clk_word    (clk_word),
+        .word_cycle  (word_cycle),
+        .rst_n       (rst_n),
+        .ofs_code    (ofs_code),
+        .trim_clk    (trim_clk),
+        .trim_delay  (trim_delay),
+        .trim_gain   (trim_gain),
+        .trim_update (trim_update),
+        .tap_data    (tap_data),
+        .smp_data    (smp_data),
+        .smp_tag     (smp_tag),
+        .smp_strobe  (smp_strobe),
+        .errors      (lane_errors)
+    );
+
+    port_monitor monitor (
+        .clk_word       (clk_word),
+        .word_cycle     (word_cycle),
+        .word_falls     (word_falls),
+        .word_rise_time (word_rise_time),
+        .word_fall_time (word_fall_time),
+        .rst_n          (rst_n),
+        .phase_check    (phase_check),
+        .smp_strobe     (smp_strobe),
+        .trim_clk       (trim_clk),
+        .trim_delay     (trim_delay),
+        .trim_gain      (trim_gain),
+        .trim_update    (trim_update),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_frame  (ring_in_frame),
+        .ring_out_data  (ring_out_data),
+        .ring_out_frame (ring_out_frame),
+        .errors         (monitor_errors)
+    );
+
+    // RESULT ACCOUNTING
+    int    errors = 0;
+    string test_name = "";
+
+    function automatic void fail(string message);
+        $display("BENCH ERROR %s: %s (at %0t)", test_name, message, $realtime);
+        errors++;
+    endfunction
+
+    task automatic finish_run();
+        int total;
+        total = errors + lane_errors + monitor_errors;
+        if (total == 0)
+            $display("BENCH PASS");
+        else begin
+            $display("%0d errors (bench %0d, lane %0d, monitor %0d)", total, errors, lane_errors, monitor_errors);
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Ends a run that stops making progress.
+    realtime watchdog_ns = 200000.0;
+
+    initial begin
+        #1;
+        while ($realtime < watchdog_ns)
+            #(watchdog_ns - $realtime + 1.0);
+        fail("watchdog expired");
+        finish_run();
+    end
+
+    // RING MASTER
+    // Bytes are driven 1 ns after a ring_clk rising edge and read at the same point.
+    logic [7:0] tx_bytes [256];
+    logic [7:0] rx_bytes [256];
+    int         rx_count = 0;
+    logic [7:0] register_value [128];
+
+    task automatic ring_cycles(int count);
+        repeat (count) @(posedge ring_clk);
+        #1;
+    endtask
+
+    task automatic ring_frame(int count);
+        bit seen;
+        int waited;
+        rx_count = 0;
+        seen = 1'b0;
+        waited = 0;
+        fork
+            begin
+                for (int i = 0; i < count; i++) begin
+                    @(posedge ring_clk);
+                    #1;
+                    ring_in_data = tx_bytes[i];
+                    ring_in_frame = 1'b1;
+                end
+                @(posedge ring_clk);
+                #1;
+                ring_in_data = 8'h00;
+                ring_in_frame = 1'b0;
+            end
+            begin
+                while (waited < count + 12) begin
+                    @(posedge ring_clk);
+                    #1;
+                    waited++;
+                    if (ring_out_frame === 1'b1) begin
+                        seen = 1'b1;
+                        if (rx_count < 256)
+                            rx_bytes[rx_count] = ring_out_data;
+                        rx_count++;
+                    end else if (seen)
+                        break;
+                end
+            end
+        join
+    endtask
+
+    // One frame to this lane's node; returns the status byte, or 0 when nothing came back.
+    task automatic node_frame(int count, output logic [7:0] status);
+        ring_frame(count);
+        status = 8'h00;
+        if (rx_count != count) begin
+            fail($sformatf("frame of %0d bytes came back with %0d", count, rx_count));
+            return;
+        end
+        if (rx_bytes[0] !== tx_bytes[0] - 8'd1)
+            fail($sformatf("hop %h came back as %h", tx_bytes[0], rx_bytes[0]));
+        if (rx_bytes[1] !== tx_bytes[1])
+            fail($sformatf("command %h came back as %h", tx_bytes[1], rx_bytes[1]));
+        status = rx_bytes[count - 1];
+    endtask
+
+    task automatic write_raw(int address, int count, output logic [7:0] status);
+        logic [7:0] data [256];
+        for (int i = 0; i < count; i++)
+            data[i] = tx_bytes[2 + i];
+        tx_bytes[0] = 8'h00;
+        tx_bytes[1] = 8'h80 | 8'(address);
+        for (int i = 0; i < count; i++)
+            tx_bytes[2 + i] = data[i];
+        tx_bytes[2 + count] = 8'h00;
+        node_frame(count + 3, status);
+    endtask
+
+    // Write values already placed in tx_bytes[2..]; waits out a transfer still in flight.
+    task automatic write_registers(int address, int count, logic [7:0] expected = 8'h01);
+        logic [7:0] status;
+        logic [7:0] data [256];
+        for (int i = 0; i < count; i++)
+            data[i] = tx_bytes[2 + i];
+        for (int attempt = 0; attempt < 50; attempt++) begin
+            for (int i = 0; i < count; i++)
+                tx_bytes[2 + i] = data[i];
+            write_raw(address, count, status);
+            if (status != 8'h08)
+                break;
+            ring_cycles(3);
+        end
+        if (status !== expected)
+            fail($sformatf("write of %0d bytes at %h gave status %h, expected %h", count, address, status, expected));
+    endtask
+
+    task automatic write_register(int address, logic [7:0] value, logic [7:0] expected = 8'h01);
+        tx_bytes[2] = value;
+        write_registers(address, 1, expected);
+    endtask
+
+    task automatic read_registers(int address, int count, output logic [7:0] status);
+        tx_bytes[0] = 8'h00;
+        tx_bytes[1] = 8'(address);
+        for (int i = 0; i < count + 1; i++)
+            tx_bytes[2 + i] = 8'($urandom);
+        node_frame(count + 3, status);
+        for (int i = 0; i < count; i++)
+            if (address + i < 128)
+                register_value[address + i] = rx_bytes[2 + i];
+    endtask
+
+    task automatic read_checked(int address, int count);
+        logic [7:0] status;
+        read_registers(address, count, status);
+        if (status !== 8'h01)
+            fail($sformatf("read of %0d bytes at %h gave status %h", count, address, status));
+    endtask
+
+    function automatic logic [63:0] register_word(int address, int bytes);
+        logic [63:0] value;
+        value = '0;
+        for (int i = 0; i < bytes; i++)
+            value[8*i +: 8] = register_value[address + i];
+        return value;
+    endfunction
+
+    // CORE CONTROL
+    localparam int STATUS = 'h10;
+    localparam int BUSY = 0;
+    localparam int DONE = 1;
+    localparam int PIVOT = 2;
+    localparam int SATURATED = 3;
+    localparam int STROBE_PHASE = 4;
+    localparam int ABORTED = 5;
+    localparam int CORE_READY = 6;
+    localparam int WRITE_LOST = 7;
+
+    task automatic read_status(output logic [7:0] value);
+        read_checked(STATUS, 1);
+        value = register_value[STATUS];
+    endtask
+
+    task automatic wait_core_ready(realtime limit_ns = 20000.0);
+        logic [7:0] value;
+        realtime    deadline;
+        deadline = $realtime + limit_ns;
+        value = 8'h00;
+        while (!value[CORE_READY] && $realtime < deadline)
+            read_status(value);
+        if (!value[CORE_READY])
+            fail("CORE_READY did not rise");
+        else if (monitor.updates_since_reset != 1)
+            fail($sformatf("%0d trim updates between the core reset and CORE_READY, expected 1",
+                           monitor.updates_since_reset));
+    endtask
+
+    task automatic wait_status_bit(int bit_index, bit level, realtime limit_ns, string what);
+        logic [7:0] value;
+        realtime    deadline;
+        deadline = $realtime + limit_ns;
+        read_status(value);
+        while (value[bit_index] !== level && $realtime < deadline) begin
+            ring_cycles(20);
+            read_status(value);
+        end
+        if (value[bit_index] !== level)
+            fail($sformatf("%s: STATUS %h", what, value));
+    endtask
+
+    // Strobes restart at a random parity, as a sampler would after its own reset.
+    task automatic strobes_on();
+        @(posedge clk_word);
+        lane.strobe_parity = 1'($urandom);
+        lane.strobe_on = 1'b1;
+    endtask
+
+    task automatic core_reset(int cycles);
+        @(posedge clk_word);
+        #0.1;
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk_word);
+        #0.1;
+        rst_n = 1'b1;
+    endtask
+
+    task automatic ring_reset(int cycles);
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        repeat (cycles) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+    endtask
+
+    task automatic power_up();
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        strobes_on();
+        repeat (4) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+        repeat (8) @(posedge clk_word);
+        #0.1;
+        rst_n = 1'b1;
+        ring_cycles(6);
+        wait_core_ready();
+    endtask
+
+    // CASE FILES
+    logic [63:0] case_words [0:1231];
+    string       case_name;
+
+    task automatic load_case(string name);
+        int handle;
+        string path;
+        case_name = name;
+        path = {"tests/cases/", name, ".hex"};
+        for (int i = 0; i < 1232; i++)
+            case_words[i] = '0;
+        handle = $fopen(path, "r");
+        if (handle == 0) begin
+            fail({"case file ", path, " cannot be read"});
+            finish_run();
+        end
+        $fclose(handle);
+        $readmemh(path, case_words);
+    endtask
+
+    function automatic void require_setup(int depth, int dwell, int iterations, int latency, int slot_base,
+                                          int delay_step, int gain_step);
+        int wanted [7];
+        wanted = '{depth, dwell, iterations, latency, slot_base, delay_step, gain_step};
+        for (int i = 0; i < 7; i++)
+            if (case_words[i] != 64'(wanted[i]))
+                fail($sformatf("%s: setup word %0d is %0d, this run needs %0d", case_name, i, case_words[i], wanted[i]));
+        if (case_words[7] < 1 || case_words[7] > 4)
+            fail($sformatf("%s: %0d runs", case_name, case_words[7]));
+    endfunction
+
+    // CALIBRATION RUNS
+    int          depth_set = 4;
+    int          dwell_set = 0;
+    int          iterations_set = 2;
+    int          latency_set = 8;
+    int          slot_base_set = 0;
+    int          delay_step_set = 8;
+    int          gain_step_set = 8;
+    logic [63:0] codes_before = {8{8'h80}};
+    logic [63:0] codes_after = {8{8'h80}};
+    logic [7:0]  status_after = 8'h00;
+    longint      samples_total = 0;
+    longint      strobes_total = 0;
+    longint      passes_total = 0;
+    int          build_cycles = 0;
+    int          lanes = 0;
+
+    task automatic configure(int depth, int dwell, int iterations, int latency, int slot_base,
+                             int delay_step, int gain_step);
+        tx_bytes[2] = 8'(depth);
+        tx_bytes[3] = 8'(iterations);
+        tx_bytes[4] = 8'(latency);
+        tx_bytes[5] = 8'(slot_base);
+        tx_bytes[6] = 8'(dwell);
+        tx_bytes[7] = 8'(delay_step);
+        tx_bytes[8] = 8'(gain_step);
+        write_registers('h01, 7);
+        depth_set = depth;
+        dwell_set = dwell;
+        iterations_set = iterations;
+        latency_set = latency;
+        slot_base_set = slot_base;
+        delay_step_set = delay_step;
+        gain_step_set = gain_step;
+        lane.configure(depth, dwell, latency);
+    endtask
+
+    task automatic configure_from_case();
+        configure(int'(case_words[0]), int'(case_words[1]), int'(case_words[2]), int'(case_words[3]),
+                  int'(case_words[4]), int'(case_words[5]), int'(case_words[6]));
+    endtask
+
+    function automatic void dac_from_case(int run);
+        longint delays [4];
+        longint gains [4];
+        int     base;
+        base = 16 + 16 * run;
+        for (int q = 0; q < 4; q++) begin
+            delays[q] = longint'(case_words[base + q]);
+            gains[q] = longint'(case_words[base + 4 + q]);
+        end
+        lane.set_dac(delays, gains, longint'(case_words[base + 8]), longint'(case_words[base + 9]),
+                     longint'(case_words[base + 10]));
+    endfunction
+
+    // Start a run and wait for its end; abort_pass > 0 aborts once pass abort_pass - 1 shows.
+    task automatic calibrate(int abort_pass, realtime limit_ns);
+        logic [7:0] value;
+        realtime    deadline;
+        read_checked('h20, 8);
+        codes_before = register_word('h20, 8);
+        lane.arm();
+        write_register('h00, 8'h01);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+        if (abort_pass > 0) begin
+            deadline = $realtime + limit_ns;
+            while (lane.passes_seen < abort_pass && $realtime < deadline)
+                ring_cycles(10);
+            write_register('h00, 8'h02);
+        end
+        wait_status_bit(BUSY, 1'b0, limit_ns, "run did not end");
+        lane.close_pass();
+        lane.armed = 1'b0;
+        read_checked('h10, 51);
+        status_after = register_value[STATUS];
+        codes_after = register_word('h20, 8);
+        passes_total += lane.passes_seen;
+        strobes_total += lane.strobes_in_passes;
+        samples_total += longint'(register_word('h40, 3));
+        build_cycles = int'(register_word('h1C, 2));
+        lanes = register_value['h1B];
+        check_configuration_copies();
+        if (!status_after[ABORTED] && !status_after[PIVOT] && lane.passes_seen != 4)
+            fail($sformatf("%0d passes seen on ofs_code, expected 4", lane.passes_seen));
+    endtask
+
+    // Copies of DEPTH, ITERATIONS, LATENCY, SLOT_BASE, DWELL and the step limits, as written
+    function automatic void check_configuration_copies();
+        int written [7];
+        written = '{depth_set, iterations_set == 0 ? -1 : iterations_set, latency_set, slot_base_set,
+                    dwell_set > depth_set ? -1 : dwell_set, delay_step_set, gain_step_set};
+        for (int i = 0; i < 7; i++)
+            if (written[i] >= 0 && register_value['h12 + i] != 8'(written[i]))
+                fail($sformatf("CONFIG copy %h reads %h, written %h", 'h12 + i, register_value['h12 + i],
+                               written[i]));
+    endfunction
+
+    // Compare one run's results with run `run` of the case file.
+    function automatic void check_run(int run);
+        int          base;
+        logic [63:0] expected;
+        base = 16 + 16 * run;
+        if (codes_after !== case_words[base + 11])
+            fail($sformatf("%s run %0d: codes %h, expected %h", case_name, run, codes_after, case_words[base + 11]));
+        expected = register_word('h30, 8);
+        if (expected !== case_words[base + 12])
+            fail($sformatf("%s run %0d: delay estimates %h, expected %h", case_name, run, expected,
+                           case_words[base + 12]));
+        expected = register_word('h38, 8);
+        if (expected !== case_words[base + 13])
+            fail($sformatf("%s run %0d: gain estimates %h, expected %h", case_name, run, expected,
+                           case_words[base + 13]));
+        if ((status_after & 8'h2E) !== case_words[base + 14][7:0])
+            fail($sformatf("%s run %0d: STATUS %h, expected flags %h", case_name, run, status_after,
+                           case_words[base + 14]));
+        if (register_word('h40, 3) !== case_words[base + 15])
+            fail($sformatf("%s run %0d: SAMPLES %0d, expected %0d", case_name, run, register_word('h40, 3),
+                           case_words[base + 15]));
+        check_trim_ports();
+    endfunction
+
+    // The DAC must hold the codes that the registers report.
+    function automatic void check_trim_ports();
+        for (int q = 0; q < 4; q++)
+            if (lane.delay_code[q] !== codes_after[8*q +: 8] || lane.gain_code[q] !== codes_after[32 + 8*q +: 8])
+                fail($sformatf("DAC holds codes %h/%h for phase %0d, registers read %h/%h", lane.delay_code[q],
+                               lane.gain_code[q], q, codes_after[8*q +: 8], codes_after[32 + 8*q +: 8]));
+    endfunction
+
+    // READBACK
+    logic [7:0] readback_space = 8'hFF;
+    logic [7:0] readback_row = 8'hFF;
+
+    task automatic readback(int space, int bank, int row, output logic [63:0] data);
+        logic [7:0] select;
+        logic [7:0] status;
+        realtime    deadline;
+        select = 8'((bank << 2) | space);
+        // A repeated request would be answered by the old tag at once, so step off it first.
+        if (select == readback_space && 8'(row) == readback_row)
+            readback(space, bank, row ^ 1, data);
+        tx_bytes[2] = select;
+        tx_bytes[3] = 8'(row);
+        write_registers('h08, 2);
+        readback_space = select;
+        readback_row = 8'(row);
+        deadline = $realtime + 5000.0;
+        data = '0;
+        do begin
+            read_registers('h19, 23, status);
+        end while (!(register_value['h19] == (8'h80 | select) && register_value['h1A] == 8'(row))
+                   && $realtime < deadline);
+        if (register_value['h19] != (8'h80 | select) || register_value['h1A] != 8'(row))
+            fail($sformatf("readback of space %0d bank %0d row %0d never arrived (tag %h row %h)", space, bank, row,
+                           register_value['h19], register_value['h1A]));
+        else
+            data = register_word('h28, 8);
+    endtask
+
+    task automatic compare_bank_row(int bank, int row);
+        logic [63:0] data;
+        readback(0, bank, row, data);
+        if (data !== case_words[80 + 128 * bank + row])
+            fail($sformatf("%s bank %0d row %0d: %h, expected %h", case_name, bank, row, data,
+                           case_words[80 + 128 * bank + row]));
+    endtask
+
+    task automatic compare_spectrum();
+        logic [63:0] data;
+        for (int row = 0; row < 64; row++) begin
+            readback(1, 0, row, data);
+            if (data !== case_words[1104 + row])
+                fail($sformatf("%s spectrum row %0d: %h, expected %h", case_name, row, data, case_words[1104 + row]));
+        end
+    endtask
+
+    task automatic compare_normal();
+        logic [63:0] data;
+        int          compared;
+        compared = 0;
+        for (int row = 0; row < 64; row++) begin
+            if (case_words[9][row]) begin
+                readback(2, 0, row, data);
+                compared++;
+                if (data !== case_words[1168 + row])
+                    fail($sformatf("%s normal row %0d: %h, expected %h", case_name, row, data,
+                                   case_words[1168 + row]));
+            end
+        end
+        if (compared == 0)
+            fail($sformatf("%s: no normal-store row to compare", case_name));
+    endtask
+
+    // Eight rows spread over the phases and offsets, in every bank
+    task automatic compare_bank_sample(int phases);
+        for (int i = 0; i < 8; i++) begin
+            int row;
+            row = ((i % phases) << 5) | ((i * 11 + 3) % 32);
+            for (int bank = 0; bank < 8; bank++)
+                compare_bank_row(bank, row);
+        end
+    endtask
+
+    // Runs every calibration run of the loaded case and compares each.
+    task automatic run_case(realtime limit_ns);
+        int runs;
+        int abort_pass;
+        runs = int'(case_words[7]);
+        abort_pass = int'(case_words[8]);
+        configure_from_case();
+        for (int run = 0; run < runs; run++) begin
+            dac_from_case(run);
+            calibrate(abort_pass, limit_ns);
+            check_run(run);
+            if (status_after[PIVOT])
+                fail($sformatf("%s run %0d: PIVOT set", case_name, run));
+        end
+    endtask
+
+    // CLOSED-LOOP RULES
+    // Deviation of each code from its target, relative to the phase means.
+    function automatic void deviations(logic [63:0] codes, int run, output real delay_dev [4],
+                                       output real gain_dev [4]);
+        real delay_target [4];
+        real gain_target [4];
+        real delay_mean;
+        real gain_mean;
+        real delay_target_mean;
+        real gain_target_mean;
+        int  base;
+        base = 16 + 16 * run;
+        delay_mean = 0.0;
+        gain_mean = 0.0;
+        delay_target_mean = 0.0;
+        gain_target_mean = 0.0;
+        for (int q = 0; q < 4; q++) begin
+            delay_target[q] = 128.0 - real'(longint'(case_words[base + q])) / 2.0;
+            gain_target[q] = 128.0 - real'(longint'(case_words[base + 4 + q])) / 128.0;
+            delay_mean += real'(codes[8*q +: 8]) / 4.0;
+            gain_mean += real'(codes[32 + 8*q +: 8]) / 4.0;
+            delay_target_mean += delay_target[q] / 4.0;
+            gain_target_mean += gain_target[q] / 4.0;
+        end
+        for (int q = 0; q < 4; q++) begin
+            delay_dev[q] = (real'(codes[8*q +: 8]) - delay_mean) - (delay_target[q] - delay_target_mean);
+            gain_dev[q] = (real'(codes[32 + 8*q +: 8]) - gain_mean) - (gain_target[q] - gain_target_mean);
+        end
+    endfunction
+
+    function automatic void check_convergence(int run);
+        real before_delay [4];
+        real before_gain [4];
+        real after_delay [4];
+        real after_gain [4];
+        real delay_mean;
+        real gain_mean;
+        deviations(codes_before, run, before_delay, before_gain);
+        deviations(codes_after, run, after_delay, after_gain);
+        delay_mean = 0.0;
+        gain_mean = 0.0;
+        for (int q = 0; q < 4; q++) begin
+            delay_mean += real'(codes_after[8*q +: 8]) / 4.0;
+            gain_mean += real'(codes_after[32 + 8*q +: 8]) / 4.0;
+            check_deviation("delay", q, run, before_delay[q], after_delay[q]);
+            check_deviation("gain", q, run, before_gain[q], after_gain[q]);
+        end
+        if (delay_mean < 127.0 || delay_mean > 129.0 || gain_mean < 127.0 || gain_mean > 129.0)
+            fail($sformatf("run %0d: mean codes %.2f and %.2f, not within 1 of 128", run, delay_mean, gain_mean));
+    endfunction
+
+    function automatic void check_deviation(string kind, int phase, int run, real start, real finish);
+        if ((start > 2.0 || start < -2.0) &&
+            (finish * start < 0.0 ? (finish > 2.0 || finish < -2.0) : (finish * finish >= start * start)))
+            fail($sformatf("run %0d: %s code of phase %0d went from deviation %.2f to %.2f", run, kind, phase,
+                           start, finish));
+        if (run >= 2 && (finish > 2.0 || finish < -2.0))
+            fail($sformatf("run %0d: %s code of phase %0d still %.2f from its target", run, kind, phase, finish));
+    endfunction
+
+    // RUNS
+    task automatic test_workload();
+        watchdog_ns = 2000000.0;
+        load_case("workload");
+        require_setup(5, 0, 2, 8, 1, 8, 8);
+        power_up();
+        configure_from_case();
+        for (int run = 0; run < int'(case_words[7]); run++) begin
+            dac_from_case(run);
+            calibrate(0, 400000.0);
+            check_run(run);
+            check_convergence(run);
+        end
+        compare_spectrum();
+        compare_normal();
+        compare_bank_sample(4);
+        $display("FIGURE samples_accumulated %0d", samples_total);
+        $display("FIGURE samples_dropped %0d", strobes_total - 32 * passes_total - samples_total);
+        $display("FIGURE normal_build_cycles %0d", build_cycles);
+        $display("FIGURE cmac_lanes %0d", lanes);
+        if (lanes < 1 || lanes > 3)
+            fail($sformatf("LANES reads %0d", lanes));
+    endtask
+
+    task automatic test_common();
+        logic [63:0] reference [4];
+        int          runs;
+        watchdog_ns = 2000000.0;
+        load_case("workload");
+        for (int run = 0; run < 4; run++)
+            reference[run] = case_words[16 + 16 * run + 11];
+        load_case("common");
+        require_setup(5, 0, 2, 8, 1, 8, 8);
+        power_up();
+        runs = int'(case_words[7]);
+        configure_from_case();
+        for (int run = 0; run < runs; run++) begin
+            real delay_mean;
+            real gain_mean;
+            dac_from_case(run);
+            calibrate(0, 400000.0);
+            check_run(run);
+            if (status_after[PIVOT])
+                fail($sformatf("run %0d: PIVOT with a common sampler error", run));
+            delay_mean = 0.0;
+            gain_mean = 0.0;
+            for (int i = 0; i < 8; i++) begin
+                int difference;
+                difference = int'(codes_after[8*i +: 8]) - int'(reference[run][8*i +: 8]);
+                if (difference > 1 || difference < -1)
+                    fail($sformatf("run %0d: code %0d is %0d, %0d without the sampler error", run, i,
+                                   codes_after[8*i +: 8], reference[run][8*i +: 8]));
+                if (i < 4)
+                    delay_mean += real'(codes_after[8*i +: 8]) / 4.0;
+                else
+                    gain_mean += real'(codes_after[8*i +: 8]) / 4.0;
+            end
+            if (delay_mean < 127.0 || delay_mean > 129.0 || gain_mean < 127.0 || gain_mean > 129.0)
+                fail($sformatf("run %0d: mean codes %.2f and %.2f moved", run, delay_mean, gain_mean));
+        end
+    endtask
+
+    // The pulse peaks at 2.05 UI, so the largest bin of offsets 0 to 7 is at lag 2.
+    task automatic check_pulse_peak(int phase, int fine);
+        logic [63:0] rows [8];
+        int          best;
+        longint      best_value;
+        for (int bank = 0; bank < 8; bank++)
+            readback(0, bank, (phase << 5) | fine, rows[bank]);
+        best = 0;
+        best_value = longint'($signed(rows[0][31:0]));
+        for (int lag = 1; lag < 16; lag++) begin
+            longint value;
+            value = longint'($signed(rows[lag / 2][32 * (lag % 2) +: 32]));
+            if (value > best_value) begin
+                best_value = value;
+                best = lag;
+            end
+        end
+        if (best != 2)
+            fail($sformatf("%s row {%0d, %0d}: pulse peak at lag %0d, expected 2", case_name, phase, fine, best));
+    endtask
+
+    task automatic test_latency();
+        string names [2];
+        int    latencies [2];
+        int    slot_bases [2];
+        watchdog_ns = 1000000.0;
+        names = '{"latency4", "latency19"};
+        latencies = '{4, 19};
+        slot_bases = '{15, 1};
+        power_up();
+        for (int i = 0; i < 2; i++) begin
+            load_case(names[i]);
+            require_setup(5, 0, 2, latencies[i], slot_bases[i], 8, 8);
+            run_case(200000.0);
+            compare_bank_sample(4);
+            for (int phase = 0; phase < 4; phase++)
+                check_pulse_peak(phase, 4 * i + phase);
+        end
+    endtask
+
+    task automatic test_rows();
+        watchdog_ns = 1000000.0;
+        power_up();
+        load_case("rows_dwell");
+        require_setup(3, 2, 2, 8, 1, 8, 8);
+        run_case(200000.0);
+        compare_bank_sample(4);
+        load_case("rows_depth0");
+        require_setup(0, 5, 2, 8, 1, 8, 8);
+        run_case(200000.0);
+        compare_bank_sample(4);
+    endtask
+
+    task automatic test_deep();
+        watchdog_ns = 6000000.0;
+        load_case("deep");
+        require_setup(16, 0, 2, 8, 1, 8, 8);
+        power_up();
+        run_case(5000000.0);
+        if (!status_after[ABORTED])
+            fail("deep run was not aborted");
+        for (int row = 0; row < 32; row++)
+            for (int bank = 0; bank < 8; bank++)
+                compare_bank_row(bank, row);
+    endtask
+
+    task automatic test_saturate();
+        bit seen_low;
+        bit seen_high;
+        bit seen_saturated;
+        int runs;
+        watchdog_ns = 2000000.0;
+        load_case("saturate");
+        require_setup(5, 0, 2, 8, 1, 64, 64);
+        power_up();
+        runs = int'(case_words[7]);
+        configure_from_case();
+        seen_low = 1'b0;
+        seen_high = 1'b0;
+        seen_saturated = 1'b0;
+        for (int run = 0; run < runs; run++) begin
+            dac_from_case(run);
+            calibrate(0, 400000.0);
+            check_run(run);
+            for (int i = 0; i < 8; i++) begin
+                int change;
+                int limit;
+                change = int'(codes_after[8*i +: 8]) - int'(codes_before[8*i +: 8]);
+                limit = (i < 4) ? delay_step_set : gain_step_set;
+                if (change > limit || change < -limit)
+                    fail($sformatf("run %0d: code %0d moved by %0d, beyond its step limit", run, i, change));
+                if (codes_after[8*i +: 8] == 8'd0)
+                    seen_low = 1'b1;
+                if (codes_after[8*i +: 8] == 8'd255)
+                    seen_high = 1'b1;
+            end
+            if (status_after[SATURATED])
+                seen_saturated = 1'b1;
+        end
+        if (!(seen_low && seen_high && seen_saturated))
+            fail($sformatf("codes never reached both 0 and 255 with SATURATED (%b %b %b)", seen_low, seen_high,
+                           seen_saturated));
+    endtask
+
+    // RUN SELECTION
+    initial begin
+        if (!$value$plusargs("test=%s", test_name))
+            test_name = "workload";
+        $display("run %s, seed %0d", test_name, seed);
+        case (test_name)
+            "workload":    test_workload();
+            "common":      test_common();
+            "latency":     test_latency();
+            "rows":        test_rows();
+            "deep":        test_deep();
+            "saturate":    test_saturate();
+            default:       fail({"unknown run ", test_name});
+        endcase
+        finish_run();
+    end
+
+endmodule
