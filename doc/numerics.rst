@@ -283,9 +283,10 @@ pass s + 1, and those of the last pass after its last point. Every sum is
 exact, so the order of the points does not change a result, and a model may
 compute each entry directly.
 
-The reciprocals take four cycles and overlap the first reads. ``build_done``
-rises 64 ceil(44 / C) + C + 18 clk_sol cycles after the edge at which the unit
-first samples ``build_go`` high:
+The reciprocals take eight cycles. The first read is issued four cycles after
+the start, so that its row reaches the gain multipliers just as they are final.
+``build_done`` rises 64 ceil(44 / C) + C + 22 clk_sol cycles after the edge at
+which the unit first samples ``build_go`` high:
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +297,16 @@ first samples ``build_go`` high:
      - build cycles x C
    * - 1
      - 44
-     - 2,835
-     - 2,835
+     - 2,839
+     - 2,839
    * - 2
      - 22
-     - 1,428
-     - 2,856
+     - 1,432
+     - 2,864
    * - 3
      - 15
-     - 981
-     - 2,943
+     - 985
+     - 2,955
 
 Solver and code update
 ----------------------

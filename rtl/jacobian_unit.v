@@ -402,10 +402,29 @@ module jacobian_unit (
     // POINT COLUMNS
     wire [45:0] own_z = hold_z[point_index];
     wire [43:0] own_d = hold_d[point_index];
-    wire [15:0] own_reciprocal = reciprocal[16 * point_index +: 16];
 
-    wire [24:0] other_z_real = hold_sum_z_real - {{2{own_z[22]}}, own_z[22:0]};
-    wire [24:0] other_z_imag = hold_sum_z_imag - {{2{own_z[45]}}, own_z[45:23]};
+    // S - Z_q and inv_q are formed a cycle ahead, from the fill for the first
+    // point of a bin, so that the gain multiplier starts from registers.
+    wire [1:0]  next_index = point_index + 2'd1;
+    wire [45:0] next_z = hold_z[next_index];
+    wire [24:0] next_other_real = fill_ready
+        ? fill_sum_z_real - {{2{fill_z[0][22]}}, fill_z[0][22:0]}
+        : hold_sum_z_real - {{2{next_z[22]}}, next_z[22:0]};
+    wire [24:0] next_other_imag = fill_ready
+        ? fill_sum_z_imag - {{2{fill_z[0][45]}}, fill_z[0][45:23]}
+        : hold_sum_z_imag - {{2{next_z[45]}}, next_z[45:23]};
+
+    wire [1:0]  next_reciprocal_index = fill_ready ? 2'd0 : next_index;
+
+    reg [24:0] other_z_real;
+    reg [24:0] other_z_imag;
+    reg [15:0] own_reciprocal;
+
+    always @(posedge clk_sol) begin
+        other_z_real <= next_other_real;
+        other_z_imag <= next_other_imag;
+        own_reciprocal <= reciprocal[16 * next_reciprocal_index +: 16];
+    end
     wire [22:0] other_d_real = hold_sum_d_real - {own_d[21], own_d[21:0]};
     wire [22:0] other_d_imag = hold_sum_d_imag - {own_d[43], own_d[43:22]};
     wire [22:0] minus_other_d_imag = -other_d_imag;

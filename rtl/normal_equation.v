@@ -31,6 +31,7 @@ module normal_equation #(
     // BUILD CONTROL
     reg         busy;
     reg         finishing;       // the last normal-store write is on the port
+    reg  [2:0]  lead;            // cycles left before the first read
     reg         read_valid;
     reg  [11:0] read_index;      // {pass, bin k, phase p}
     wire        read_last = (read_index == LAST_READ);
@@ -50,13 +51,19 @@ module normal_equation #(
         end
     end
 
+    // The first read waits four cycles, so that the reciprocals are final
+    // when its rotated row reaches the gain multipliers.
     always @(posedge clk_sol) begin
         if (rst_sol) begin
+            lead <= 3'd0;
             read_valid <= 1'b0;
             read_index <= 12'd0;
         end else if (start) begin
-            read_valid <= 1'b1;
+            lead <= 3'd4;
             read_index <= 12'd0;
+        end else if (lead != 3'd0) begin
+            lead <= lead - 3'd1;
+            read_valid <= (lead == 3'd1);
         end else if (read_valid) begin
             read_index <= read_index + 12'd1;
             if (read_last)

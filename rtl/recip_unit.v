@@ -1,9 +1,9 @@
-// Reciprocal of one gain estimate by restoring division, four quotient bits a cycle.
+// Reciprocal of one gain estimate by restoring division, two quotient bits a cycle.
 module recip_unit (
     input             clk_sol,
     input             start,
     input      [15:0] gain,
-    output reg [15:0] reciprocal    // floor(2^28 / gain), final four cycles after start
+    output reg [15:0] reciprocal    // floor(2^28 / gain), final eight cycles after start
 );
 
     // DIVISOR CLAMP
@@ -14,7 +14,7 @@ module recip_unit (
     // DIVISION STEPS
     reg [14:0] divisor_held;
     reg [15:0] remainder;
-    reg [2:0]  steps_left;
+    reg [3:0]  steps_left;
 
     reg [15:0] next_remainder;
     reg [15:0] next_quotient;
@@ -24,7 +24,7 @@ module recip_unit (
     always @(*) begin
         next_remainder = remainder;
         next_quotient = reciprocal;
-        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin
+        for (bit_index = 0; bit_index < 2; bit_index = bit_index + 1) begin
             doubled = {next_remainder, 1'b0};
             if (doubled >= {2'b00, divisor_held}) begin
                 doubled = doubled - {2'b00, divisor_held};
@@ -43,11 +43,11 @@ module recip_unit (
             divisor_held <= divisor;
             remainder <= 16'd4096;
             reciprocal <= 16'd0;
-            steps_left <= 3'd4;
-        end else if (steps_left != 3'd0) begin
+            steps_left <= 4'd8;
+        end else if (steps_left != 4'd0) begin
             remainder <= next_remainder;
             reciprocal <= next_quotient;
-            steps_left <= steps_left - 3'd1;
+            steps_left <= steps_left - 4'd1;
         end
     end
 
