@@ -425,6 +425,7 @@ module jacobian_unit (
         other_z_imag <= next_other_imag;
         own_reciprocal <= reciprocal[16 * next_reciprocal_index +: 16];
     end
+
     wire [22:0] other_d_real = hold_sum_d_real - {own_d[21], own_d[21:0]};
     wire [22:0] other_d_imag = hold_sum_d_imag - {own_d[43], own_d[43:22]};
     wire [22:0] minus_other_d_imag = -other_d_imag;
