@@ -577,7 +577,9 @@ or 255 does not set it. The estimates are not changed by the update.
      - no
 
 All eight new codes reach the trim ports together and ``trim_update`` is high
-for exactly one clk_sol cycle with them.
+for exactly one clk_sol cycle with them. That is cycle 9 after the edge at
+which the solver first samples ``update_go`` high, and ``update_done`` rises in
+the same cycle.
 
 DAC and sampler model
 ---------------------
