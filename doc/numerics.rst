@@ -498,10 +498,11 @@ the edge at which the solver first samples ``solve_go`` high.
 - Cycles 0 .. 7 read the eight diagonal rows, and sA is ready after cycle 9.
 - Column j issues (9 - j)(j + 1) multiply-accumulate reads back to back: the
   D_j row, the W_ij rows and the y_j row, each stream starting with its base
-  entry. Two Newton-Raphson steps (8 cycles) follow, then 8 - j L and z
-  products. Columns start at cycles 9, 35, 67, 103, 141, 179, 215 and 247.
-- The back substitution streams start 28 cycles after column 7 and are 3, 3,
-  3, 4, 5, 6 and 7 cycles apart, for i = 6 down to 0.
+  entry. The reciprocal takes the next nine cycles, and the 8 - j L and z
+  products follow one per cycle. Columns start at cycles 9, 35, 67, 103, 141,
+  179, 215 and 247.
+- x_7 is z_7 itself. The back substitution streams for i = 6 down to 0 start
+  28 cycles after column 7 and are 3, 3, 4, 5, 6 and 7 cycles apart.
 
 ``solve_done`` rises in cycle 316 for a solve that passes every pivot, well
 inside the budget of about 400 cycles. A PIVOT at column j raises it in cycle
