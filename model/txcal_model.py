@@ -541,7 +541,7 @@ def normal_rows(matrix, rhs):
 
 
 def build_cycles(cmac_count):
-    return 64 * -(-44 // cmac_count) + cmac_count + 18
+    return 64 * -(-44 // cmac_count) + cmac_count + 22
 
 
 # COMMAND LINE
