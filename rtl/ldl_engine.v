@@ -220,7 +220,7 @@ module ldl_engine (
     reg [5:0] op_row;
     reg [2:0] op_a;
     reg [2:0] op_b;
-    reg [3:0] op_slot;       // stash entry read on b, or loaded by a capture
+    reg [2:0] op_slot;       // stash entry read on b, or loaded by a capture
     reg       op_capture;
     reg       op_rhs;        // base entry of the right-hand side
     reg       op_first;
@@ -230,7 +230,7 @@ module ldl_engine (
     reg       op_scale;
     reg [1:0] op_shift;
     reg [2:0] op_dest;
-    reg [3:0] op_dest_slot;
+    reg [2:0] op_dest_slot;
     reg [5:0] op_wrow;
 
     always @(*) begin
@@ -239,7 +239,7 @@ module ldl_engine (
         op_row = 6'd0;
         op_a = A_HIGH;
         op_b = B_STASH;
-        op_slot = {1'b0, term};
+        op_slot = term;
         op_capture = 1'b0;
         op_rhs = 1'b0;
         op_first = 1'b0;
@@ -249,7 +249,7 @@ module ldl_engine (
         op_scale = 1'b0;
         op_shift = SH_20;
         op_dest = D_NONE;
-        op_dest_slot = row;
+        op_dest_slot = row[2:0];
         op_wrow = 6'd0;
         case (state)
         SCAN: begin
@@ -270,6 +270,8 @@ module ldl_engine (
                 op_dest = D_PIVOT;
             else
                 op_dest = D_STASH;
+            if (row == 4'd8)
+                op_dest_slot = column;
             if (on_base) begin
                 op_first = 1'b1;
                 op_a = A_BASE;
@@ -304,12 +306,13 @@ module ldl_engine (
             op_last = 1'b1;
             op_a = A_R;
             op_b = B_STASH;
-            op_slot = row;
+            op_slot = row[2:0];
             if (row == 4'd8) begin
+                op_slot = column;
                 op_shift = SH_Z;
                 op_dest = (column == 3'd7) ? D_ZLAST : D_ZROW;
                 op_wrow = 6'd36 + {3'd0, column};
-                op_dest_slot = 4'd7;
+                op_dest_slot = 3'd7;
             end else begin
                 op_shift = SH_L;
                 op_dest = D_LROW;
@@ -348,12 +351,12 @@ module ldl_engine (
     reg       s1_first;
     reg [2:0] s1_a;
     reg [2:0] s1_b;
-    reg [3:0] s1_slot;
+    reg [2:0] s1_slot;
     reg       s1_last;
     reg       s1_nr2;
     reg [1:0] s1_shift;
     reg [2:0] s1_dest;
-    reg [3:0] s1_dest_slot;
+    reg [2:0] s1_dest_slot;
     reg [5:0] s1_wrow;
 
     reg       s2_valid;
@@ -363,7 +366,7 @@ module ldl_engine (
     reg       s2_nr2;
     reg [1:0] s2_shift;
     reg [2:0] s2_dest;
-    reg [3:0] s2_dest_slot;
+    reg [2:0] s2_dest_slot;
     reg [5:0] s2_wrow;
 
     reg       s3_valid;
@@ -373,13 +376,13 @@ module ldl_engine (
     reg       s3_nr2;
     reg [1:0] s3_shift;
     reg [2:0] s3_dest;
-    reg [3:0] s3_dest_slot;
+    reg [2:0] s3_dest_slot;
     reg [5:0] s3_wrow;
 
     reg       s4_valid;
     reg [1:0] s4_shift;
     reg [2:0] s4_dest;
-    reg [3:0] s4_dest_slot;
+    reg [2:0] s4_dest_slot;
     reg [5:0] s4_wrow;
 
     always @(posedge clk_sol) begin
@@ -476,11 +479,12 @@ module ldl_engine (
     );
 
     // STASH
-    // Entries 0..8 hold row j's W_jk during column j, the column's new W_ij
-    // and y_j, and the solution x_k during the back substitution.
-    reg [31:0] stash [0:8];
+    // During column j, entry k < j holds row j's W_jk, entry j holds y_j and
+    // entries above j the column's new W_ij. The back substitution keeps the
+    // solution x_k in entry k.
+    reg [31:0] stash [0:7];
 
-    wire [31:0] stash_read = (s1_slot <= 4'd8) ? stash[s1_slot] : 32'd0;
+    wire [31:0] stash_read = stash[s1_slot];
 
     // OPERAND STAGE
     wire [31:0] r_operand;
@@ -579,17 +583,17 @@ module ldl_engine (
         result_pivot = s4_valid && (s4_dest == D_PIVOT);
     end
 
-    wire result_to_stash = s4_valid && ((s4_dest == D_PIVOT) || (s4_dest == D_STASH) || (s4_dest == D_ZLAST) || (s4_dest == D_XROW));
+    wire result_to_stash = s4_valid && ((s4_dest == D_STASH) || (s4_dest == D_ZLAST) || (s4_dest == D_XROW));
     wire result_write = s4_valid && ((s4_dest == D_LROW) || (s4_dest == D_ZROW) || (s4_dest == D_ZLAST) || (s4_dest == D_XROW));
     wire result_step = s4_valid && ((s4_dest == D_ZLAST) || (s4_dest == D_XROW));
 
     integer slot;
 
     always @(posedge clk_sol) begin
-        for (slot = 0; slot < 9; slot = slot + 1) begin
-            if (result_to_stash && s4_dest_slot == slot[3:0])
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if (result_to_stash && s4_dest_slot == slot[2:0])
                 stash[slot] <= result_value;
-            else if (s1_capture && s1_slot == slot[3:0])
+            else if (s1_capture && s1_slot == slot[2:0])
                 stash[slot] <= rd_data[31:0];
         end
     end
@@ -611,14 +615,14 @@ module ldl_engine (
             extra_write <= 1'b0;
         end else begin
             step_valid <= result_step;
-            step_last <= result_step && (s4_dest == D_XROW) && (s4_dest_slot == 4'd0);
+            step_last <= result_step && (s4_dest == D_XROW) && (s4_dest_slot == 3'd0);
             extra_write <= s4_valid && (s4_dest == D_ZLAST);
         end
     end
 
     always @(posedge clk_sol) begin
         if (result_step) begin
-            step_index <= s4_dest_slot[2:0];
+            step_index <= s4_dest_slot;
             step_value <= result_value;
         end
     end
