@@ -113,8 +113,9 @@ module control_ring (
     end
 
     // BYTE STAGE
-    // One stage behind the pins, so the flag of the following byte is known
-    // when this one is forwarded. That shows the status byte.
+    // Bytes are parsed one stage behind the pin registers, where the flag of
+    // the next byte is already known. The last byte of a frame, its status,
+    // is recognised that way without logic on the input pins.
     reg [7:0] byte_data;
     reg       byte_frame;
 
