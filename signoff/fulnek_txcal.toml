@@ -65,5 +65,5 @@ reason = "configuration holding registers, stable while the request or acknowled
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.snap_*"]
+from = ["u_ring.snapshot"]
 reason = "snapshot registers, loaded before the request rises and held until the acknowledge drops"
