@@ -1,0 +1,86 @@
+# LAYOUT FLOW
+# Each stage saves its database under PNR_DIR and a .hash of the content of
+# its inputs. A stage runs again only when that hash changes, so an edit that
+# leaves a stage's inputs as they were costs nothing downstream.
+PNR_DIR ?= $(BUILD)/pnr
+PNR_NETLIST ?= $(SYN_NETLIST)
+PNR_SDC ?= $(SDC_FUNC)
+PNR_THREADS ?= $(THREADS)
+PNR_CPUS ?=
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+
+PLACED_DEF := $(PNR_DIR)/fulnek_txcal_placed.def
+PLACED_NETLIST := $(PNR_DIR)/fulnek_txcal_placed.v
+LAYOUT_PICTURE := doc/img/placed.png
+
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) THREADS=$(PNR_THREADS)
+PNR_PIN = $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
+PNR_COMMON := flow/settings.tcl flow/load.tcl
+
+# $(1) stage, $(2) script, $(3) inputs besides the script, $(4) extra environment
+define pnr_stage
+$(PNR_DIR)/$(1).hash: flow/$(2).tcl $(PNR_COMMON) $(3) FORCE
+	@mkdir -p $(PNR_DIR)
+	@hash=$$$$(cat flow/$(2).tcl $(PNR_COMMON) $(3) | sha256sum | cut -c1-16); \
+	if [ -f $(PNR_DIR)/$(1).log ] && [ "$$$$(cat $$@ 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$@; start=$$$$(date +%s); \
+	  $(PNR_ENV) $(4) $(PNR_PIN) $(PNR_TOOL) -exit flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
+	  grep -E "^(floorplan|macros|scan|ir drop|core|clock|clk_|ring_clk|placed|worst slack)" $(PNR_DIR)/$(1).log; \
+	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s"; \
+	  echo $$$$hash > $$@; \
+	fi
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(PNR_NETLIST) $(PNR_SDC)))
+$(eval $(call pnr_stage,2_pins,pins,$(PNR_DIR)/1_floorplan.hash))
+$(eval $(call pnr_stage,3_macros,macros,$(PNR_DIR)/2_pins.hash))
+$(eval $(call pnr_stage,4_power_grid,power_grid,$(PNR_DIR)/3_macros.hash))
+$(eval $(call pnr_stage,5_scan_swap,scan_swap,$(PNR_DIR)/4_power_grid.hash))
+$(eval $(call pnr_stage,6_global_place,global_place,$(PNR_DIR)/5_scan_swap.hash))
+$(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_global_place.hash))
+$(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.hash))
+$(eval $(call pnr_stage,9_reports,reports,$(PNR_DIR)/8_detail_place.hash))
+$(eval $(call pnr_stage,9_ir_drop,ir_drop,$(PNR_DIR)/8_detail_place.hash,CORNER=TT))
+
+.PHONY: floorplan global-place place place-reports layout-picture check-floorplan check-floorplan-faults signoff-early-placed FORCE
+FORCE:
+
+floorplan: $(PNR_DIR)/4_power_grid.hash
+global-place: $(PNR_DIR)/6_global_place.hash
+place: $(PNR_DIR)/8_detail_place.hash
+place-reports: $(PNR_DIR)/9_reports.hash $(PNR_DIR)/9_ir_drop.hash
+	@cat $(PNR_DIR)/reports/placed_summary.txt
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/8_detail_place.hash
+
+# PICTURE
+layout-picture: $(PLACED_DEF)
+	mkdir -p $(dir $(LAYOUT_PICTURE))
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) IMAGE=$(abspath $(LAYOUT_PICTURE)) \
+	  $(PNR_PIN) $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	ls -l $(LAYOUT_PICTURE)
+
+# CHECKS
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(PNR_SDC) $(PNR_PIN) $(OPENROAD) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(PLACED_DEF)
+	@DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK) 2>&1 | grep -E "^(FAIL|checked|floorplan check)"; exit $${PIPESTATUS[0]}
+
+# The faults of tests/cases/floorplan_faults.tcl must each be caught.
+check-floorplan-faults: $(PLACED_DEF)
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) BAD_DEF=$(PNR_DIR)/floorplan_faults.def \
+	  $(OPENROAD) -exit tests/cases/floorplan_faults.tcl > $(PNR_DIR)/floorplan_faults.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/floorplan_faults.log; exit 1; }
+	@DEF=$(PNR_DIR)/floorplan_faults.def $(FLOORPLAN_CHECK) > $(PNR_DIR)/floorplan_faults_check.log 2>&1; code=$$?; \
+	grep -E "^(FAIL|floorplan check)" $(PNR_DIR)/floorplan_faults_check.log; \
+	for fault in "must face the channel" "inside the halo" "is not on the west edge" "traces back to" "spans clocks"; do \
+	  grep -q "$$fault" $(PNR_DIR)/floorplan_faults_check.log || { echo "fault not caught: $$fault"; exit 1; }; \
+	done; \
+	if [ $$code -eq 1 ]; then echo "floorplan check failed on the faults, as it must"; else exit 1; fi
+
+signoff-early-placed: $(PLACED_DEF)
+	$(SIGNOFF_RUN) --early $(PLACED_DEF)
