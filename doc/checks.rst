@@ -1,0 +1,190 @@
+Project checks
+==============
+
+Sign-off measures timing, power, layout and the testbench. The scripts here
+cover the targets of the specification that it does not measure: the clock
+tree figures, the crossing report, the SLVT share, scan shift through every
+chain and the four-state reset check. ``checks.mk`` gives each one a make
+target, and ``make checks`` runs them all on the final layout. Each script
+exits non-zero on a miss and also when it cannot run, for example on a
+missing layout, SPEF, netlist, chain report or clock.
+
+Utilization has no script of its own, because the placement check already
+holds the placed design to the floorplan's utilization band.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - used by
+   * - ``CHECK_LAYOUT``
+     - ``build/layout/6_final.def``
+     - clock report, crossing report, SLVT share
+   * - ``CHECK_SPEF``
+     - ``build/layout/6_final.spef``
+     - clock and crossing reports (empty for placement parasitics)
+   * - ``CHECK_NETLIST``
+     - ``build/layout/6_final.v``
+     - scan shift, reset check on the netlist
+   * - ``CHECK_CHAINS``
+     - ``build/pnr/scan_chains.tsv``
+     - scan shift (the stitch report of the layout flow)
+
+Before routing, the checks can be pointed at a placed DEF with
+``CHECK_SPEF=``. Figures from placement parasitics or ideal clocks are only
+a trial and never stand for the final layout.
+
+Scripts
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - measures
+     - limit
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl``
+     - late arrival of each clock's rising edge at every register and macro
+       clock pin, skew in each domain, skew at every register pair that
+       crosses between the three synchronous clocks, slew at every pin of
+       the clock nets
+     - insertion 350 ps (clk_word) and 420 ps (clk_acc, clk_sol), skew 80 ps,
+       slew from ``set_max_transition -clock_path`` in the SDC
+   * - ``crossing-report``
+     - ``scripts/crossing_report.tcl``
+     - every endpoint reached from another of the three clocks, for setup
+       and hold, with launch and capture clocks, clock arrivals, skew and
+       slack, and a count per clock pair
+     - no negative slack, no exception between the clocks except a
+       multicycle path with a written reason
+   * - ``slvt-share``
+     - ``scripts/slvt_share.py``
+     - share of kit standard cells whose master ends in ``_SL``, without
+       fill, tap and decap cells and macros
+     - 35%
+   * - ``scan-shift-sim``
+     - ``scripts/scan_shift_sim.py``, ``tests/scan/scan_shift_tb.sv``
+     - a random pattern shifted through all 16 chains at once in shift mode
+     - every bit arrives after exactly its chain's length, inverted when
+       the length is odd
+   * - ``reset-xcheck``
+     - ``scripts/reset_xcheck.py``, ``tests/reset/reset_xcheck_tb.sv``
+     - four-state simulation of the RTL and of the netlist from an unknown
+       start
+     - no control output unknown
+
+Clock report
+------------
+
+The script reads the layout, the Liberty of one corner and the mode's SDC,
+sets every clock propagated and takes the derates from the SDC. Insertion
+delay and skew are judged in func at SS, and the clock slew in every run of
+``CHECK_CORNERS`` (SS and FF) and ``CHECK_MODES`` (func and shift).
+
+- Insertion delay is the late arrival of the clock's rising edge at the pin,
+  from the clk_word port. For clk_acc and clk_sol it includes the path
+  through the divider gates, since the timer carries the master clock's
+  latency into a generated clock.
+- Skew in a domain is the spread of those late arrivals.
+- A crossing pair is a capture register that some path from another of the
+  three clocks reaches, with each register of the launching clock in its
+  fan-in. Its skew is the capture arrival minus the launch arrival, both
+  late, without credit for the common path. Clock gate enable checks have no
+  capture register and are left to the crossing report.
+- Clock tree pins are all pins on the nets that the timer marks as clock
+  nets: buffers, gates, the root muxes and the clock pins.
+
+A pin reached by none of the three clocks fails the run. The per-pin
+arrivals, the register pairs and the slews are written beside the report as
+``.pins.tsv``, ``.pairs.tsv`` and ``.slew.tsv``.
+
+The functional SDC has no clock-path slew limit at present, so the slews are
+reported and not judged. A ``set_max_transition -clock_path`` line in the
+SDC makes them a check at every corner and mode.
+
+Crossing report
+---------------
+
+The report holds one row per endpoint and check, with the worst path into
+that endpoint from the launching clock. A second path into the same endpoint
+is not listed, although its register pair is in the clock report's pair
+table. The skew column here is the one that the check used, capture early
+against launch late for setup and the reverse for hold, so it is larger than
+the clock report's late-to-late figure by about the derate on the tree.
+
+Every exception command of the SDC is recorded as it is read. Any false
+path, clock group, maximum or minimum delay that can reach from one of the
+three clocks to another fails the report, and so does any
+``set_disable_timing``. A multicycle path must have a comment directly above
+it, which is printed as its reason, and the endpoints that it reaches are
+marked in the table.
+
+Scan shift
+----------
+
+The chain lengths come from the stitch report of the layout flow. The
+bench holds ``scan_mode`` and ``scan_en`` high, drives each ``scan_in`` from
+the falling edge of scan_clk and samples each ``scan_out`` at the next
+falling edge. Before a chain has filled, its output must still be unknown,
+and from then on it must equal the bit shifted in one chain length earlier.
+A failing chain is reported with the lag at which its output does match.
+
+The netlist runs on the kit's combinational cell models, referenced where
+the kit installs them. The kit's flops and latches are built from UDPs that
+update in the active region, and a chain of them races at zero delay, so
+``tests/models/asap7_seq.v`` replaces the kit's sequential file with models
+that update with nonblocking assignments, the clock gates included.
+``scripts/sim_cells.py`` maps the LVT and SLVT cells of the netlist onto
+those RVT models at run time.
+
+Reset check
+-----------
+
+The bench starts from an unknown state with both resets asserted for exactly
+their minimum lengths from the specification's *Resets* section. It then runs
+clk_word, ring_clk at a random phase, random tap words and samples, and a
+strobe every other word cycle. From 128 clk_word cycles after the resets end
+it samples every control output (``ofs_code``, ``trim_update``,
+``trim_delay``, ``trim_gain``, ``trim_clk``, ``ring_out_frame`` and
+``ring_out_data``) at every falling edge of both clocks for 4,096 clk_word
+cycles. One unknown bit on any of them fails the run.
+
+Self-test
+---------
+
+``make checks-selftest`` runs each check on a bad case and passes only when
+every one fails with the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - expected failure
+   * - missing layout
+     - a DEF that does not exist
+     - the clock report cannot run
+   * - slow clock root
+     - ``tests/cases/clock_slow_tree.v`` with eight hold buffers ahead of the
+       divider gates
+     - clk_word insertion delay over 350 ps
+   * - excluded crossing
+     - ``tests/cases/crossing_false_path.sdc``
+     - a false path from clk_word to clk_acc, and a multicycle path without
+       a reason
+   * - SLVT heavy
+     - ``tests/cases/slvt_heavy.v``, three of five cells SLVT
+     - 60% over the limit
+   * - wrong chain length
+     - ``tests/cases/scan_two_flops.v`` with a stitch report that makes
+       chain 5 one flop too long (``make_scan_case.py`` writes both)
+     - chain 5 arrives after two shifts, not three
+   * - unreset output
+     - ``tests/cases/reset_unknown.v``, whose gain register has no reset
+     - ``trim_gain`` unknown after reset
