@@ -1,0 +1,205 @@
+Fulnek-TXCAL interface
+======================
+
+This note gives what a lane's DSP, its DAC and the control ring see at the
+block's ports, and the outcome wherever two requests can meet on one register
+or resource. The frame format and the register map are in the specification
+(sections Control ring and Registers); the sampler's timing is in its sections
+Sampler contract and capture, and Sweep.
+
+Ports
+-----
+
+Every functional input is registered at its pin and every output comes
+straight from a register. Budgets count from the mean clock arrival at the
+port registers, except the trim outputs, which count from ``trim_clk`` at its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - side
+     - clock
+     - budget
+   * - clk_word
+     - in
+     - 1
+     - west
+     -
+     - 888.889 ps
+   * - rst_n
+     - in
+     - 1
+     - west
+     - asynchronous
+     - low for 8 clk_word cycles at least
+   * - tap_data
+     - in
+     - 128
+     - west
+     - clk_word
+     - input delay 0 to 355 ps
+   * - smp_data, smp_tag, smp_strobe
+     - in
+     - 10, 5, 1
+     - west
+     - clk_word
+     - input delay 0 to 490 ps
+   * - ofs_code
+     - out
+     - 11
+     - west
+     - clk_word
+     - output delay 0 to 400 ps
+   * - trim_clk
+     - out
+     - 1
+     - east
+     - clk_sol, forwarded
+     -
+   * - trim_delay, trim_gain, trim_update
+     - out
+     - 32, 32, 1
+     - east
+     - trim_clk
+     - output delay 0 to 1.25 ns against trim_clk at its pin
+   * - ring_clk
+     - in
+     - 1
+     - north
+     -
+     - 10 ns
+   * - ring_rst_n
+     - in
+     - 1
+     - north
+     - asynchronous
+     - low for 4 ring_clk cycles at least
+   * - ring_in_data, ring_in_frame
+     - in
+     - 8, 1
+     - north
+     - ring_clk
+     - input delay 0 to 5 ns
+   * - ring_out_data, ring_out_frame
+     - out
+     - 8, 1
+     - north
+     - ring_clk
+     - output delay 0 to 5 ns, 10 fF
+   * - scan_clk, scan_mode, scan_en
+     - in
+     - 1, 1, 1
+     - south
+     - scan_clk
+     - shift mode only
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - south
+     - scan_clk
+     - shift mode only
+
+In functional mode ``scan_mode`` and ``scan_en`` must be 0. In shift mode
+both are 1, ``scan_clk`` clocks every register, and each of the 16 chains runs
+from ``scan_in[i]`` to ``scan_out[i]`` within one functional clock domain.
+The scan flops have only an inverting output, so a chain with an odd number
+of flops inverts.
+
+Sampler and DAC
+---------------
+
+- The block aligns its dividers to the first ``smp_strobe`` after a core
+  reset. Strobes must then keep one parity of clk_word cycles. A strobe of
+  the other parity sets STROBE_PHASE and its sample is lost; a pass then waits
+  for the samples it still needs, so a sampler that changed parity stalls the
+  run until an abort or a core reset, which aligns the dividers again.
+- Without strobes the divider never aligns, the core stays in reset and
+  CORE_READY reads 0.
+- The DAC must load ``trim_delay`` and ``trim_gain`` at a rising ``trim_clk``
+  edge with ``trim_update`` high, and only then. ``trim_update`` is high for
+  exactly one ``trim_clk`` cycle after each code update, and once after each
+  core reset with every code at 128, before CORE_READY rises. Between those
+  pulses the codes do not change.
+- While no run is busy, ``ofs_code`` holds its last value (0 after a core
+  reset).
+
+Ring node
+---------
+
+- Every byte, idle cycles too, leaves ``ring_out_*`` exactly two ring_clk
+  cycles after it entered ``ring_in_*``. Only the hop byte of every frame, and
+  the data and status bytes of a frame for this node, are changed.
+- A write frame is taken whole, at its status byte, or not at all. Its status
+  byte says which (specification, Control ring).
+- The status of a write says only that the node accepted it. The core takes
+  the values a few hundred nanoseconds later. CONFIG (0x12..0x18) shows the
+  core's copies once the snapshot has carried them.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - back-to-back samples to one row
+     - both are accumulated; the second adds to the first's sum, forwarded
+       inside the bank lane, and nothing stalls
+   * - samples to one row two apart
+     - both are accumulated; the second reads the row after the first was
+       written
+   * - write of a configuration register or start while a run is busy
+     - refused with status 0x02; nothing changes
+   * - abort while a run is busy
+     - taken; the run ends at the next step boundary (after the current pass,
+       transform, build or solve) with ABORTED, DONE clear and no code update
+   * - abort while idle
+     - taken; it has no effect
+   * - start and abort in one frame
+     - start is refused if busy; if idle, abort has no run to end and the
+       run starts
+   * - any write while the core is in reset, before the first strobe, or
+       while CORE_READY is 0 at the node
+     - refused with status 0x04; it never acts later
+   * - write while the previous write's transfer to the core is unfinished
+     - refused with status 0x08; the host writes again
+   * - core reset while a write's transfer is pending
+     - the node withdraws the request and sets WRITE_LOST; the write never
+       acts, and the core's configuration returns to its reset values
+   * - start accepted just before a core reset
+     - withdrawn as above; the run never starts
+   * - ring reset during a transfer
+     - the core has either taken the whole write or none of it, never a
+       mix; the host reads CONFIG to tell which
+   * - ring reset during a run
+     - the run goes on; the node's shadow is renewed within about 100 ns of
+       the reset's end
+   * - read of several registers while a code update happens
+     - the frame returns one snapshot, taken in one clk_sol cycle, so the
+       codes are either all old or all new
+   * - readback write (READ_SPACE or READ_ROW) while a run is busy
+     - refused with status 0x02
+   * - readback write while idle
+     - the row appears in READ_DATA with READ_TAG bit 7 set, within a
+       microsecond; READ_TAG bit 7 is clear until then
+   * - pivot below the floor
+     - the run ends after that solve with PIVOT set, DONE clear and no code
+       update; the estimates keep their values from before the solve
+
+Resets
+------
+
+A core reset (``rst_n``) stops clk_acc and clk_sol while it lasts, returns
+every code to 128, clears every run, status bit (STROBE_PHASE included),
+configuration copy and estimate, and leaves the ring node alone. A ring reset
+(``ring_rst_n``) clears the frame parser, the ring outputs, the crossing state
+on the ring side and WRITE_LOST; it leaves the holding registers, the core's
+configuration and any run alone. The first frame may start in the first
+ring_clk cycle after ``ring_rst_n`` has been high for two cycles (its
+synchronizer). A frame that was already running when the ring reset ended is
+forwarded but not parsed.
