@@ -70,10 +70,12 @@ module clock_reset (
     wire       hold = strobe_q & ~aligned & phase[0];
     wire [1:0] phase_next = hold ? phase : phase + 2'd1;
 
-    // The held cycle also closes both gates. Its enables would otherwise pass
-    // two clk_word edges in a row, a divided period of one clk_word cycle.
+    // The divider also clears on the synchronizer output, one cycle ahead of
+    // rst_word, so that no divided edge falls in the first rst_word cycle.
+    // The held cycle closes both gates. Its enables would otherwise pass two
+    // clk_word edges in a row, a divided period of one clk_word cycle.
     always @(posedge clk_word_root) begin
-        if (rst_word) begin
+        if (reset_request || rst_word) begin
             phase <= 2'd0;
             aligned <= 1'b0;
             acc_enable <= 1'b0;

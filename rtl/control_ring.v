@@ -55,7 +55,7 @@ module control_ring (
     localparam STATUS_TRANSFER    = 8'h08;
     localparam STATUS_BAD_ADDRESS = 8'h10;
 
-    localparam SNAPSHOT_BITS = 393;
+    localparam SNAPSHOT_BITS = 394;
 
     // CROSSING SYNCHRONIZERS
     reg  cfg_req;
@@ -148,7 +148,7 @@ module control_ring (
     reg       is_write;
     reg [7:0] address;
     reg       out_of_map;
-    reg       frame_blocked;                    // a write byte met a transfer in flight
+    reg       frame_blocked;                    // the frame met a transfer that had not finished
     reg       wrote_config;
     reg       wrote_start;
     reg [9:0] written;                          // addresses 0x00 to 0x09 written by this frame
@@ -171,7 +171,8 @@ module control_ring (
     // HANDSHAKE AND STATUS STATE
     reg       write_lost;
     reg       lost_since_command;               // losses after the frozen STATUS was taken
-    reg [1:0] fresh_count;                      // shadow copies since the last transfer ended
+    reg       commit_parity;                    // toggles with every accepted write
+    reg [1:0] settle_copies;                    // shadow copies since a ring reset
     reg       frozen_core_ready;
     reg       frozen_write_lost;
     reg [SNAPSHOT_BITS-1:0] shadow;
@@ -186,11 +187,6 @@ module control_ring (
     wire read_byte = data_byte & ~is_write;
     wire write_byte = data_byte & is_write;
 
-    wire handshake_idle = ~cfg_req & ~cfg_ack_sync;
-    wire transfer_open = ~handshake_idle | (fresh_count != 2'd2) | frame_blocked;
-    wire holding_write = write_byte & handshake_idle & (address <= 8'h09);
-    wire shadow_frozen = body_byte & ~is_write;
-
     // SHADOW FIELDS
     wire [5:0]   shadow_status = shadow[5:0];
     wire [7:0]   shadow_runs = shadow[13:6];
@@ -202,6 +198,7 @@ module control_ring (
     wire [63:0]  shadow_read_data = shadow[240:177];
     wire [127:0] shadow_estimates = shadow[368:241];
     wire [23:0]  shadow_samples = shadow[392:369];
+    wire         shadow_parity = shadow[393];
     wire         shadow_busy = shadow_status[0];
 
     // configuration copies of addresses 0x01 to 0x09, one byte each
@@ -218,6 +215,13 @@ module control_ring (
     };
 
     wire [7:0] status_value = {frozen_write_lost, frozen_core_ready, shadow_status};
+
+    // TRANSFER STATE
+    wire handshake_idle = ~cfg_req & ~cfg_ack_sync;
+    wire transfer_busy = ~handshake_idle | (settle_copies != 2'd2) | (shadow_parity != commit_parity);
+    wire transfer_open = transfer_busy | frame_blocked;
+    wire holding_write = write_byte & handshake_idle & (address <= 8'h09);
+    wire shadow_frozen = body_byte & ~is_write;
 
     // READ MAP
     reg [7:0] read_value;
@@ -309,7 +313,6 @@ module control_ring (
                 is_write <= byte_data[7];
                 address <= {1'b0, byte_data[6:0]};
                 out_of_map <= 1'b0;
-                frame_blocked <= 1'b0;
                 wrote_config <= 1'b0;
                 wrote_start <= 1'b0;
                 written <= 10'd0;
@@ -324,7 +327,9 @@ module control_ring (
                     out_of_map <= 1'b1;
             end
 
-            if (write_byte && !handshake_idle)
+            if (!frame_live)
+                frame_blocked <= 1'b0;
+            else if (transfer_busy)
                 frame_blocked <= 1'b1;
 
             if (holding_write) begin
@@ -360,9 +365,7 @@ module control_ring (
             hold_written <= written;
     end
 
-    // REQUEST, LOSS AND FRESHNESS
-    // Two shadow copies after a transfer ends guarantee one snapshot that the
-    // core loaded after it took the transfer, so BUSY is current again.
+    // REQUEST AND LOSS
     wire shadow_copy = snap_req_sync & ~snap_ack & ~shadow_frozen;
     wire request_lost = cfg_req & ~core_ready_sync;
     wire status_read = read_byte & (address == 8'h10);
@@ -372,7 +375,6 @@ module control_ring (
             cfg_req <= 1'b0;
             write_lost <= 1'b0;
             lost_since_command <= 1'b0;
-            fresh_count <= 2'd0;
         end else begin
             if (commit)
                 cfg_req <= 1'b1;
@@ -388,11 +390,30 @@ module control_ring (
                 lost_since_command <= 1'b0;
             else if (request_lost)
                 lost_since_command <= 1'b1;
+        end
+    end
 
-            if (!handshake_idle || !core_ready_sync)
-                fresh_count <= 2'd0;
-            else if (shadow_copy && fresh_count != 2'd2)
-                fresh_count <= fresh_count + 2'd1;
+    // TRANSFER PARITY
+    // The core toggles its parity with every transfer that it takes, and the
+    // snapshot carries it. A write counts as finished once the shadow shows
+    // the parity of the last accepted write, so BUSY in the shadow is never
+    // older than a start. A ring reset loses that count, so the node takes
+    // the parity of the second shadow copy after the reset, which the core
+    // loaded after any request that the reset cut off.
+    always @(posedge ring_clk) begin
+        if (rst_ring) begin
+            commit_parity <= 1'b0;
+            settle_copies <= 2'd0;
+        end else begin
+            if (!core_ready_sync)
+                commit_parity <= 1'b0;
+            else if (commit)
+                commit_parity <= ~commit_parity;
+            else if (shadow_copy && settle_copies != 2'd2)
+                commit_parity <= snapshot[SNAPSHOT_BITS-1];
+
+            if (shadow_copy && handshake_idle && settle_copies != 2'd2)
+                settle_copies <= settle_copies + 2'd1;
         end
     end
 
@@ -445,12 +466,14 @@ module control_ring (
 
     // CONFIGURATION COPY
     reg [4:0] dwell_exp;                        // DWELL as written, up to 31
+    reg       transfer_parity;
 
     assign cfg_dwell = (dwell_exp > cfg_depth) ? cfg_depth : dwell_exp;
 
     always @(posedge clk_sol) begin
         if (rst_sol) begin
             cfg_ack <= 1'b1;
+            transfer_parity <= 1'b0;
             cfg_depth <= 5'd4;
             cfg_iterations <= 4'd2;
             cfg_latency <= 5'd8;
@@ -472,6 +495,7 @@ module control_ring (
                 cfg_ack <= 1'b0;
             end else if (!cfg_ack && cfg_req_sync) begin
                 cfg_ack <= 1'b1;
+                transfer_parity <= ~transfer_parity;
                 start_pulse <= hold_written[0] & hold_control[0];
                 abort_pulse <= hold_written[0] & hold_control[1];
                 rd_go <= hold_written[8] | hold_written[9];
@@ -507,6 +531,7 @@ module control_ring (
 
     // SNAPSHOT
     wire [SNAPSHOT_BITS-1:0] live = {
+        transfer_parity,
         samples,
         est_a,
         est_d,
