@@ -129,15 +129,16 @@ module control_ring (
         end
     end
 
-    // A frame that was already running when the ring reset ended is dropped
-    // up to its end, so its tail is never parsed as a new frame.
+    // A frame cut by a ring reset is dropped up to its end, so its tail is
+    // never forwarded or parsed as a new frame. An idle byte clears the skip
+    // even during the reset, so a frame may follow the reset at once.
     reg frame_skip;
 
     always @(posedge ring_clk) begin
-        if (rst_ring)
-            frame_skip <= 1'b1;
-        else if (!in_frame_q)
+        if (!in_frame_q)
             frame_skip <= 1'b0;
+        else if (rst_ring)
+            frame_skip <= 1'b1;
     end
 
     wire frame_live = byte_frame & ~frame_skip;
