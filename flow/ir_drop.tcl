@@ -15,22 +15,31 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 estimate_parasitics -placement
 set_power_activity -global -activity 0.1
 
-# Before the tree is built, each clock root and clock gate drives its whole
-# domain through one ideal net, and its switching power would land in one
-# cell. That power is left out here and reported, since the tree spreads it
-# over buffers beside the registers.
+# Before the tree is built, the clock roots and the divider gates drive a
+# whole domain through one ideal net, and that switching power would land in
+# one cell. Drivers of clock nets with more than clock_net_split loads are
+# therefore set to no power here and their computed power is reported, since
+# the tree spreads it over buffers beside the registers.
 set clock_drivers {}
+set candidates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend clock_drivers $inst
+    lappend candidates $inst
   }
 }
 foreach port {clk_word ring_clk scan_clk} {
   foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
-    lappend clock_drivers [$iterm getInst]
+    lappend candidates [$iterm getInst]
   }
 }
-set clock_drivers [lsort -unique $clock_drivers]
+foreach inst [lsort -unique $candidates] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+        && [llength [[$iterm getNet] getITerms]] > $clock_net_split} {
+      lappend clock_drivers $inst
+    }
+  }
+}
 sta::redirect_file_begin $pnr_dir/reports/clock_driver_power.txt
 report_power -instances [lmap inst $clock_drivers {sta::db_inst_to_sta $inst}]
 sta::redirect_file_end

@@ -16,4 +16,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
 lappend options -display_option [list "Heat Maps/Placement Density" true]
 gui::set_heatmap Placement GridX 4
 gui::set_heatmap Placement GridY 4
-save_image -width 640 {*}$options $::env(IMAGE)
+save_image -width 480 {*}$options $::env(IMAGE)

@@ -52,6 +52,7 @@ set bank_macro_mw 3.0
 set store_macro_mw 1.5
 set ir_limit_pct 3.0
 set ir_goal_pct 2.5
+set clock_net_split 64           ;# ideal clock nets larger than this get a tree later
 
 # SCAN
 set scan_chain_count 16
