@@ -1,0 +1,254 @@
+Floorplan
+=========
+
+The block is laid out along its data flow, west to east. The tap bus, the
+sampler and the word clock enter on the west edge, the eight accumulator banks
+stand in two columns just east of the capture logic, the deconvolution and
+the spectrum store sit in the centre, and the normal-equation lanes, the
+normal store and the solver fill the east half. Trim codes leave on the east
+edge, the ring on the north edge and the scan ports on the south edge.
+
+.. image:: img/placed.png
+   :width: 360
+   :alt: placed design, placement density over the macros
+
+Outline
+-------
+
+The outline is set from the synthesized netlist at 52% starting utilization
+(standard cells plus macros over the core). Every flop is counted at the area
+of its scan twin, because the scan swap follows the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, synthesized (46,216 cells, 8,495 flops)
+     - 6,788 um²
+   * - scan swap, 8,495 x (0.3645 - 0.2916) um²
+     - +619 um²
+   * - standard cells after the swap
+     - 7,407 um²
+   * - macros, 8 x (8.36 x 33.6) + 2 x (8.36 x 28.0) um²
+     - 2,715 um²
+   * - core area at 52%
+     - 19,466 um²
+
+A square core would be 139.5 um on a side, which is shorter than the bank
+column, so the column sets the height:
+
+- Bank pitch: 33.6 um plus two 2 um halos, rounded up to the 2.16 um macro
+  grid, gives 38.88 um. The 5.28 um gap holds no rows.
+- Column: 3 x 38.88 + 33.6 = 150.24 um.
+- Least core height: the column plus a halo and one grid step above and
+  below, 158.56 um, rounded up to 159.84 um.
+- Core width: 19,466 / 159.84 = 121.78 um, rounded up to the 0.432 um grid,
+  121.824 um.
+
+The core is 121.824 x 159.840 um (aspect 1.31, within 2:1), and the die adds
+2.16 um on each side, 126.144 x 164.160 um. The plan's first estimate was
+150 x 155 um for 9,000 um² of cells; synthesis came out smaller, so the core
+is narrower and the column keeps its height. The macro grid is 0.432 um in x
+(site width and M5 pitch) and 2.16 um in y (row height and M4 pitch), so every
+macro pin lands on an M4 track.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place
+     - orientation
+     - pins face
+   * - u_accumulator.u_bank_0..3
+     - west column, x = 18.144 um
+     - MY
+     - east, into the channel
+   * - u_accumulator.u_bank_4..7
+     - east column, x = 46.656 um
+     - R0
+     - west, into the channel
+   * - u_spectrum_ram
+     - centre, mid-height
+     - R0
+     - west, towards the deconvolution
+   * - u_normal_ram
+     - three quarters of the width, mid-height
+     - R0
+     - west, towards the equation lanes
+
+Bank b of each column sits at row b mod 4, counted from the south. Every macro
+has a 2 um halo on the east and west. Above and below, the rows are cut to
+half the gap between banks (2.64 um), so no sliver of rows is left between two
+banks of a column.
+
+The west strip is sized from the capture, sweep and clock logic at 60% local
+density (656 um² over 159.84 um, 6.8 um), with a floor of 14 um so that the
+port registers, the history and the clock root have room; the floor applies.
+
+The channel between the columns is 20.15 um from macro edge to macro edge,
+16.15 um of rows once the halos are taken out, or about 2,430 um² along the
+column. It holds the per-bank adders and forward multiplexers (the whole
+accumulator is 623 um²) and the hold buffers that the macro inputs will need
+after the clock tree (about five for each of the 146 inputs of a bank, some
+350 um² at the smallest buffer). That fills the channel to about 40%, which
+leaves room for the 8 x 212 macro pins to escape on M4 and turn onto M5 there.
+
+Clock entry
+-----------
+
+clk_word enters at mid-height of the west edge (y = 82.08 um), with rst_n
+just below it and the sampler pins just above. The scan clock mux of the word
+clock and the two divider gates are found as the cells on the clk_word pin
+and the clock gates that they drive, and are fixed in the rows beside the pin.
+The ring clock mux is fixed beside ring_clk on the north edge. Left free, the
+divider gates would be pulled to the middle of their registers and lengthen
+the shared part of the clock tree.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch of a VDD/VSS pair (um)
+   * - M1, M2
+     - followpins on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - straps
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - mesh
+     - 0.544
+     - 10.8
+   * - M8
+     - mesh, power only
+     - 1.6
+     - 12.8
+   * - M9
+     - mesh and bump landing, power only
+     - 1.6
+     - 6.4
+   * - M5 over the banks
+     - straps on the macros' M4 rails
+     - 0.12
+     - 1.08
+   * - M6, M7 over the banks
+     - straps
+     - 0.288, 0.544
+     - 2.16
+
+The M9 pitch is chosen so that a 16 um bump footprint always covers two or
+three straps of its own rail. The M6 to M7 and M8 to M9 connections use a cut
+pitch of 0.078 um and 0.114 um, because the default via arrays there break
+the kit's cut spacing. The stores get M5 straps at 2.16 um on their M4 rails
+and join the core grid's M6.
+
+IR drop
+-------
+
+The banks carry about two thirds of the block's power in a 37 x 150 um strip,
+so the grid over them is three to five times denser than elsewhere, and one
+VDD/VSS bump pair is placed over the two bank columns on top of the regular
+bumps.
+
+The bump model and its feed points are described in the flow notes (Layout
+flow, section Bump model). At placement there is no workload activity, so the
+analysis takes every net toggling once in ten cycles, 3 mW per 128x64 macro
+and 1.5 mW per 64x64 macro, at the typical corner (0.70 V). The drivers of
+ideal clock nets with more than 64 loads are left out (0.83 mW), since the
+clock tree will spread that power over buffers beside the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst static drop
+     - share of 0.70 V
+     - limit
+   * - VDD
+     - 5.1 mV
+     - 0.73%
+     - 3% (goal at placement 2.5%)
+   * - VSS
+     - 6.7 mV
+     - 0.96%
+     - 3% (goal at placement 2.5%)
+
+The total power in this estimate is 39.7 mW. The worst point is in the west
+strip, between the VSS bumps, where the history registers are densest. The
+drop stays well under the 2.5% at which the banks would have been split into
+two groups of four. These figures rest on estimated activity and on the
+register files' specification powers, so they are estimates until the
+workload's activity is read at sign-off.
+
+Scan
+----
+
+Every flop becomes an SDFH of the same drive and threshold after the
+floorplan. After the first global placement the flops are stitched into 16
+chains by location, each within one functional clock domain, and the chain
+ends are kept off synchronizer first stages. The scan enable gets its own
+buffer tree (fanout 24, four levels for 8,497 loads). The flow notes (Layout
+flow, section Scan chains) give the ordering rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - flops
+     - chains
+     - longest chain
+   * - clk_word
+     - 961
+     - 2
+     - 481
+   * - clk_acc
+     - 1,651
+     - 3
+     - 551
+   * - clk_sol
+     - 5,349
+     - 10
+     - 535
+   * - ring_clk
+     - 534
+     - 1
+     - 534
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` reads the placed DEF and holds it and the
+flow settings to these targets:
+
+- placed utilization (cells, taps and macros over the core) between 51% and
+  58%, and an aspect of at most 2:1;
+- ten macros on the macro grid and inside the core, the banks in two columns
+  of four with a 20 um channel, the west column MY, every other macro R0;
+- no standard cell inside a 2 um halo around any macro;
+- every port on the edge that the flow settings give it;
+- 16 chains, each traced from scan_out back to the scan_in of the same index,
+  within one clock domain, not ending on a synchronizer first stage, and
+  together holding every scan flop;
+- signal pins and wires on M7 or below, and supply-only layers M8 and M9 free
+  of signal nets, with the flow settings' top layers equal to the
+  specification's.
+
+``make check-floorplan-faults`` runs the same check on a copy of the placed
+design with a bank turned away from the channel, a cell inside a halo, a tap
+pin on the north edge and two chains crossed, and passes only when the check
+reports each of them.
