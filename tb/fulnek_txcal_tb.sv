@@ -218,6 +218,58 @@ module fulnek_txcal_tb;
         join
     endtask
 
+    // Two write frames with one idle cycle between, so the second meets the first's transfer.
+    task automatic write_pair(int address, int count, logic [7:0] first [8], logic [7:0] second [8],
+                              output logic [7:0] first_status, output logic [7:0] second_status);
+        int length;
+        int seen;
+        bit previous_frame;
+        length = count + 3;
+        first_status = 8'h00;
+        second_status = 8'h00;
+        fork
+            begin
+                for (int frame = 0; frame < 2; frame++) begin
+                    for (int i = 0; i < length; i++) begin
+                        @(posedge ring_clk);
+                        #1;
+                        ring_in_frame = 1'b1;
+                        if (i == 0)
+                            ring_in_data = 8'h00;
+                        else if (i == 1)
+                            ring_in_data = 8'h80 | 8'(address);
+                        else if (i == length - 1)
+                            ring_in_data = 8'h00;
+                        else
+                            ring_in_data = (frame == 0) ? first[i - 2] : second[i - 2];
+                    end
+                    @(posedge ring_clk);
+                    #1;
+                    ring_in_data = 8'h00;
+                    ring_in_frame = 1'b0;
+                end
+            end
+            begin
+                seen = 0;
+                previous_frame = 1'b0;
+                repeat (2 * length + 12) begin
+                    @(posedge ring_clk);
+                    #1;
+                    if (previous_frame && ring_out_frame !== 1'b1) begin
+                        if (seen == 0)
+                            first_status = rx_bytes[0];
+                        else
+                            second_status = rx_bytes[0];
+                        seen++;
+                    end
+                    if (ring_out_frame === 1'b1)
+                        rx_bytes[0] = ring_out_data;
+                    previous_frame = (ring_out_frame === 1'b1);
+                end
+            end
+        join
+    endtask
+
     // One frame to this lane's node; returns the status byte, or 0 when nothing came back.
     task automatic node_frame(int count, output logic [7:0] status);
         ring_frame(count);
@@ -852,6 +904,516 @@ module fulnek_txcal_tb;
                            seen_saturated));
     endtask
 
+    // RESETS
+    localparam int CORE_RESET_CYCLES = 8;
+    localparam int RING_RESET_CYCLES = 4;
+
+    // Two configurations that differ in every bit that the registers use
+    logic [7:0] pattern_low [7] = '{8'd5, 8'd5, 8'd5, 8'd5, 8'd5, 8'h55, 8'h55};
+    logic [7:0] pattern_high [7] = '{8'd10, 8'd10, 8'd10, 8'd10, 8'd10, 8'hAA, 8'hAA};
+    logic [7:0] reset_copies [7] = '{8'd4, 8'd2, 8'd8, 8'd0, 8'd0, 8'd8, 8'd8};
+
+    task automatic write_pattern(bit high, logic [7:0] expected = 8'h01);
+        for (int i = 0; i < 7; i++)
+            tx_bytes[2 + i] = high ? pattern_high[i] : pattern_low[i];
+        write_registers('h01, 7, expected);
+    endtask
+
+    // Like write_pattern, but returns the status instead of checking it
+    task automatic send_pattern(bit high, output logic [7:0] status);
+        for (int attempt = 0; attempt < 50; attempt++) begin
+            for (int i = 0; i < 7; i++)
+                tx_bytes[2 + i] = high ? pattern_high[i] : pattern_low[i];
+            write_raw('h01, 7, status);
+            if (status != 8'h08)
+                break;
+            ring_cycles(3);
+        end
+    endtask
+
+    // 0 for the reset values, 1 and 2 for the two patterns, -1 for a mixture
+    function automatic int copies_match();
+        bit low;
+        bit high;
+        bit initial_values;
+        low = 1'b1;
+        high = 1'b1;
+        initial_values = 1'b1;
+        for (int i = 0; i < 7; i++) begin
+            low &= (register_value['h12 + i] == pattern_low[i]);
+            high &= (register_value['h12 + i] == pattern_high[i]);
+            initial_values &= (register_value['h12 + i] == reset_copies[i]);
+        end
+        return initial_values ? 0 : (low ? 1 : (high ? 2 : -1));
+    endfunction
+
+    task automatic wait_copies(int wanted, realtime limit_ns, string what);
+        realtime deadline;
+        deadline = $realtime + limit_ns;
+        read_checked('h12, 7);
+        while (copies_match() != wanted && $realtime < deadline) begin
+            ring_cycles(10);
+            read_checked('h12, 7);
+        end
+        if (copies_match() != wanted)
+            fail($sformatf("%s: CONFIG copies %h %h %h %h %h %h %h", what, register_value['h12],
+                           register_value['h13], register_value['h14], register_value['h15], register_value['h16],
+                           register_value['h17], register_value['h18]));
+    endtask
+
+    // The first shadow with CORE_READY set must already show the state after the reset.
+    task automatic check_after_core_reset(string what);
+        wait_core_ready();
+        read_checked('h10, 24);
+        if (register_value['h10] & 8'h2F)
+            fail($sformatf("%s: STATUS %h after a core reset", what, register_value['h10]));
+        if (register_value['h11] != 8'h00)
+            fail($sformatf("%s: RUNS %0d after a core reset", what, register_value['h11]));
+        if (copies_match() != 0)
+            fail($sformatf("%s: CONFIG copies not at their reset values", what));
+        if (register_word('h20, 8) !== {8{8'h80}})
+            fail($sformatf("%s: codes %h after a core reset", what, register_word('h20, 8)));
+    endtask
+
+    task automatic wait_word_cycles(int count);
+        repeat (count) @(posedge clk_word);
+        #0.1;
+    endtask
+
+    task automatic test_core_reset();
+        logic [7:0] status;
+        watchdog_ns = 1500000.0;
+        power_up();
+
+        // A completed run, so RUNS and the codes leave their reset values
+        configure(0, 0, 1, 8, 2, 8, 8);
+        lane.set_dac('{20, -20, 10, -10}, '{1000, -1000, 500, -500}, 0, 65536, 0);
+        calibrate(0, 200000.0);
+        if (!status_after[DONE] || register_value['h11] != 8'd1)
+            fail("first run did not complete");
+
+        // Core reset swept in clk_word steps across a configuration handshake
+        for (int step = 0; step < 112; step++) begin
+            send_pattern(step[0], status);
+            if (status != 8'h01)
+                fail($sformatf("step %0d: write before the reset gave %h", step, status));
+            wait_word_cycles(step);
+            core_reset(CORE_RESET_CYCLES);
+            check_after_core_reset($sformatf("handshake step %0d", step));
+            write_pattern(!step[0]);
+            wait_copies(step[0] ? 1 : 2, 3000.0, $sformatf("handshake step %0d, next write", step));
+        end
+
+        // Core reset swept across the snapshot, from a ring_clk edge
+        for (int step = 0; step < 120; step += 2) begin
+            write_pattern(step[1]);
+            wait_copies(step[1] ? 2 : 1, 3000.0, "snapshot sweep");
+            @(posedge ring_clk);
+            wait_word_cycles(step);
+            core_reset(CORE_RESET_CYCLES);
+            check_after_core_reset($sformatf("snapshot step %0d", step));
+        end
+
+        // A start taken just before a core reset must never run after it
+        for (int step = 0; step < 48; step += 3) begin
+            tx_bytes[2] = 8'h01;
+            write_raw('h00, 1, status);
+            if (status != 8'h01)
+                fail($sformatf("start before the reset gave %h", status));
+            wait_word_cycles(step);
+            core_reset(CORE_RESET_CYCLES);
+            check_after_core_reset($sformatf("start step %0d", step));
+            repeat (8) begin
+                read_status(status);
+                if (status[BUSY] || status[DONE])
+                    fail($sformatf("start step %0d: the start ran after the core reset (STATUS %h)", step, status));
+                ring_cycles(20);
+            end
+        end
+
+        // Writes while the core is held in reset are refused and never act later
+        @(posedge clk_word);
+        #0.1;
+        rst_n = 1'b0;
+        ring_cycles(4);
+        write_pattern(1'b1, 8'h04);
+        tx_bytes[2] = 8'h01;
+        write_raw('h00, 1, status);
+        if (status != 8'h04)
+            fail($sformatf("start during a core reset gave %h", status));
+        read_status(status);
+        if (status[CORE_READY])
+            fail("CORE_READY set during a core reset");
+        wait_word_cycles(20);
+        rst_n = 1'b1;
+        check_after_core_reset("writes during reset");
+        repeat (8) begin
+            read_status(status);
+            if (status[BUSY])
+                fail("a start refused during the core reset ran later");
+            ring_cycles(20);
+        end
+
+        // A strobe and a ring frame in the first cycle after the reset ends, in both strobe phases.
+        // A short frame is used, so its status byte comes before CORE_READY can rise.
+        for (int step = 0; step < 4; step++) begin
+            @(posedge clk_word);
+            #0.1;
+            rst_n = 1'b0;
+            wait_word_cycles(CORE_RESET_CYCLES - 1);
+            if ((word_cycle & 1) != (int'(lane.strobe_parity) ^ step[0]))
+                wait_word_cycles(1);
+            rst_n = 1'b1;
+            if (step[1]) begin
+                read_registers('h10, 1, status);
+                if (status != 8'h01)
+                    fail($sformatf("read in the first ring cycle after a core reset gave status %h", status));
+            end else begin
+                tx_bytes[2] = 8'd9;
+                write_raw('h01, 1, status);
+                if (status != 8'h04)
+                    fail($sformatf("write in the first ring cycle after a core reset gave status %h", status));
+            end
+            check_after_core_reset($sformatf("first cycle, step %0d", step));
+        end
+
+        // The core still calibrates after all of that
+        configure(0, 0, 1, 8, 3, 8, 8);
+        calibrate(0, 200000.0);
+        if (!status_after[DONE] || register_value['h11] != 8'd1)
+            fail("run after the core resets did not complete");
+    endtask
+
+    task automatic test_ring_reset();
+        logic [7:0] status;
+        int         previous;
+        int         copies;
+        watchdog_ns = 1500000.0;
+        power_up();
+        write_pattern(1'b0);
+        wait_copies(1, 3000.0, "first write");
+
+        // Ring reset swept in 1 ns steps across a configuration handshake
+        for (int step = 0; step < 100; step++) begin
+            previous = copies_match();
+            send_pattern(previous == 1, status);
+            if (status != 8'h01)
+                fail($sformatf("step %0d: write before the ring reset gave %h", step, status));
+            #(step * 1.0);
+            ring_rst_n = 1'b0;
+            repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+            #0.3;
+            ring_rst_n = 1'b1;
+            ring_cycles(100);
+            read_checked('h12, 7);
+            copies = copies_match();
+            if (copies != 1 && copies != 2)
+                fail($sformatf("step %0d: torn configuration after a ring reset", step));
+            ring_cycles(100);
+            read_checked('h12, 7);
+            if (copies_match() != copies)
+                fail($sformatf("step %0d: configuration changed after a ring reset", step));
+        end
+
+        // Ring resets during a run, swept across the snapshot
+        configure(4, 0, 1, 8, 1, 8, 8);
+        lane.set_dac('{20, -20, 10, -10}, '{1000, -1000, 500, -500}, 0, 65536, 0);
+        read_checked('h20, 8);
+        codes_before = register_word('h20, 8);
+        write_register('h00, 8'h01);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+        for (int step = 0; step < 120; step += 3) begin
+            @(posedge ring_clk);
+            #(step * 1.0);
+            ring_rst_n = 1'b0;
+            repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+            #0.3;
+            ring_rst_n = 1'b1;
+            ring_cycles(30);
+            read_checked('h10, 9);
+            if (!register_value['h10][BUSY] && !register_value['h10][DONE])
+                fail($sformatf("snapshot step %0d: STATUS %h during a run", step, register_value['h10]));
+            if (register_value['h12] != 8'd4 || register_value['h15] != 8'd1)
+                fail($sformatf("snapshot step %0d: CONFIG copies %h %h during a run", step, register_value['h12],
+                               register_value['h15]));
+        end
+        wait_status_bit(BUSY, 1'b0, 200000.0, "run did not end");
+        read_checked('h10, 24);
+        if (!register_value['h10][DONE] || register_value['h11] != 8'd1)
+            fail($sformatf("run under ring resets: STATUS %h RUNS %0d", register_value['h10], register_value['h11]));
+        codes_after = register_word('h20, 8);
+        check_trim_ports();
+
+        // Frames in the first ring_clk cycle after a ring reset: answered whole or dropped whole
+        for (int kind = 0; kind < 2; kind++) begin
+            read_checked('h12, 7);
+            previous = copies_match();
+            ring_reset(RING_RESET_CYCLES);
+            tx_bytes[0] = 8'h00;
+            if (kind == 0) begin
+                tx_bytes[1] = 8'h10;
+                tx_bytes[2] = 8'h00;
+                tx_bytes[3] = 8'h00;
+            end else begin
+                tx_bytes[1] = 8'h81;
+                for (int i = 0; i < 7; i++)
+                    tx_bytes[2 + i] = (previous == 1) ? pattern_high[i] : pattern_low[i];
+                tx_bytes[9] = 8'h00;
+            end
+            // The frame starts at the edge where the node first sees ring_rst_n high.
+            ring_frame(kind == 0 ? 4 : 10);
+            if (rx_count != 0 && rx_count != (kind == 0 ? 4 : 10))
+                fail($sformatf("frame in the first cycle after a ring reset came back cut to %0d bytes", rx_count));
+            ring_cycles(100);
+            read_checked('h12, 7);
+            if (kind == 1) begin
+                if (rx_count == 10 && rx_bytes[9] == 8'h01 && copies_match() == previous)
+                    fail("write answered done in the first cycle after a ring reset but not taken");
+                if ((rx_count == 0 || rx_bytes[9] != 8'h01) && copies_match() != previous)
+                    fail("write dropped in the first cycle after a ring reset but taken");
+            end else if (rx_count == 4 && (rx_bytes[3] != 8'h01 || rx_bytes[0] != 8'hFF))
+                fail($sformatf("read in the first cycle after a ring reset: hop %h status %h", rx_bytes[0],
+                               rx_bytes[3]));
+        end
+    endtask
+
+    task automatic test_both_resets();
+        logic [7:0] status;
+        int         updates;
+        watchdog_ns = 1500000.0;
+        load_case("workload");
+
+        // From the random start, both resets together and no strobe yet
+        rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        lane.strobe_on = 1'b0;
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+        rst_n = 1'b1;
+        ring_cycles(6);
+        write_pattern(1'b1, 8'h04);
+        tx_bytes[2] = 8'h01;
+        write_raw('h00, 1, status);
+        if (status != 8'h04)
+            fail($sformatf("start before the first strobe gave %h", status));
+        repeat (10) begin
+            read_status(status);
+            if (status[CORE_READY])
+                fail("CORE_READY set before the first strobe");
+            ring_cycles(30);
+        end
+        if (ofs_code !== 11'd0)
+            fail($sformatf("ofs_code %h before the first strobe", ofs_code));
+        if (monitor.updates_since_reset != 0)
+            fail("trim_update before the first strobe");
+        strobes_on();
+        check_after_core_reset("first strobe");
+
+        // A core reset that starts between three ring cycles before a write's status byte and one
+        // cycle after it leaves the core no clock to take the write, and CORE_READY cannot return
+        // before that byte. The write is refused, or answered done and then withdrawn with
+        // WRITE_LOST, reported once.
+        begin
+            bit         withdrawn;
+            logic [7:0] answer;
+            withdrawn = 1'b0;
+            for (int lead = -1; lead <= 3; lead++) begin
+                fork
+                    send_pattern(lead[0], answer);
+                    begin
+                        repeat (10 - lead) @(posedge ring_clk);
+                        #2;
+                        rst_n = 1'b0;
+                        wait_word_cycles(CORE_RESET_CYCLES);
+                        rst_n = 1'b1;
+                    end
+                join
+                read_status(status);
+                if (answer == 8'h01) begin
+                    withdrawn = 1'b1;
+                    if (!status[WRITE_LOST])
+                        fail($sformatf("write taken %0d ring cycles after a core reset began: no WRITE_LOST", lead + 1));
+                    read_status(status);
+                    if (status[WRITE_LOST])
+                        fail("WRITE_LOST still set after STATUS was read");
+                end else if (answer != 8'h04)
+                    fail($sformatf("write cut by a core reset gave status %h", answer));
+                check_after_core_reset("write cut by a core reset");
+            end
+            if (!withdrawn)
+                fail("no write was taken and then withdrawn by a core reset, so WRITE_LOST went untested");
+        end
+
+        // A slipped strobe sets STROBE_PHASE, which only a core reset clears
+        phase_check = 1'b0;
+        @(negedge clk_word);
+        lane.strobe_on = 1'b0;
+        @(negedge clk_word);
+        lane.strobe_parity = !lane.strobe_parity;
+        lane.strobe_on = 1'b1;
+        wait_status_bit(STROBE_PHASE, 1'b1, 3000.0, "STROBE_PHASE not set by a slipped strobe");
+        ring_reset(RING_RESET_CYCLES);
+        ring_cycles(6);
+        read_status(status);
+        if (!status[STROBE_PHASE])
+            fail("STROBE_PHASE cleared by a ring reset");
+        @(posedge clk_word);
+        #0.1;
+        rst_n = 1'b0;
+        phase_check = 1'b1;
+        wait_word_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+        check_after_core_reset("strobe slip");
+        read_status(status);
+        if (status[STROBE_PHASE])
+            fail("STROBE_PHASE still set after a core reset");
+
+        // Both resets together in the middle of a run
+        configure_from_case();
+        dac_from_case(0);
+        write_register('h00, 8'h01);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+        #20000.0;
+        @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b0;
+        rst_n = 1'b0;
+        wait_word_cycles(CORE_RESET_CYCLES);
+        rst_n = 1'b1;
+        repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+        #1;
+        ring_rst_n = 1'b1;
+        ring_cycles(6);
+        check_after_core_reset("both resets in a run");
+        updates = monitor.updates_since_reset;
+
+        // Then the first workload run again, which must match the model exactly
+        configure_from_case();
+        calibrate(0, 400000.0);
+        check_run(0);
+        if (monitor.updates_since_reset != updates + 1)
+            fail("run after both resets did not update the trim codes once");
+    endtask
+
+    // RING PROTOCOL
+    task automatic test_ring();
+        logic [7:0] status;
+        int         length;
+        int         updates;
+        watchdog_ns = 1000000.0;
+        power_up();
+
+        // Frames for other nodes pass with the hop decremented and nothing else changed
+        for (int i = 0; i < 12; i++) begin
+            length = 1 + (i % 9);
+            tx_bytes[0] = (i % 3 == 0) ? 8'hFF : 8'(1 + $urandom % 254);
+            for (int j = 1; j < length; j++)
+                tx_bytes[j] = 8'($urandom);
+            ring_frame(length);
+            if (rx_count != length)
+                fail($sformatf("frame for hop %h: %0d bytes sent, %0d came back", tx_bytes[0], length, rx_count));
+            else begin
+                if (rx_bytes[0] != tx_bytes[0] - 8'd1)
+                    fail($sformatf("hop %h forwarded as %h", tx_bytes[0], rx_bytes[0]));
+                for (int j = 1; j < length; j++)
+                    if (rx_bytes[j] != tx_bytes[j])
+                        fail($sformatf("frame for hop %h: byte %0d changed", tx_bytes[0], j));
+            end
+        end
+
+        // Frames of one and two bytes are ignored
+        write_pattern(1'b0);
+        wait_copies(1, 3000.0, "first write");
+        tx_bytes[0] = 8'h00;
+        ring_frame(1);
+        tx_bytes[0] = 8'h00;
+        tx_bytes[1] = 8'h81;
+        ring_frame(2);
+        if (rx_count != 2 || rx_bytes[0] != 8'hFF || rx_bytes[1] != 8'h81)
+            fail("two-byte frame not forwarded as it came");
+        ring_cycles(100);
+        wait_copies(1, 0.0, "short frames");
+
+        // Registers outside the map
+        tx_bytes[2] = 8'd7;
+        write_registers('h0A, 1, 8'h10);
+        for (int i = 0; i < 4; i++)
+            tx_bytes[2 + i] = 8'h33;
+        write_registers('h07, 4, 8'h10);
+        tx_bytes[2] = 8'd1;
+        write_registers('h60, 1, 8'h10);
+        ring_cycles(100);
+        wait_copies(1, 0.0, "writes outside the map");
+        read_checked('h43, 13);
+        read_checked('h0A, 6);
+        read_checked('h00, 1);
+        for (int address = 'h43; address <= 'h4F; address++)
+            if (register_value[address] != 8'h00)
+                fail($sformatf("unused address %h reads %h", address, register_value[address]));
+        for (int address = 'h0A; address <= 'h0F; address++)
+            if (register_value[address] != 8'h00)
+                fail($sformatf("unused address %h reads %h", address, register_value[address]));
+        if (register_value['h00] != 8'h00)
+            fail("CONTROL does not read as 0");
+        read_registers('h4F, 2, status);
+        if (status != 8'h10)
+            fail($sformatf("read across 0x4F gave status %h", status));
+        read_registers('h7E, 1, status);
+        if (status != 8'h10)
+            fail($sformatf("read of 0x7E gave status %h", status));
+
+        // A write while the previous transfer is in flight is refused whole
+        begin
+            logic [7:0] first [8];
+            logic [7:0] second [8];
+            logic [7:0] first_status;
+            logic [7:0] second_status;
+            for (int i = 0; i < 7; i++) begin
+                first[i] = pattern_high[i];
+                second[i] = pattern_low[i];
+            end
+            write_pair('h01, 7, first, second, first_status, second_status);
+            if (first_status != 8'h01 || second_status != 8'h08)
+                fail($sformatf("writes back to back gave status %h and %h, expected 01 and 08", first_status,
+                               second_status));
+        end
+        wait_copies(2, 3000.0, "write during a transfer");
+        ring_cycles(100);
+        wait_copies(2, 0.0, "write during a transfer, later");
+
+        // While a run is busy, configuration and start are refused; abort is taken
+        configure(4, 0, 1, 8, 1, 8, 8);
+        updates = monitor.updates_since_reset;
+        read_checked('h20, 8);
+        codes_before = register_word('h20, 8);
+        lane.arm();
+        write_register('h00, 8'h01);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+        for (int address = 1; address <= 9; address++) begin
+            tx_bytes[2] = 8'd1;
+            write_registers(address, 1, 8'h02);
+        end
+        write_register('h00, 8'h01, 8'h02);
+        read_checked('h12, 7);
+        check_configuration_copies();
+        write_register('h00, 8'h02);
+        wait_status_bit(BUSY, 1'b0, 200000.0, "aborted run did not end");
+        read_checked('h10, 24);
+        if (!register_value['h10][ABORTED] || register_value['h10][DONE])
+            fail($sformatf("STATUS %h after an abort", register_value['h10]));
+        if (register_word('h20, 8) !== codes_before || monitor.updates_since_reset != updates)
+            fail("an aborted run changed the trim codes");
+
+        // A new start clears ABORTED and completes
+        lane.set_dac('{20, -20, 10, -10}, '{1000, -1000, 500, -500}, 0, 65536, 0);
+        calibrate(0, 200000.0);
+        if (!status_after[DONE] || status_after[ABORTED] || register_value['h11] != 8'd1)
+            fail($sformatf("run after an abort: STATUS %h RUNS %0d", status_after, register_value['h11]));
+        codes_after = register_word('h20, 8);
+        check_trim_ports();
+    endtask
+
     // RUN SELECTION
     initial begin
         if (!$value$plusargs("test=%s", test_name))
@@ -864,6 +1426,10 @@ module fulnek_txcal_tb;
             "rows":        test_rows();
             "deep":        test_deep();
             "saturate":    test_saturate();
+            "core_reset":  test_core_reset();
+            "ring_reset":  test_ring_reset();
+            "both_resets": test_both_resets();
+            "ring":        test_ring();
             default:       fail({"unknown run ", test_name});
         endcase
         finish_run();

@@ -73,7 +73,7 @@ module port_monitor (
             errors++;
         end
         if (reset_low_cycles > 3) begin
-            $display("BENCH ERROR monitor: trim_clk rose at %0t while the core reset was held", $realtime);
+            $display("BENCH ERROR monitor: trim_clk rose at %0t with the core reset held for %0d cycles", $realtime, reset_low_cycles);
             errors++;
         end
         interval = word_cycle - last_rise_edge;
