@@ -24,9 +24,9 @@ module sweep_control (
     localparam DRAIN = 2'd2;
     localparam DONE  = 2'd3;
 
-    // Samples still in the correlator and accumulator when the last one is
-    // taken. pass_done waits for them, so the transform never reads a row
-    // that is being written.
+    // The last sample taken is written to its bank within four clk_acc
+    // cycles. pass_done waits that long, so the transform never reads a row
+    // that is still being written.
     localparam DRAIN_CYCLES = 3'd4;
 
     reg [1:0]  state;
