@@ -18,6 +18,7 @@ module jacobian_unit (
 );
 
     integer p;
+    integer column_phase;
 
     // PHASE WORD
     wire [1:0]  issue_phase = issue_index[1:0];
@@ -461,9 +462,9 @@ module jacobian_unit (
     end
 
     always @(posedge clk_sol) begin
-        for (p = 0; p < 4; p = p + 1) begin
-            column_delay[p] <= delay_column[p];
-            column_gain[p] <= hold_g[p];
+        for (column_phase = 0; column_phase < 4; column_phase = column_phase + 1) begin
+            column_delay[column_phase] <= delay_column[column_phase];
+            column_gain[column_phase] <= hold_g[column_phase];
         end
         column_index <= point_index;
         own_gain_real_product <= $signed(other_z_real) * $signed({1'b0, own_reciprocal});
