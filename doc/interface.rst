@@ -135,6 +135,13 @@ Ring node
   the data and status bytes of a frame for this node, are changed.
 - A write frame is taken whole, at its status byte, or not at all. Its status
   byte says which (specification, Control ring).
+- Status priority: a bad address (0x10) first; a read, or a write with no
+  data bytes, then answers done (the empty write does nothing); a write then
+  gets not ready (0x04), transfer open (0x08) or busy (0x02), in that order.
+- Addresses 0x01..0x09 read the core's copies with the values in effect
+  (DEPTH at most 16, ITERATIONS 0 read as 1, LATENCY within 4..19, DWELL at
+  most DEPTH). The core copies only the registers that an accepted frame
+  wrote.
 - The status of a write says only that the node accepted it. The core takes
   the values a few hundred nanoseconds later. CONFIG (0x12..0x18) shows the
   core's copies once the snapshot has carried them.
@@ -158,7 +165,7 @@ Requests that meet
    * - abort while a run is busy
      - taken; the run ends at the next step boundary (after the current pass,
        transform, build or solve) with ABORTED, DONE clear and no code update
-   * - abort while idle
+   * - abort while idle, or during the code update
      - taken; it has no effect
    * - start and abort in one frame
      - start is refused if busy; if idle, abort has no run to end and the
@@ -186,7 +193,11 @@ Requests that meet
      - refused with status 0x02
    * - readback write while idle
      - the row appears in READ_DATA with READ_TAG bit 7 set, within a
-       microsecond; READ_TAG bit 7 is clear until then
+       microsecond; READ_TAG bit 7 is clear until then. A space of 3, a bank
+       of 8 or more, or a store row of 64 or more completes at once with
+       data 0
+   * - readback written in the frame that starts a run
+     - the readback finishes first, then the run starts
    * - pivot below the floor
      - the run ends after that solve with PIVOT set, DONE clear and no code
        update; the estimates keep their values from before the solve
@@ -199,7 +210,8 @@ every code to 128, clears every run, status bit (STROBE_PHASE included),
 configuration copy and estimate, and leaves the ring node alone. A ring reset
 (``ring_rst_n``) clears the frame parser, the ring outputs, the crossing state
 on the ring side and WRITE_LOST; it leaves the holding registers, the core's
-configuration and any run alone. The first frame may start in the first
-ring_clk cycle after ``ring_rst_n`` has been high for two cycles (its
-synchronizer). A frame that was already running when the ring reset ended is
-forwarded but not parsed.
+configuration and any run alone. A frame may start two ring_clk cycles after
+``ring_rst_n`` rises (its synchronizer). A frame that was already running when
+the ring reset ended is dropped to its end, with the output idle, so the next
+node never takes one of its data bytes as a hop byte. Until the node has seen
+two snapshots after a ring reset, a write gets status 0x08.
