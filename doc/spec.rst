@@ -453,6 +453,48 @@ row {q[1:0], k[3:0]} of the spectrum store gets {re in bits 31..0, im in bits
 63..32}. The order is q = 0..3, then k = 0..15, then l = 0..15, then
 o = 0..31, one term per clk_acc cycle: 32,768 cycles.
 
+Sizes and margins
+-----------------
+
+- History: a sample at the pins in cycle t is registered in t + 1 and pairs
+  with the word from cycle t - L, whose window entered entry 0 in t - L + 3.
+  The entry is therefore L - 2, and L = 19 needs entries 0 to 17.
+- Flush: 32 samples are 64 clk_word cycles, against at most 19 cycles of L,
+  18 history entries and the capture and correlator stages.
+- Bins: at most 2^16 products of at most 511 x 3 = 1533, which is below
+  2^27, so a signed 32-bit bin never overflows.
+- Transform accumulators: a 32-bit bin times a 16-bit twiddle, summed over 512
+  terms, needs 32 + 16 + 9 = 57 bits.
+- Spectrum: after the shift by 15 + DEPTH, |Y| is at most 1533 x 512, about
+  2^20, well inside the stored 32 bits.
+- Normal-equation build: 64 ceil(44 / C) + C + 22 clk_sol cycles, 1,432 for
+  two lanes, so the build's cycle count times the lane count is 2,864 against
+  the specification's 3,000.
+
+Cycle counts
+------------
+
+A run at DEPTH 5 and ITERATIONS 2 takes, in clk_sol cycles (4 clk_word
+cycles each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clk_sol cycles
+   * - four passes, (32 + 32 x 32) strobes each, one strobe per 2 clk_word
+     - 2,112
+   * - transform, 32,775 clk_acc cycles
+     - 16,388
+   * - two builds of 1,432 and two solves of 316
+     - 3,496
+   * - code update
+     - about 10
+   * - total, about 78 us
+     - about 22,000
+
+An iteration (build and solve) is 1,748 clk_sol cycles with two lanes.
+
 Run sequence
 ------------
 
