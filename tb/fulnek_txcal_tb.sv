@@ -157,6 +157,8 @@ module fulnek_txcal_tb;
             $display("BENCH FAIL");
         end
         $finish;
+        // $finish takes effect at the end of this time step, so hold the caller here.
+        #1;
     endtask
 
     // Ends a run that stops making progress.

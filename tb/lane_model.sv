@@ -16,6 +16,9 @@ module lane_model (
     output int           errors
 );
 
+    int error_count = 0;
+    assign errors = error_count;
+
     localparam logic [127:0] SCRAMBLE = 128'h3C85BFB6A1CEA8BE0A3E06C1813E5B96;
 
     // SETTINGS FROM THE RUNS
@@ -46,7 +49,6 @@ module lane_model (
 
     // PULSE TABLE
     logic [15:0] pulse [0:4095];
-    bit          pulse_loaded = 1'b0;
 
     initial begin
         int handle;
@@ -55,11 +57,10 @@ module lane_model (
         handle = $fopen("tests/cases/dac_pulse.hex", "r");
         if (handle == 0) begin
             $display("BENCH ERROR lane: tests/cases/dac_pulse.hex cannot be read");
-            errors = errors + 1;
+            error_count++;
         end else begin
             $fclose(handle);
             $readmemh("tests/cases/dac_pulse.hex", pulse);
-            pulse_loaded = 1'b1;
         end
     end
 
@@ -76,9 +77,10 @@ module lane_model (
     logic [127:0] word_history [32];
     logic [10:0]  ofs_history [32];
     logic [31:0]  fine_masks [64];
+    int           cached_index = -1;
+    logic [127:0] cached_word = SCRAMBLE;
 
     initial begin
-        errors = 0;
         tap_data = '0;
         smp_data = '0;
         smp_tag = '0;
@@ -183,7 +185,7 @@ module lane_model (
             gain_total = 65536 + gain_error[phase] + 128 * (longint'(gain_code[phase]) - 128);
             x = 256 * m + 8 * fine + sampler_delay - delay_total;
             if (x >= 0 && x < 4096)
-                sum += level(code) * gain_total * longint'($signed(pulse[12'(x)]));
+                sum += level(code) * gain_total * longint'($signed(pulse[x[11:0]]));
         end
         scaled = sum * sampler_gain;
         result = ((scaled + (64'sd1 <<< 39)) >>> 40) + sampler_offset;
@@ -196,9 +198,6 @@ module lane_model (
 
     // CYCLE BY CYCLE
     // Inputs change at the falling edge, half a cycle before the design samples them.
-    int           cached_index = -1;
-    logic [127:0] cached_word = SCRAMBLE;
-
     always @(negedge clk_word) begin
         int           cycle;
         int           offset;
@@ -222,7 +221,7 @@ module lane_model (
                 sweep_parity = change_parity;
             else if (change_parity != sweep_parity) begin
                 $display("BENCH ERROR lane: ofs_code changed in cycle %0d, off the sweep's parity", cycle);
-                errors++;
+                error_count++;
             end
             if (ofs_now[10:5] !== ofs_previous[10:5]) begin
                 close_pass();
@@ -243,7 +242,7 @@ module lane_model (
                 if (ofs_now[4:0] !== 5'(expected_fine)) begin
                     $display("BENCH ERROR lane: fine offset %0d in cycle %0d of the pass, expected %0d",
                              ofs_now[4:0], offset, expected_fine);
-                    errors++;
+                    error_count++;
                 end
             end
         end

@@ -22,9 +22,10 @@ module port_monitor (
     output int          errors
 );
 
-    localparam int RING_DELAY = 3;           // mid-cycle samples from ring_in to ring_out
+    int error_count = 0;
+    assign errors = error_count;
 
-    initial errors = 0;
+    localparam int RING_DELAY = 3;           // mid-cycle samples from ring_in to ring_out
 
     // CORE RESET WINDOW
     int  reset_low_cycles = 0;
@@ -66,15 +67,26 @@ module port_monitor (
     realtime last_trim_rise_time = -1.0;
     bit      update_at_last_rise = 1'b0;
 
-    always @(posedge trim_clk) begin
+    // Only clean 0-1 and 1-0 transitions are judged; a start from X is not an edge here.
+    logic trim_clk_previous = 1'b0;
+
+    always @(trim_clk) begin
+        if (trim_clk === 1'b1 && trim_clk_previous === 1'b0)
+            trim_clk_rose();
+        else if (trim_clk === 1'b0 && trim_clk_previous === 1'b1)
+            trim_clk_fell();
+        trim_clk_previous = trim_clk;
+    end
+
+    function automatic void trim_clk_rose();
         int interval;
         if (clk_word !== 1'b1 || word_rise_time != $realtime) begin
             $display("BENCH ERROR monitor: trim_clk rose at %0t without a clk_word rising edge", $realtime);
-            errors++;
+            error_count++;
         end
         if (reset_low_cycles > 3) begin
             $display("BENCH ERROR monitor: trim_clk rose at %0t with the core reset held for %0d cycles", $realtime, reset_low_cycles);
-            errors++;
+            error_count++;
         end
         interval = word_cycle - last_rise_edge;
         if (released && last_rise_edge >= release_cycle) begin
@@ -82,18 +94,18 @@ module port_monitor (
                 if (interval != 4) begin
                     $display("BENCH ERROR monitor: trim_clk rising edges %0d clk_word cycles apart at %0t, expected 4",
                              interval, $realtime);
-                    errors++;
+                    error_count++;
                 end
             end else if (interval == 5) begin
                 long_intervals++;
                 if (long_intervals > 1) begin
                     $display("BENCH ERROR monitor: the divider held more than once after a reset (%0t)", $realtime);
-                    errors++;
+                    error_count++;
                 end
             end else if (interval != 4) begin
                 $display("BENCH ERROR monitor: trim_clk rising edges %0d cycles apart during alignment at %0t",
                          interval, $realtime);
-                errors++;
+                error_count++;
             end
         end
         if (!released)
@@ -104,7 +116,7 @@ module port_monitor (
             if (((word_cycle - 1 - last_strobe_cycle) & 1) != 0) begin
                 $display("BENCH ERROR monitor: trim_clk rose at %0t on a cycle without a strobe, wrong divider phase",
                          $realtime);
-                errors++;
+                error_count++;
             end
         end
 
@@ -113,18 +125,19 @@ module port_monitor (
         last_trim_rise_time = $realtime;
         trim_rises++;
         check_update_edge();
-    end
+    endfunction
 
-    always @(negedge trim_clk) begin
+    function automatic void trim_clk_fell();
         if (clk_word !== 1'b0 || word_fall_time != $realtime || word_falls != rise_fall_index + 1) begin
             $display("BENCH ERROR monitor: trim_clk fell at %0t, not at the clk_word falling edge after its rise",
                      $realtime);
-            errors++;
+            error_count++;
         end
-    end
+    endfunction
 
     // TRIM CODES AND TRIM_UPDATE
     bit         change_pending = 1'b0;
+    bit         first_edge_pending = 1'b1;
     bit         reset_window = 1'b1;      // from a core reset to its trim_update
     int         updates_since_reset = 0;
     logic [63:0] first_update_codes = '0;
@@ -133,14 +146,24 @@ module port_monitor (
     always @(negedge rst_n) begin
         reset_window = 1'b1;
         updates_since_reset = 0;
+        first_edge_pending = 1'b1;
     end
 
     function automatic void check_update_edge();
+        // Nothing is judged while the core reset is held, nor at the first trim_clk edge after it:
+        // clk_sol is stopped during the reset, so that edge is where the reset first acts on the trim
+        // registers, and the DAC still sees their old values there.
+        if (rst_n !== 1'b1 || first_edge_pending) begin
+            first_edge_pending = (rst_n !== 1'b1);
+            update_at_last_rise = 1'b0;
+            change_pending = 1'b0;
+            return;
+        end
         // trim_update as the DAC sees it at this edge, before the edge's own update
         if (trim_update === 1'b1) begin
             if (update_at_last_rise) begin
                 $display("BENCH ERROR monitor: trim_update high at two trim_clk edges in a row (%0t)", $realtime);
-                errors++;
+                error_count++;
             end
             updates_since_reset++;
             last_update_codes = {trim_gain, trim_delay};
@@ -149,27 +172,27 @@ module port_monitor (
             if (reset_window && {trim_gain, trim_delay} !== {8{8'h80}} ) begin
                 $display("BENCH ERROR monitor: first trim_update after a core reset carried %h, not codes 128",
                          {trim_gain, trim_delay});
-                errors++;
+                error_count++;
             end
             reset_window = 1'b0;
             change_pending = 1'b0;
         end else if (change_pending) begin
             $display("BENCH ERROR monitor: trim codes changed without trim_update (%0t)", $realtime);
-            errors++;
+            error_count++;
             change_pending = 1'b0;
         end
         update_at_last_rise = (trim_update === 1'b1);
     endfunction
 
     always @(trim_delay or trim_gain or trim_update) begin
-        if ($realtime > 0 && $realtime != last_trim_rise_time) begin
+        if ($realtime > 0 && $realtime != last_trim_rise_time && rst_n === 1'b1) begin
             $display("BENCH ERROR monitor: trim outputs changed at %0t, not at a trim_clk rising edge", $realtime);
-            errors++;
+            error_count++;
         end
     end
 
     always @(trim_delay or trim_gain) begin
-        if (!reset_window)
+        if (!reset_window && rst_n === 1'b1)
             change_pending = 1'b1;
     end
 
@@ -235,14 +258,14 @@ module port_monitor (
         if (ring_out_frame !== framed) begin
             $display("BENCH ERROR monitor: ring_out_frame is %b, ring_in_frame was %b two cycles after capture (%0t)",
                      ring_out_frame, framed, $realtime);
-            errors++;
+            error_count++;
             return;
         end
         if (!framed) begin
             frame_valid = 1'b0;
             if (ring_out_data !== 8'h00) begin
                 $display("BENCH ERROR monitor: idle ring byte forwarded as %h, not 00 (%0t)", ring_out_data, $realtime);
-                errors++;
+                error_count++;
             end
             return;
         end
@@ -251,22 +274,22 @@ module port_monitor (
             expected = data - 8'd1;
             if (ring_out_data !== expected) begin
                 $display("BENCH ERROR monitor: hop %h forwarded as %h (%0t)", data, ring_out_data, $realtime);
-                errors++;
+                error_count++;
             end
         end else if (frame_hop != 8'h00 || frame_index == 1) begin
             if (ring_out_data !== data) begin
                 $display("BENCH ERROR monitor: ring byte %0d changed from %h to %h (%0t)",
                          frame_index, data, ring_out_data, $realtime);
-                errors++;
+                error_count++;
             end
         end else if (last) begin
             if (!(ring_out_data inside {8'h01, 8'h02, 8'h04, 8'h08, 8'h10})) begin
                 $display("BENCH ERROR monitor: frame status %h is not a defined value (%0t)", ring_out_data, $realtime);
-                errors++;
+                error_count++;
             end
         end else if (frame_command[7] && ring_out_data !== data) begin
             $display("BENCH ERROR monitor: write data byte changed from %h to %h (%0t)", data, ring_out_data, $realtime);
-            errors++;
+            error_count++;
         end
     endfunction
 
