@@ -853,6 +853,59 @@ module fulnek_txcal_tb;
         require_setup(0, 5, 2, 8, 1, 8, 8);
         run_case(200000.0);
         compare_bank_sample(4);
+
+        // Samples to one row two apart: DWELL 1 with every seventh strobe missing
+        lane.constant_words = 1'b1;
+        lane.check_sweep = 1'b0;
+        lane.gap_period = 7;
+        configure(2, 1, 1, 8, 2, 8, 8);
+        calibrate(1, 200000.0);
+        if (!status_after[ABORTED])
+            fail("pass with missing strobes was not aborted after pass 0");
+        check_constant_rows(0, 2);
+    endtask
+
+    // With every tap word equal, each sample of a row has one value s, so each bin is n x s x level
+    // for the row's sample count n. Strobes are dropped on purpose, so n may differ by one between
+    // rows, but it must be common to the sixteen lags and the counts of a pass must add up.
+    task automatic check_constant_rows(int phase, int depth);
+        logic [127:0] word;
+        logic [63:0]  rows [8];
+        longint       total;
+        word = lane.SCRAMBLE;
+        total = 0;
+        for (int fine = 0; fine < 32; fine++) begin
+            int     slot;
+            longint sample;
+            longint count;
+            slot = 4 * slot_base_set + phase;
+            sample = longint'($signed(lane.sample_of(word, word, word, slot, fine)));
+            for (int bank = 0; bank < 8; bank++)
+                readback(0, bank, (phase << 5) | fine, rows[bank]);
+            count = -1;
+            for (int lag = 0; lag < 16; lag++) begin
+                longint bin;
+                longint weight;
+                int     symbol;
+                bin = longint'($signed(rows[lag / 2][32 * (lag % 2) +: 32]));
+                symbol = (slot - lag) & 63;
+                weight = sample * lane.level(word[2 * symbol +: 2]);
+                if (weight == 0) begin
+                    if (bin != 0)
+                        fail($sformatf("row {%0d, %0d} lag %0d: %0d where the sample is 0", phase, fine, lag, bin));
+                end else if (count < 0) begin
+                    count = bin / weight;
+                    if (count * weight != bin || count < (1 << depth) - 1 || count > (1 << depth) + 1)
+                        fail($sformatf("row {%0d, %0d} lag %0d: bin %0d is not about %0d samples of %0d", phase,
+                                       fine, lag, bin, 1 << depth, weight));
+                end else if (bin != count * weight)
+                    fail($sformatf("row {%0d, %0d} lag %0d: bin %0d, expected %0d x %0d", phase, fine, lag, bin,
+                                   count, weight));
+            end
+            total += (count < 0) ? (longint'(1) << depth) : count;
+        end
+        if (total != 32 * (longint'(1) << depth))
+            fail($sformatf("phase %0d rows hold %0d samples, expected %0d", phase, total, 32 << depth));
     endtask
 
     task automatic test_deep();
@@ -1146,7 +1199,9 @@ module fulnek_txcal_tb;
         codes_after = register_word('h20, 8);
         check_trim_ports();
 
-        // Frames in the first ring_clk cycle after a ring reset: answered whole or dropped whole
+        // A frame that starts in the first ring_clk cycle after a ring reset is still running when
+        // the synchronized reset ends, so it is dropped to its end with the output idle. One that
+        // starts two cycles after the reset is answered.
         for (int kind = 0; kind < 2; kind++) begin
             read_checked('h12, 7);
             previous = copies_match();
@@ -1162,21 +1217,19 @@ module fulnek_txcal_tb;
                     tx_bytes[2 + i] = (previous == 1) ? pattern_high[i] : pattern_low[i];
                 tx_bytes[9] = 8'h00;
             end
-            // The frame starts at the edge where the node first sees ring_rst_n high.
             ring_frame(kind == 0 ? 4 : 10);
-            if (rx_count != 0 && rx_count != (kind == 0 ? 4 : 10))
-                fail($sformatf("frame in the first cycle after a ring reset came back cut to %0d bytes", rx_count));
+            if (rx_count != 0)
+                fail($sformatf("frame in the first cycle after a ring reset came back with %0d bytes", rx_count));
             ring_cycles(100);
             read_checked('h12, 7);
-            if (kind == 1) begin
-                if (rx_count == 10 && rx_bytes[9] == 8'h01 && copies_match() == previous)
-                    fail("write answered done in the first cycle after a ring reset but not taken");
-                if ((rx_count == 0 || rx_bytes[9] != 8'h01) && copies_match() != previous)
-                    fail("write dropped in the first cycle after a ring reset but taken");
-            end else if (rx_count == 4 && (rx_bytes[3] != 8'h01 || rx_bytes[0] != 8'hFF))
-                fail($sformatf("read in the first cycle after a ring reset: hop %h status %h", rx_bytes[0],
-                               rx_bytes[3]));
+            if (copies_match() != previous)
+                fail("write in the first cycle after a ring reset was taken");
         end
+        ring_reset(RING_RESET_CYCLES);
+        ring_cycles(1);
+        read_registers('h10, 1, status);
+        if (status != 8'h01)
+            fail($sformatf("read two cycles after a ring reset gave status %h", status));
     endtask
 
     task automatic test_both_resets();

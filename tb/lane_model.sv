@@ -28,6 +28,10 @@ module lane_model (
     bit     strobe_on = 1'b0;
     bit     strobe_parity = 1'b0;
     bit     armed = 1'b0;                  // track passes and check the sweep
+    bit     check_sweep = 1'b1;
+    bit     constant_words = 1'b0;         // every tap word is the scramble word
+    int     gap_period = 0;                // drop every gap_period-th strobe
+    int     strobe_slots = 0;
     longint delay_error [4] = '{0, 0, 0, 0};
     longint gain_error [4] = '{0, 0, 0, 0};
     longint sampler_delay = 0;
@@ -217,9 +221,9 @@ module lane_model (
         if (armed && ofs_now !== ofs_previous) begin
             int change_parity;
             change_parity = (cycle - int'(strobe_parity)) & 1;
-            if (sweep_parity < 0)
+            if (check_sweep && sweep_parity < 0)
                 sweep_parity = change_parity;
-            else if (change_parity != sweep_parity) begin
+            else if (check_sweep && change_parity != sweep_parity) begin
                 $display("BENCH ERROR lane: ofs_code changed in cycle %0d, off the sweep's parity", cycle);
                 error_count++;
             end
@@ -234,7 +238,7 @@ module lane_model (
                 pass_last_step = cycle;
             end
         end
-        if (armed && pass_open) begin
+        if (armed && check_sweep && pass_open) begin
             offset = cycle - pass_start;
             if (offset < 64 * (1 + (1 << depth_exp))) begin
                 int expected_fine;
@@ -254,8 +258,10 @@ module lane_model (
         else
             offset = cycle;
         index = ((offset + 1 - parity_e) >>> 1) % (32 << depth_exp);
+        if (constant_words)
+            index = -1;
         if (index != cached_index) begin
-            cached_word = word_of(index);
+            cached_word = constant_words ? SCRAMBLE : word_of(index);
             cached_index = index;
         end
         word = cached_word;
@@ -263,7 +269,10 @@ module lane_model (
         tap_data = word;
 
         // Strobe and sample
-        if (strobe_on && (cycle & 1) == int'(strobe_parity)) begin
+        if (strobe_on && (cycle & 1) == int'(strobe_parity))
+            strobe_slots++;
+        if (strobe_on && (cycle & 1) == int'(strobe_parity)
+            && !(gap_period > 0 && strobe_slots % gap_period == 0)) begin
             logic [10:0] requested;
             requested = ofs_history[(cycle - latency) & 31];
             smp_strobe = 1'b1;
