@@ -61,5 +61,6 @@ report_checks -path_count 20 > $out_dir/paths.txt
 report_estimate > $out_dir/estimate.txt
 
 write_netlist -flat -paths $out_dir/$top.v
+write_netlist $out_dir/${top}_units.v
 write_hints $out_dir/hints
 write_register_record $out_dir/registers.tsv
