@@ -15,6 +15,7 @@ SIGNOFF_CONFIG := signoff/fulnek_txcal.toml
 CMAC_COUNT ?=
 SYN_DIR := $(BUILD)/syn
 SYN_NETLIST := $(SYN_DIR)/$(TOP).v
+SYN_UNITS_NETLIST := $(SYN_DIR)/$(TOP)_units.v
 
 SIM_DIR := $(BUILD)/sim
 BENCH_TOP = $(call design,bench top)
@@ -42,8 +43,10 @@ synth: $(SYN_NETLIST)
 	python3 scripts/unit_cells.py $(SYN_NETLIST) | tee $(SYN_DIR)/unit_cells.txt
 
 # EQUIVALENCE
+# The netlist with the units as modules comes from the same build as the flat
+# one and carries the names that guide the proof.
 eqcheck: $(SYN_NETLIST)
-	$(call run_equiv,synth,$(SYN_NETLIST))
+	$(call run_equiv,synth,$(SYN_UNITS_NETLIST))
 
 # The last netlist of the layout flow, written by flow/layout.mk.
 eqcheck-placed: $(PLACED_NETLIST)
