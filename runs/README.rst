@@ -46,3 +46,12 @@ timing view are estimates.
      - not run
      - 9,946.6
      - 001_trial_synthesis
+   * - 002, early constraint check
+     - placement (constraints only)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - 002_early_constraints
