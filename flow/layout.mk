@@ -18,18 +18,19 @@ PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST)
 PNR_PIN = $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
 PNR_COMMON := flow/settings.tcl flow/load.tcl
 
-# $(1) stage, $(2) script, $(3) inputs besides the script, $(4) extra environment
+# $(1) stage, $(2) script, $(3) inputs besides the script, $(4) extra environment,
+# $(5) folder of the stage's database (PNR_DIR if empty)
 define pnr_stage
-$(PNR_DIR)/$(1).hash: flow/$(2).tcl $(PNR_COMMON) $(3) FORCE
-	@mkdir -p $(PNR_DIR)
+$(or $(5),$(PNR_DIR))/$(1).hash: flow/$(2).tcl $(PNR_COMMON) $(3) FORCE
+	@mkdir -p $(or $(5),$(PNR_DIR))
 	@hash=$$$$(cat flow/$(2).tcl $(PNR_COMMON) $(3) | sha256sum | cut -c1-16); \
-	if [ -f $(PNR_DIR)/$(1).log ] && [ "$$$$(cat $$@ 2>/dev/null)" = "$$$$hash" ]; then \
+	if [ -f $(or $(5),$(PNR_DIR))/$(1).log ] && [ "$$$$(cat $$@ 2>/dev/null)" = "$$$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  rm -f $$@; start=$$$$(date +%s); \
-	  $(PNR_ENV) $(4) $(PNR_PIN) $(PNR_TOOL) -exit flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
-	    || { tail -20 $(PNR_DIR)/$(1).log; exit 1; }; \
-	  grep -E "^(floorplan|macros|scan|ir drop|core|clock|clk_|ring_clk|placed|worst slack)" $(PNR_DIR)/$(1).log; \
+	  $(PNR_ENV) $(4) $(PNR_PIN) $(PNR_TOOL) -exit flow/$(2).tcl > $(or $(5),$(PNR_DIR))/$(1).log 2>&1 \
+	    || { tail -20 $(or $(5),$(PNR_DIR))/$(1).log; exit 1; }; \
+	  grep -E "^(floorplan|macros|scan|ir drop|core|clock|clk_|ring_clk|placed|worst slack|repair|route|finish)" $(or $(5),$(PNR_DIR))/$(1).log; \
 	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s"; \
 	  echo $$$$hash > $$@; \
 	fi
@@ -84,3 +85,69 @@ check-floorplan-faults: $(PLACED_DEF)
 
 signoff-early-placed: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF)
+
+# CLOCK TREES TO GDS
+# These stages start from the placed database and keep their own in
+# LAYOUT_DIR. Timing repair runs in one session per corner, because a
+# session with both corners gives the divided clocks the slow latency up to
+# their divider gates at the fast corner as well.
+LAYOUT_DIR ?= $(BUILD)/layout
+PYTHON_EXE ?= python3
+LAYOUT_ENV = PNR_DIR=$(LAYOUT_DIR) PLACED_DB=$(PNR_DIR)/8_detail_place.odb
+
+$(eval $(call pnr_stage,4_1_cts,cts,flow/settings_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/8_detail_place.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+
+# Repair at one corner and mode a session, in this order.
+repair_env = $(LAYOUT_ENV) STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) CORNER=$(4) SDC=constraints/fulnek_txcal_$(3).sdc \
+  PARASITICS=$(or $(5),placement)
+$(eval $(call pnr_stage,4_2_repair_func_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_1_cts.hash,\
+  $(call repair_env,4_1_cts,4_2_repair_func_ss,func,SS),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,4_3_repair_func_ff,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_2_repair_func_ss.hash,\
+  $(call repair_env,4_2_repair_func_ss,4_3_repair_func_ff,func,FF),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,4_4_repair_shift_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_3_repair_func_ff.hash,\
+  $(call repair_env,4_3_repair_func_ff,4_4_repair_shift_ss,shift,SS),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,4_5_repair_shift_ff,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_4_repair_shift_ss.hash,\
+  $(call repair_env,4_4_repair_shift_ss,4_5_repair_shift_ff,shift,FF),$(LAYOUT_DIR)))
+
+$(eval $(call pnr_stage,5_1_global_route,global_route,flow/settings_route.tcl $(LAYOUT_DIR)/4_5_repair_shift_ff.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,5_2_hold_func_ff,repair,flow/settings_route.tcl $(LAYOUT_DIR)/5_1_global_route.hash,\
+  $(call repair_env,5_1_global_route,5_2_hold_func_ff,func,FF,global_routing),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,5_3_hold_shift_ff,repair,flow/settings_route.tcl $(LAYOUT_DIR)/5_2_hold_func_ff.hash,\
+  $(call repair_env,5_2_hold_func_ff,5_3_hold_shift_ff,shift,FF,global_routing),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,5_4_route,route,flow/settings_route.tcl $(LAYOUT_DIR)/5_3_hold_shift_ff.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,6_finish,finish,flow/settings_route.tcl $(LAYOUT_DIR)/5_4_route.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+
+$(LAYOUT_DIR)/reports/timing.txt: $(LAYOUT_DIR)/6_finish.hash flow/final_reports.tcl
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	@for corner in SS FF; do for mode in func shift; do \
+	  $(PNR_ENV) $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode SDC=constraints/fulnek_txcal_$$mode.sdc \
+	    $(PNR_PIN) $(PNR_TOOL) -exit flow/final_reports.tcl > $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^timing" $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log | tee -a $@; \
+	done; done
+
+# GDS
+# The kit's cell GDS is merged into the routed DEF. The register files have
+# no GDS and stay empty boxes in it.
+FINAL_DEF := $(LAYOUT_DIR)/6_final.def
+FINAL_GDS := $(LAYOUT_DIR)/6_final.gds
+ROUTED_PICTURE := doc/img/layout.png
+
+$(FINAL_DEF): $(LAYOUT_DIR)/6_finish.hash
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --top $(TOP) --out $@
+
+routed-picture: $(FINAL_GDS) flow/layout_image.py
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	$(PYTHON_EXE) flow/layout_image.py --gds $(FINAL_GDS) --platform $(PLATFORM_DIR) --out $(ROUTED_PICTURE)
+
+.PHONY: cts global-route route finish gds layout layout-reports routed-picture
+cts: $(LAYOUT_DIR)/4_5_repair_shift_ff.hash
+global-route: $(LAYOUT_DIR)/5_1_global_route.hash
+route: $(LAYOUT_DIR)/5_4_route.hash
+finish: $(LAYOUT_DIR)/6_finish.hash
+layout-reports: $(LAYOUT_DIR)/reports/timing.txt
+gds: $(FINAL_GDS)
+layout: $(FINAL_DEF) $(FINAL_GDS)

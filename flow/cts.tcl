@@ -1,0 +1,224 @@
+set input_db $::env(PLACED_DB)
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# CLOCK ROOT
+# The word mux drives the two divider gates and, through one buffer beside
+# it, the word clock's own registers. With that split the tree builder
+# balances three branches that all start at the mux, and the divider gates
+# are not pushed down behind levels of the word clock's tree.
+set word_mux [lsort -unique [lmap iterm [loads_of [[$block findBTerm clk_word] getNet]] {$iterm getInst}]]
+if {[llength $word_mux] != 1} {
+  error "clock root: [llength $word_mux] cells on clk_word"
+}
+set root_net [output_net $word_mux]
+set divider_gates {}
+set word_loads {}
+foreach iterm [loads_of $root_net] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_clock_reset* [$inst getName]]} {
+    lappend divider_gates $inst
+  } else {
+    lappend word_loads [pin_name $iterm]
+  }
+}
+if {[llength $divider_gates] != 2} {
+  error "clock root: [llength $divider_gates] divider gates on [$root_net getName]"
+}
+
+# The muxes and the gates come from synthesis in RVT. The LVT twins have
+# the same footprint and take about 40 ps off every clock's insertion delay.
+set ring_mux [lsort -unique [lmap iterm [loads_of [[$block findBTerm ring_clk] getNet]] {$iterm getInst}]]
+foreach inst [concat $word_mux $ring_mux $divider_gates] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_R$} $master _L fast]} {
+    replace_cell [$inst getName] $fast
+  }
+}
+
+set mux_x [[$word_mux getBBox] xMax]
+set mux_y [lindex [$word_mux getLocation] 1]
+insert_buffer -buffer_cell $word_root_buffer -load_pins [get_pins $word_loads] \
+  -location [list [microns [expr {$mux_x + 1000}]] [microns $mux_y]] -buffer_name word_tree_root -net_name word_tree
+puts "clock tree: root [$word_mux getName], divider gates [join [lmap gate $divider_gates {$gate getName}] {, }], [llength $word_loads] word clock loads behind $word_root_buffer"
+
+# FORWARDED CLOCK
+# trim_clk leaves on the east edge, some 120 um from the sol gate, and that
+# wire on the gate would give the whole clk_sol tree a slew of about 200 ps.
+# The port gets a buffer of its own here, which is moved onto the clk_sol
+# tree beside the port once the tree stands.
+set trim_term [$block findBTerm trim_clk]
+set sol_gate [driver_of [$trim_term getNet]]
+set port_box [[lindex [$trim_term getBPins] 0] getBBox]
+insert_buffer -buffer_cell $forward_buffer -load_pins [get_ports trim_clk] \
+  -location [list [microns [expr {[$port_box xMin] - 2000}]] [microns [$port_box yMin]]] \
+  -buffer_name trim_clk_buffer -net_name sol_root
+set forward [driver_of [$trim_term getNet]]
+
+# MACRO CLOCK PINS
+# A register file clock pin loads as much as 40 flops, and the tree builder
+# would put the macros on a tree of their own, clocked well before the
+# registers that feed them. Each macro and clock gets a buffer beside its
+# pins instead, so the tree builder balances that buffer with the registers
+# around it.
+foreach macro [find_macros [concat $bank_pattern $spectrum_pattern $normal_pattern]] {
+  set groups [dict create]
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+      dict lappend groups [[$iterm getNet] getName] $iterm
+    }
+  }
+  dict for {net iterms} $groups {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set pin_x [expr {$pin_x + $x / [llength $iterms]}]
+      set pin_y [expr {$pin_y + $y / [llength $iterms]}]
+    }
+    # On the channel side of the halo.
+    set box [$macro getBBox]
+    set side [expr {$pin_x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    set buffer_x [expr {$pin_x + $side * ($macro_halo * $dbu + 1000)}]
+    insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [lmap iterm $iterms {pin_name $iterm}]] \
+      -location [list [microns $buffer_x] [microns $pin_y]] -buffer_name macro_clock -net_name macro_clock
+  }
+}
+
+# TREE
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# PORT NET
+# The tree builder also buffers the short net from the clk_word pin to the
+# mux, which only adds two buffer delays to every clock. Those buffers are
+# taken out again.
+set port_buffers {}
+set nets [list [[$block findBTerm clk_word] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+      lappend nets [output_net $inst]
+    }
+  }
+}
+if {[llength $port_buffers] > 0} {
+  remove_buffers [get_cells $port_buffers]
+}
+puts "clock tree: [llength $port_buffers] buffers taken off the clk_word pin"
+
+# FORWARDED CLOCK ON THE TREE
+# The trim_clk buffer hangs on the clk_sol leaf nearest to it, never behind
+# a clock gate. The walk passes only the tree's buffers and inverters.
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set drives_register 0
+    foreach iterm [loads_of $net] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        lappend nets [output_net [$iterm getInst]]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        set drives_register 1
+      }
+    }
+    if {$drives_register && $net ne $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {root x y} {
+  set best {}
+  set best_distance {}
+  foreach leaf [tree_leaves $root] {
+    set driver [driver_of $leaf]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "no register leaf under [$root getName]"
+  }
+  return [list $best $best_distance]
+}
+
+lassign [$forward getLocation] x y
+lassign [nearest_leaf [output_net $sol_gate] $x $y] leaf_driver distance
+set leaf [output_net $leaf_driver]
+set forward_input [$forward findITerm A]
+$forward_input disconnect
+$forward_input connect $leaf
+
+# Shift mode times trim_clk as data against the mean arrival of the scan
+# clock at the registers, which lies a clock gate below the leaves. Small
+# buffers ahead of the port buffer put trim_clk that much later. The trim
+# data outputs get the hold buffers that this costs in func mode.
+foreach cell $forward_delay_buffers {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$forward getName]/A] \
+    -location [list [microns $x] [microns $y]] -buffer_name trim_clk_delay -net_name trim_clk_delay
+}
+puts [format "clock tree: trim_clk on %s, %.1f um away, behind %d delay buffers" [$leaf getName] [microns $distance] \
+  [llength $forward_delay_buffers]]
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+# TREE FIGURES
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+save_stage 4_1_cts
+write_def $pnr_dir/4_1_cts.def

@@ -1,0 +1,45 @@
+# The constraints are read with the tree built, so the port budgets count
+# from the tree's arrivals at the port registers.
+set ::clock_tree_built 1
+set input_db $::env(PNR_DIR)/$::env(STAGE_IN).odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+set mode $::env(MODE)
+set routed [expr {$::env(PARASITICS) eq "global_routing"}]
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+if {$routed} {
+  foreach {layer adjustment} $route_layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+} else {
+  estimate_parasitics -placement
+}
+
+# SETUP AND HOLD
+# Setup is repaired in func at SS alone, and the global route stage checks
+# it again after the hold buffers of the other sessions. Shift mode needs
+# hold repair of its own: the scan inputs and the D pins between the ring
+# and core trees meet there on one clock. On global routes, where the wires
+# are close to final, hold is repaired once more with a smaller margin.
+if {$mode eq "func" && $corner eq "SS" && !$routed} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+detailed_placement
+check_placement -verbose
+
+if {$routed} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+puts "repair $mode $corner: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+report_tns
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,31 @@
+# CLOCK TREE
+set clock_wire_layer M5
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_skew 50             ;# of the 80 ps cap, the rest for routing and OCV
+set cts_max_slew 60             ;# at SS; at 70 the clock gate pins reached 56 ps at TT, against 60
+set macro_clock_pins {wclk rclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_L ;# two clock pins of 25 fF each
+set word_root_buffer BUFx16f_ASAP7_75t_L
+set forward_buffer BUFx12_ASAP7_75t_L
+set forward_delay_buffers {BUFx2_ASAP7_75t_L}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 10              ;# on placement estimates, at each corner and mode
+set routed_hold_margin 10       ;# on global routes, at FF
+
+# ROUTING
+# Capacity kept back per layer at global route. M2 holds the pin access of
+# every cell, so it gets the largest share. M5 and M6 lose a fifth of their
+# tracks to the straps, which the router already counts as blockages.
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set congestion_iterations 100
+set bank_edge_blockage 0.1     ;# M5 and V4 along the pin edge of west-facing banks
+
+# FINISH
+# Fillers alone: decap cells placed after routing can break spacing to the
+# wires. Each threshold flavour fills gaps beside its own cells.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set antenna_margin 10
