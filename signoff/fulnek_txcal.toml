@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/fulnek_txcal.v"
-def = "build/pnr/fulnek_txcal_placed.def"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # MODES
 [[mode]]
