@@ -90,6 +90,74 @@ insert_buffer -buffer_cell $forward_buffer -load_pins [get_ports trim_clk] \
   -buffer_name trim_clk_buffer -net_name sol_root
 set forward [driver_of [$trim_term getNet]]
 
+# SCAN CLOCK
+# scan_clk runs from the south pin up the west edge to the word mux and on
+# along the north edge to the ring mux, some 250 um. In func mode that wire
+# is data, and placement gave it two inverters, which left 88 ps of slew at
+# SS on the shift clock. Every net of it longer than the span limit is cut
+# at its middle by a buffer until none is.
+proc pin_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+set nets [list [[$block findBTerm scan_clk] getNet]]
+set scan_buffers 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lassign [pin_location $net] driver_x driver_y
+  set far_x $driver_x
+  set far_y $driver_y
+  foreach iterm [loads_of $net] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+      set far_x $x
+      set far_y $y
+    }
+    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [output_net [$iterm getInst]]
+    }
+  }
+  # The first cut sits at the pin, which the tester drives through the
+  # constraints' weak driving cell.
+  set at_port [expr {[llength [$net getBTerms]] > 0}]
+  if {abs($far_x - $driver_x) + abs($far_y - $driver_y) > $scan_clock_span * $dbu} {
+    set x [expr {$at_port ? $driver_x : ($driver_x + $far_x) / 2}]
+    set y [expr {$at_port ? $driver_y : ($driver_y + $far_y) / 2}]
+    set buffer [insert_buffer -buffer_cell $scan_clock_buffer -net [$net getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name scan_clock -net_name scan_clock]
+    lappend nets $net [output_net [$block findInst [get_full_name $buffer]]]
+    incr scan_buffers
+  }
+}
+
+# Func mode sees this path as constant, so later repair would shrink every
+# cell of it to the smallest size. They are sized here and kept.
+set scan_cells {}
+set nets [list [[$block findBTerm scan_clk] getNet]]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} {
+      replace_cell [$inst getName] $scan_clock_inverter
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend scan_cells [$inst getName]
+      lappend nets [output_net $inst]
+    }
+  }
+}
+set_dont_touch [get_cells $scan_cells]
+puts "clock tree: $scan_buffers buffers on scan_clk, [llength $scan_cells] cells kept"
+
 # MACRO CLOCK PINS
 # A register file clock pin loads as much as 40 flops, and the tree builder
 # would put the macros on a tree of their own, clocked well before the

@@ -30,6 +30,7 @@ if {$mode eq "func" && $corner eq "SS" && !$routed} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
 }
+
 repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
 detailed_placement
 check_placement -verbose

@@ -8,7 +8,10 @@ set macro_clock_pins {wclk rclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_L ;# two clock pins of 25 fF each
 set word_root_buffer BUFx16f_ASAP7_75t_L
 set forward_buffer BUFx12_ASAP7_75t_L
-set forward_delay_buffers {BUFx2_ASAP7_75t_L}
+set scan_clock_buffer BUFx8_ASAP7_75t_L
+set scan_clock_inverter INVx4_ASAP7_75t_L
+set scan_clock_span 50          ;# longest scan_clk net ahead of the muxes, in um
+set forward_delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 10
