@@ -1252,6 +1252,11 @@ module fulnek_txcal_tb;
         write_raw('h00, 1, status);
         if (status != 8'h04)
             fail($sformatf("start before the first strobe gave %h", status));
+        tx_bytes[2] = 8'd1;
+        write_registers('h0A, 1, 8'h10);
+        write_raw('h01, 0, status);
+        if (status != 8'h01)
+            fail($sformatf("empty write before the first strobe gave status %h", status));
         repeat (10) begin
             read_status(status);
             if (status[CORE_READY])
@@ -1452,6 +1457,13 @@ module fulnek_txcal_tb;
         write_register('h00, 8'h01, 8'h02);
         read_checked('h12, 7);
         check_configuration_copies();
+
+        // Status priority: a bad address comes before busy, and an empty write is done
+        tx_bytes[2] = 8'd1;
+        write_registers('h0A, 1, 8'h10);
+        write_raw('h01, 0, status);
+        if (status != 8'h01)
+            fail($sformatf("empty write while busy gave status %h", status));
         write_register('h00, 8'h02);
         wait_status_bit(BUSY, 1'b0, 200000.0, "aborted run did not end");
         read_checked('h10, 24);
@@ -1460,13 +1472,53 @@ module fulnek_txcal_tb;
         if (register_word('h20, 8) !== codes_before || monitor.updates_since_reset != updates)
             fail("an aborted run changed the trim codes");
 
-        // A new start clears ABORTED and completes
+        // Readback of rows outside the stores completes with data 0
+        begin
+            logic [63:0] data;
+            readback(3, 0, 5, data);
+            if (data !== 64'h0)
+                fail($sformatf("readback of space 3 gave %h", data));
+            readback(2, 0, 70, data);
+            if (data !== 64'h0)
+                fail($sformatf("readback of normal-store row 70 gave %h", data));
+            readback(0, 9, 3, data);
+            if (data !== 64'h0)
+                fail($sformatf("readback of bank 9 gave %h", data));
+        end
+
+        // Start and abort in one frame while idle: the run starts and completes
         lane.set_dac('{20, -20, 10, -10}, '{1000, -1000, 500, -500}, 0, 65536, 0);
-        calibrate(0, 200000.0);
+        read_checked('h20, 8);
+        codes_before = register_word('h20, 8);
+        lane.arm();
+        write_register('h00, 8'h03);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "start with abort did not start");
+        wait_status_bit(BUSY, 1'b0, 200000.0, "start with abort did not end");
+        read_checked('h10, 51);
+        status_after = register_value['h10];
         if (!status_after[DONE] || status_after[ABORTED] || register_value['h11] != 8'd1)
             fail($sformatf("run after an abort: STATUS %h RUNS %0d", status_after, register_value['h11]));
         codes_after = register_word('h20, 8);
         check_trim_ports();
+
+        // Abort while idle is taken and changes nothing
+        write_register('h00, 8'h02);
+        ring_cycles(100);
+        read_checked('h10, 2);
+        if (register_value['h10] !== status_after || register_value['h11] != 8'd1)
+            fail($sformatf("abort while idle changed STATUS to %h", register_value['h10]));
+
+        // Addresses 0x01..0x07 read the core's copies
+        begin
+            logic [7:0] direct [7];
+            read_checked('h01, 7);
+            for (int i = 0; i < 7; i++)
+                direct[i] = register_value['h01 + i];
+            read_checked('h12, 7);
+            for (int i = 0; i < 7; i++)
+                if (direct[i] != register_value['h12 + i])
+                    fail($sformatf("address %h reads %h, its copy %h", 1 + i, direct[i], register_value['h12 + i]));
+        end
     endtask
 
     // RUN SELECTION
