@@ -4,8 +4,10 @@ Runs
 Each run that decided something has a record of its own in this folder. The
 table keeps the figures of every run. Synthesis figures are by the synthesis
 timing report (ideal clocks, no repair), and areas include the ten register
-files (2,660.2 um²). Figures that rest on the register files' typical-only
-timing view are estimates.
+files (2,660.2 um²). For routed runs, WNS and TNS are the worst setup figures
+over func and shift at SS and FF on the extracted SPEF, and the hold column
+gives the worst mode and corner. Figures that rest on the register files'
+typical-only timing view are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,48 @@ timing view are estimates.
      - not run
      - not measured
      - 002_early_constraints
+   * - 003a, stock clock tree
+     - clock tree
+     - -159.1 (placement estimate)
+     - not kept
+     - -122.1 (placement estimate)
+     - not run
+     - not run
+     - not measured
+     - 003_clock_trees_and_route
+   * - 003b, split clock root
+     - detailed route
+     - 62.2 (global route)
+     - 0
+     - 19.6 (global route)
+     - 0
+     - 1,308
+     - not measured
+     - 003_clock_trees_and_route
+   * - 003c, east bank pin edge blocked
+     - GDS
+     - 127.9
+     - 0
+     - -120.0 (shift, SS)
+     - 0
+     - 0
+     - 10,770.7
+     - 003_clock_trees_and_route
+   * - 003d, shift hold repair, macro clock buffers
+     - GDS
+     - 66.1
+     - 0
+     - 4.6 (shift, FF)
+     - 0
+     - 0
+     - 11,081.6
+     - 003_clock_trees_and_route
+   * - 003e, scan clock wire buffered
+     - GDS
+     - 112.4
+     - 0
+     - 8.0 (shift, FF)
+     - 0
+     - 0
+     - 10,880.8
+     - 003_clock_trees_and_route

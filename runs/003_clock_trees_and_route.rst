@@ -1,0 +1,221 @@
+Run 003: clock trees, repair and the first routed layout
+========================================================
+
+We took the placed design of run 002 through the clock trees, timing repair
+in both modes at SS and FF, global and detailed routing on M2 to M7, fill,
+extraction and the GDS merge. Five steps decided the flow. All ran on eight
+threads from the same placed database, and each took under two minutes from
+the tree to the GDS. Figures marked SS and FF come from the flow's final
+reports on the extracted SPEF. Clock figures come from the project's clock
+and crossing reports (Project checks) in func at SS with the constraints'
+5% OCV. Every figure rests on the register files' typical-only timing view,
+so all of them are estimates.
+
+003a: the stock tree
+--------------------
+
+The tree builder took the word mux output as one clock net with 964 loads,
+the two divider gates among them, and put the gates four levels down. It
+then padded every other branch to match them::
+
+  [INFO CTS-0017]     Max level of the clock tree: 16.
+  [INFO CTS-0901]  Latency 49.6 - 479.5 ps, skew 429.8 ps, largest slew at a register 72.7 ps
+
+The worst clk_word register path showed two buffers on the short net from
+the clk_word pin to the mux (47 ps), the RVT mux (65 ps), twelve buffers of
+fanout one ahead of the register, and the sol gate driving the 120 um trim_clk
+wire to the east edge with a slew of 204 ps.
+
+We changed four things before the tree is built: the mux output drives the
+two divider gates and one buffer that carries every clk_word load, the
+muxes and divider gates become their LVT twins, trim_clk gets its own
+buffer, and the buffers that the tree builder puts on the pin net are taken
+out again. On placement estimates the clock report then gave 312 ps for
+clk_word, 354 ps for clk_acc and 360 ps for clk_sol, all within the caps.
+
+003b: the first route
+---------------------
+
+Global routing ended without overflow (21.7% of the capacity used, 107% at
+the tightest gcell next to the west bank column). Detailed routing stopped
+with 1,308 violations, nearly all at x = 46.66 um, the pin edge of the east
+bank column::
+
+  Violations left: 674 Metal Spacing on M4, 312 Short on M4, 204 Lef58EolKeepOut on M4, ...
+    24 at ( 46.66 61.97 ) - ( 46.76 63.19 ): pins or wires hemmed in by obstructions or supply wires
+
+The east banks stand at x = 46.656 um, which is on an M5 track, so the
+router dropped V4 vias onto the pins. The M4 around each via reached
+46.704 um, where the bank's own M4 supply rails begin, 48 nm inside the
+edge. The west column has its pin edge at 26.504 um, off the M5 tracks, and
+had no violations. A 0.1 um M5 and V4 blockage just inside the east pin edge
+makes the router climb outside the bank, and the next route ended with no
+violations.
+
+003c: hold in shift mode
+------------------------
+
+With the blockage the layout routed clean and met func at both corners, but
+hold failed in shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+     - failing ends
+   * - func SS
+     - 127.9
+     - 20.3
+     - 0
+     - 0
+   * - func FF
+     - 241.8
+     - 2.4
+     - 0
+     - 0
+   * - shift SS
+     - 855.7
+     - -120.0
+     - -1,866.1
+     - 43
+   * - shift FF
+     - 871.7
+     - -70.3
+     - -4,270.0
+     - 400
+
+Of the 400 ends at FF, 362 were D pins of ``u_ring.shadow`` fed from
+``u_ring.snapshot``. In shift mode both run on scan_clk, and the ring tree
+was 59 ps later than the clk_sol tree, because scan_clk reaches the ring
+mux at the north edge over a long wire through two inverters and the RVT
+ring mux. The rest were scan inputs into the first register of their chain.
+Repair had never seen these paths, since it ran in func mode alone.
+
+Hold repair now runs in four sessions on placement estimates (func and
+shift, SS and FF) and twice more at FF on the global routes, all with a
+10 ps margin. A first try with 25 ps on placement estimates alone put in
+6,437 hold buffers at FF and still lost the margin to routing. On the
+global routes the worst FF hold was within 1 ps of the final figure, so the
+small margin there holds.
+
+003d: trim_clk and the register files
+-------------------------------------
+
+trim_clk is timed as data in shift mode, against the mean register arrival
+of scan_clk. Hung on the root with a buffer halfway, it missed by 1.6 ps at
+FF. Hung on the parent of its nearest clk_sol leaf it missed by 34.6 ps at
+SS, because most registers sit one clock gate below the leaves. It now hangs
+on the leaf itself with two BUFx2 ahead of its port buffer, and hold repair
+pays for that on the trim data outputs in func mode.
+
+The register files were first taken off their nets and hung on the tree
+after it was built, each behind its own buffer on the parent of its nearest
+leaf. The leaves near the middle banks all drive clock gates, so banks 2 and
+6 were 44 um from a register leaf, and the extra load slowed the acc tree
+above them (88 ps of slew at a buffer input, 60 ps of clk_acc skew). Taking
+clock gates as leaves pulled the banks up to the first tree level and gave
+91 ps of skew. The buffers now go in beside each macro's pins before the
+tree, and the tree builder balances them with the registers: the banks
+arrive between 290 and 294 ps against a clk_acc median of 306 ps, and
+clk_acc skew fell to 33 ps.
+
+003e: the scan clock wire
+-------------------------
+
+The shift clock still had 88 ps of slew at SS on the inverter ahead of the
+ring mux. Func repair had shrunk both inverters on that wire to the
+smallest size, since func mode holds the path constant, and one of them
+drove 62 um. The flow now buffers every scan_clk net longer than 50 um
+before the tree and keeps those cells from later repair. The worst tree pin
+slew in shift fell to 43 ps at TT, and the shorter skew between the ring and
+core trees cut the hold buffers from 5,906 to 3,492.
+
+Final figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion, late (ps)
+     - cap (ps)
+     - skew (ps)
+   * - clk_word
+     - 304.7
+     - 350
+     - 9.6
+   * - clk_acc
+     - 319.1
+     - 420
+     - 32.8
+   * - clk_sol
+     - 327.8
+     - 420
+     - 47.0
+
+The largest skew at a crossing register pair is 18.4 ps (clk_sol to
+clk_acc), against the cap of 80 ps. The crossing report found no negative
+slack between the three clocks, at 63.4 ps of hold slack at worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - func SS
+     - 112.4
+     - 0
+     - 28.3
+     - 0
+   * - func FF
+     - 244.1
+     - 0
+     - 10.5
+     - 0
+   * - shift SS
+     - 856.0
+     - 0
+     - 21.6
+     - 0
+   * - shift FF
+     - 871.7
+     - 0
+     - 8.0
+     - 0
+
+- Global route: no overflow. Detailed route: no violations. Antenna check:
+  none, as the kit's LEF has no antenna rules.
+- 58,573 cells with taps (54,092 without taps and fillers, 0.1% SLVT),
+  8,220.6 um² of cells and taps, 56.2% utilization with the macros. The
+  tree builder added 573 buffers and 24 copies of the word clock's root
+  buffer, and hold repair 3,492 buffers.
+- Worst clock slew 63.5 ps at SS and 42.9 ps at TT, at a register clock pin.
+- Stage times: tree 6 s, the four placement repair sessions 29 s, global
+  route 11 s, the two hold sessions on global routes 14 s, detailed route
+  11 s, finish 7 s.
+
+Checks
+------
+
+- The clock and crossing reports passed in func and shift at SS, FF and TT.
+- The four-state reset check passed on the final netlist.
+- The GDS merge stopped with "2 cells without GDS" when the register files
+  were not allowed to stay empty, as it must.
+- The scan shift simulation failed on 13 of 16 chains, those of clk_acc and
+  clk_sol, with no lag that matches. It fails the same way on the placed
+  netlist of run 002, so the layout stages did not cause it.
+
+Not run
+-------
+
+The sign-off command has not been run on this layout, since its
+configuration still points at the placed DEF. Equivalence of the final
+netlist with the RTL was not checked. Repair rebuilt nine cones of logic,
+so that check is needed before the netlist is handed off. IR drop was not
+analysed again with the tree's buffers.
