@@ -226,7 +226,13 @@ module control_ring (
 
     // READ MAP
     reg [7:0] read_value;
+    // read spans padded to every address field value
+    wire [127:0] config_span = {56'd0, config_bytes};
+    wire [31:0]  samples_span = {8'd0, shadow_samples};
+    wire [3:0]   config_slot;
+
     reg [3:0] config_index;
+    assign config_slot = config_index - 4'd1;
 
     always @(*) begin
         config_index = 4'd0;
@@ -261,12 +267,12 @@ module control_ring (
             4'h3: read_value = shadow_estimates[8*address[3:0] +: 8];
             4'h4: begin
                 if (address[3:0] <= 4'h2)
-                    read_value = shadow_samples[8*address[1:0] +: 8];
+                    read_value = samples_span[8*address[1:0] +: 8];
             end
             default: read_value = 8'd0;
         endcase
         if (config_index != 4'd0)
-            read_value = config_bytes[8*(config_index-4'd1) +: 8];
+            read_value = config_span[8*config_slot +: 8];
     end
 
     // FRAME STATUS

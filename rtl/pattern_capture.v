@@ -64,7 +64,8 @@ module pattern_capture (
     // PAIR REGISTER
     // The sample is one cycle past its strobe here, so entry L - 2 matches it.
     wire [4:0]  entry = latency - 5'd2;
-    wire [31:0] entry_window = history[32*entry +: 32];
+    wire [1023:0] history_span = {448'd0, history};   // padded to every 5-bit entry
+    wire [31:0]   entry_window = history_span[32*entry +: 32];
 
     always @(posedge clk_word) begin
         if (rst_word)

@@ -46,7 +46,8 @@ module sweep_control (
     // FINE OFFSET
     // The offset steps after every 2^dwell_exp pairs, counted from the pass start.
     wire [21:0] count_next = strobe_count + 22'd1;
-    wire [4:0]  fine_next = count_next[dwell_exp +: 5];
+    wire [63:0] count_span = {42'd0, count_next};   // padded to every 5-bit shift
+    wire [4:0]  fine_next = count_span[dwell_exp +: 5];
 
     // PASS CONTROL
     always @(posedge clk_acc) begin
