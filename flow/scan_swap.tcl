@@ -43,6 +43,51 @@ foreach inst [$block getInsts] {
 if {[llength $refused] > 0} {
   error "[llength $refused] registers have no scan twin: [lrange $refused 0 19]"
 }
+
+# CLOCK GATE TEST PINS
+# Synthesis ties the test pin of each inferred clock gate low. In shift mode
+# every gate must pass scan_clk, so each test pin moves to scan_en, and a tie
+# cell left with no load is removed.
+set rewired 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    $test_pin disconnect
+    lappend tie_nets $net
+  }
+  $test_pin connect $scan_enable
+  incr rewired
+}
+set removed_ties 0
+foreach net [lsort -unique $tie_nets] {
+  set loads 0
+  set drivers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers [$term getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+        incr removed_ties
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan swap: $rewired clock gate test pins moved to $scan_enable_port, $removed_ties tie cells removed"
 global_connect
 
 puts "scan swap: $swapped flops now scan flops, scan inputs open until stitching"
