@@ -30,13 +30,17 @@ $(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	grep -E "FLOW-04[0-9]|PROOF-001" $(SYN_DIR)/synth.log
 
 # SIMULATION
+# Kit cells that the RTL instantiates (clock gates, clock select) simulate
+# from the platform's own cell models.
+KIT_SIM_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
+
 # One run per plusargs entry of the bench, each with its own seed and log.
 define run_bench
 mkdir -p $(SIM_DIR)
 status=0; index=0; \
 while IFS= read -r plusargs; do \
   index=$$((index + 1)); \
-  $(SIM_TOOL) sim --top $(BENCH_TOP) --seed $$index --threads $(THREADS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(WORD_PERIOD_NS) \
+  $(SIM_TOOL) sim --top $(BENCH_TOP) --seed $$index --threads $(THREADS) --timescale 1ns/1ps $(KIT_SIM_MODELS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) $$plusargs +period_ns=$(WORD_PERIOD_NS) \
     > $(SIM_DIR)/run_$$index.log 2>&1; code=$$?; \
   if [ $$code -eq 0 ] && tail -1 $(SIM_DIR)/run_$$index.log | grep -q "BENCH PASS"; then echo "PASS $$plusargs"; \
   else echo "FAIL $$plusargs (see $(SIM_DIR)/run_$$index.log)"; status=1; fi; \
