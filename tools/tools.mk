@@ -70,3 +70,13 @@ endef
 
 space := $(empty) $(empty)
 comma := ,
+
+# TOOL CHECK
+# CI and `make signoff` need the four tools and the kit's flow on this machine.
+.PHONY: check-tools
+check-tools:
+	@status=0; for tool in $(SYNTH_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(PNR_TOOL); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; status=1; }; \
+	done; \
+	test -d "$(FLOW_HOME)/platforms/asap7" || { echo "missing ASAP7 platform under FLOW_HOME"; status=1; }; \
+	exit $$status
