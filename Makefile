@@ -24,6 +24,8 @@ WORD_PERIOD_NS := 0.888889
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks.mk
+include ci.mk
 
 .PHONY: lint sim synth eqcheck eqcheck-placed signoff-design signoff-bench signoff-early
 

@@ -1,0 +1,39 @@
+# CI and full sign-off targets. CI stops at global placement and its placed
+# netlist; `make signoff` rebuilds everything to GDS.
+CI_THREADS ?= 8
+SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
+
+.PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-full
+
+ci: check-tools lint model-test cases-check checks-selftest ci-function ci-layout
+
+# MODEL
+model-test:
+	python3 model/test_model.py
+
+# The committed case files must be what the model writes today.
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 model/make_cases.py --output $(BUILD)/cases
+	@status=0; for file in $(BUILD)/cases/*; do \
+	  cmp -s $$file tests/cases/$$(basename $$file) || { echo "stale case file: tests/cases/$$(basename $$file)"; status=1; }; \
+	done; exit $$status
+
+# FUNCTION
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+# LAYOUT THROUGH PLACEMENT
+ci-layout:
+	$(MAKE) place check-floorplan check-floorplan-faults PNR_THREADS=$(CI_THREADS)
+	$(MAKE) eqcheck-placed
+	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
+
+# FULL SIGN-OFF
+# Every level from the checkout to GDS, then the sign-off command and the
+# project's own checks. Both must pass.
+signoff: layout
+	$(MAKE) signoff-full checks
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --out $(SIGNOFF_FULL_DIR)
