@@ -594,30 +594,33 @@ module fulnek_txcal_tb;
     logic [7:0] readback_space = 8'hFF;
     logic [7:0] readback_row = 8'hFF;
 
-    task automatic readback(int space, int bank, int row, output logic [63:0] data);
-        logic [7:0] select;
+    // Writes READ_SPACE and READ_ROW and waits for READ_TAG to show that row.
+    task automatic request_row(logic [7:0] select, int row);
         logic [7:0] status;
         realtime    deadline;
-        select = 8'((bank << 2) | space);
-        // A repeated request would be answered by the old tag at once, so step off it first.
-        if (select == readback_space && 8'(row) == readback_row)
-            readback(space, bank, row ^ 1, data);
         tx_bytes[2] = select;
         tx_bytes[3] = 8'(row);
         write_registers('h08, 2);
         readback_space = select;
         readback_row = 8'(row);
         deadline = $realtime + 5000.0;
-        data = '0;
         do begin
             read_registers('h19, 23, status);
         end while (!(register_value['h19] == (8'h80 | select) && register_value['h1A] == 8'(row))
                    && $realtime < deadline);
         if (register_value['h19] != (8'h80 | select) || register_value['h1A] != 8'(row))
-            fail($sformatf("readback of space %0d bank %0d row %0d never arrived (tag %h row %h)", space, bank, row,
+            fail($sformatf("readback of select %h row %0d never arrived (tag %h row %h)", select, row,
                            register_value['h19], register_value['h1A]));
-        else
-            data = register_word('h28, 8);
+    endtask
+
+    task automatic readback(int space, int bank, int row, output logic [63:0] data);
+        logic [7:0] select;
+        select = 8'((bank << 2) | space);
+        // A repeated request would be answered by the old tag at once, so step off it first.
+        if (select == readback_space && 8'(row) == readback_row)
+            request_row(select, row ^ 1);
+        request_row(select, row);
+        data = register_word('h28, 8);
     endtask
 
     task automatic compare_bank_row(int bank, int row);
