@@ -272,7 +272,7 @@ module fulnek_txcal_tb;
         join
     endtask
 
-    // One frame to this lane's node; returns the status byte, or 0 when nothing came back.
+    // One frame to this lane's node. The status byte comes back, or 0 when nothing came back.
     task automatic node_frame(int count, output logic [7:0] status);
         ring_frame(count);
         status = 8'h00;
@@ -299,7 +299,7 @@ module fulnek_txcal_tb;
         node_frame(count + 3, status);
     endtask
 
-    // Write values already placed in tx_bytes[2..]; waits out a transfer still in flight.
+    // Writes the values already in tx_bytes[2..], again while a transfer is still in flight
     task automatic write_registers(int address, int count, logic [7:0] expected = 8'h01);
         logic [7:0] status;
         logic [7:0] data [256];
@@ -516,7 +516,8 @@ module fulnek_txcal_tb;
                      longint'(case_words[base + 10]));
     endfunction
 
-    // Start a run and wait for its end; abort_pass > 0 aborts once pass abort_pass - 1 shows.
+    // Starts a run and waits for its end. With abort_pass above 0 the run is aborted once pass
+    // abort_pass - 1 shows on ofs_code.
     task automatic calibrate(int abort_pass, realtime limit_ns);
         logic [7:0] value;
         realtime    deadline;
@@ -1445,7 +1446,7 @@ module fulnek_txcal_tb;
         ring_cycles(100);
         wait_copies(2, 0.0, "write during a transfer, later");
 
-        // While a run is busy, configuration and start are refused; abort is taken
+        // While a run is busy, configuration and start are refused and abort is taken
         configure(4, 0, 1, 8, 1, 8, 8);
         updates = monitor.updates_since_reset;
         read_checked('h20, 8);

@@ -67,7 +67,7 @@ module port_monitor (
     realtime last_trim_rise_time = -1.0;
     bit      update_at_last_rise = 1'b0;
 
-    // Only clean 0-1 and 1-0 transitions are judged; a start from X is not an edge here.
+    // Only clean 0-1 and 1-0 transitions are judged, so a start from X is not taken as an edge.
     logic trim_clk_previous = 1'b0;
 
     always @(trim_clk) begin
@@ -150,7 +150,7 @@ module port_monitor (
     end
 
     function automatic void check_update_edge();
-        // Nothing is judged while the core reset is held, nor at the first trim_clk edge after it:
+        // Nothing is judged while the core reset is held, nor at the first trim_clk edge after it.
         // clk_sol is stopped during the reset, so that edge is where the reset first acts on the trim
         // registers, and the DAC still sees their old values there.
         if (rst_n !== 1'b1 || first_edge_pending) begin
