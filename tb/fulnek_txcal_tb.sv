@@ -1020,6 +1020,20 @@ module fulnek_txcal_tb;
                            register_value['h17], register_value['h18]));
     endtask
 
+    task automatic wait_copy_values(logic [7:0] wanted [3], realtime limit_ns, string what);
+        realtime deadline;
+        deadline = $realtime + limit_ns;
+        read_checked('h12, 3);
+        while ({register_value['h12], register_value['h13], register_value['h14]}
+               != {wanted[0], wanted[1], wanted[2]} && $realtime < deadline) begin
+            ring_cycles(10);
+            read_checked('h12, 3);
+        end
+        if ({register_value['h12], register_value['h13], register_value['h14]} != {wanted[0], wanted[1], wanted[2]})
+            fail($sformatf("%s: copies read %0d %0d %0d", what, register_value['h12], register_value['h13],
+                           register_value['h14]));
+    endtask
+
     // The first shadow with CORE_READY set must already show the state after the reset.
     task automatic check_after_core_reset(string what);
         wait_core_ready();
@@ -1511,6 +1525,52 @@ module fulnek_txcal_tb;
         read_checked('h10, 2);
         if (register_value['h10] !== status_after || register_value['h11] != 8'd1)
             fail($sformatf("abort while idle changed STATUS to %h", register_value['h10]));
+
+        // Values outside their ranges are taken as the nearest in range
+        tx_bytes[2] = 8'd20;
+        tx_bytes[3] = 8'd0;
+        tx_bytes[4] = 8'd2;
+        write_registers('h01, 3);
+        wait_copy_values('{8'd16, 8'd1, 8'd4}, 3000.0, "DEPTH 20, ITERATIONS 0, LATENCY 2");
+        tx_bytes[2] = 8'd25;
+        write_registers('h03, 1);
+        wait_copy_values('{8'd16, 8'd1, 8'd19}, 3000.0, "LATENCY 25");
+
+        // Abort during the transform and during the iterations: no code update either way
+        configure(0, 0, 15, 8, 1, 8, 8);
+        for (int wait_us = 20; wait_us <= 70; wait_us += 50) begin
+            updates = monitor.updates_since_reset;
+            read_checked('h20, 8);
+            codes_before = register_word('h20, 8);
+            write_register('h00, 8'h01);
+            wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+            #(wait_us * 1000.0);
+            write_register('h00, 8'h02);
+            wait_status_bit(BUSY, 1'b0, 50000.0, "aborted run did not end");
+            read_checked('h10, 24);
+            if (!register_value['h10][ABORTED] || register_value['h10][DONE])
+                fail($sformatf("STATUS %h after an abort %0d us into a run", register_value['h10], wait_us));
+            if (register_word('h20, 8) !== codes_before || monitor.updates_since_reset != updates)
+                fail($sformatf("an abort %0d us into a run changed the trim codes", wait_us));
+        end
+
+        // With no signal every pivot is below the floor: PIVOT, no code update, estimates from before
+        lane.set_dac('{0, 0, 0, 0}, '{0, 0, 0, 0}, 0, 0, 0);
+        configure(0, 0, 1, 8, 2, 8, 8);
+        updates = monitor.updates_since_reset;
+        read_checked('h20, 8);
+        codes_before = register_word('h20, 8);
+        write_register('h00, 8'h01);
+        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+        wait_status_bit(BUSY, 1'b0, 200000.0, "run without signal did not end");
+        read_checked('h10, 51);
+        if (!register_value['h10][PIVOT] || register_value['h10][DONE])
+            fail($sformatf("STATUS %h after a run without signal", register_value['h10]));
+        if (register_word('h20, 8) !== codes_before || monitor.updates_since_reset != updates)
+            fail("a run that ended on PIVOT changed the trim codes");
+        if (register_word('h30, 8) !== 64'h0 || register_word('h38, 8) !== {4{16'd16384}})
+            fail($sformatf("estimates %h %h after PIVOT, expected the start values", register_word('h30, 8),
+                           register_word('h38, 8)));
 
         // Addresses 0x01..0x07 read the core's copies
         begin
