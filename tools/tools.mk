@@ -49,27 +49,7 @@ test $$index -gt 0 && exit $$status
 endef
 
 # EQUIVALENCE
-# The checker refuses links and inputs in its own folder, so each job runs in
-# the real build folder with its inputs one level down. The register files
-# come from their Liberty rather than from the reference's box list, because
-# the synthesis stages that guide the proof name them too.
-EQ_REAL = $(realpath $(BUILD))/eq/$(1)
-
-define run_equiv
-rm -rf $(call EQ_REAL,$(1)) && mkdir -p $(call EQ_REAL,$(1))/in
-$(SYNTH_TOOL) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(SS_LIBERTY)) $(addprefix --blackbox ,$(MACRO_NAMES)) \
-  --remove-port scan_out --findings $(call EQ_REAL,$(1))/in/findings.txt -o $(call EQ_REAL,$(1))/in/ref.v $(MACRO_MODELS) $(RTL_FILES) \
-  > $(call EQ_REAL,$(1))/ref.log 2>&1 || { tail -20 $(call EQ_REAL,$(1))/ref.log; exit 1; }
-python3 tools/strip_ports.py $(2) $(call EQ_REAL,$(1))/in/net.v $(TOP) scan_out
-cp -r $(SYN_DIR)/hints $(call EQ_REAL,$(1))/in/hints
-sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))|" -e 's|@HINTS@|in/hints|' -e 's|@THREADS@|$(THREADS)|' \
-  tools/equiv_job.yaml.in > $(call EQ_REAL,$(1))/job.yaml
-cd $(call EQ_REAL,$(1)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; code=$$?; tail -5 run.log; \
-  if [ $$code -eq 0 ]; then echo "EQUIVALENT $(1)"; else echo "NOT PROVED $(1) (exit $$code)"; exit 1; fi
-endef
-
-space := $(empty) $(empty)
-comma := ,
+include tools/equiv.mk
 
 # TOOL CHECK
 # CI and `make signoff` need the four tools and the kit's flow on this machine.
