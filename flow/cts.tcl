@@ -90,13 +90,25 @@ insert_buffer -buffer_cell $forward_buffer -load_pins [get_ports trim_clk] \
   -buffer_name trim_clk_buffer -net_name sol_root
 set forward [driver_of [$trim_term getNet]]
 
-# SCAN CLOCK
+# MUX INPUTS HELD IN FUNC MODE
 # scan_clk runs from the south pin up the west edge to the word mux and on
-# along the north edge to the ring mux, some 250 um. In func mode that wire
-# is data, and placement gave it two inverters, which left 88 ps of slew at
-# SS on the shift clock. Every net of it longer than the span limit is cut
-# at its middle by a buffer until none is.
-proc pin_location {net} {
+# along the north edge to the ring mux, some 250 um, and the select of both
+# muxes spans the same distance. Func mode holds all of it constant, so
+# placement left scan_clk with two minimum inverters (88 ps of slew at SS in
+# shift) and the select with one inverter (361 ps at SS). Each such path is
+# traced back through single buffers and inverters to its source, and every
+# net of it that reaches farther than the span limit gets a buffer at that
+# limit for its far loads, until none does.
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc driver_location {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [lrange [$iterm getAvgXY] 1 2]
@@ -106,57 +118,74 @@ proc pin_location {net} {
   return [list [$box xMin] [$box yMin]]
 }
 
-set nets [list [[$block findBTerm scan_clk] getNet]]
-set scan_buffers 0
+proc is_repeater {inst} {
+  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+}
+
+set clock_ports [list [[$block findBTerm clk_word] getNet] [[$block findBTerm ring_clk] getNet]]
+set sources {}
+foreach mux [concat $word_mux $ring_mux] {
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || $net in $clock_ports} {
+      continue
+    }
+    while {[set driver [driver_of $net]] ne "NULL" && [is_repeater $driver]
+           && [llength [loads_of [input_net $driver]]] <= $mux_input_fanout} {
+      set net [input_net $driver]
+    }
+    if {$net ni $sources && [llength [loads_of $net]] <= $mux_input_fanout} {
+      lappend sources $net
+    }
+  }
+}
+
+set mux_buffers 0
+set mux_input_cells {}
+set nets $sources
 while {[llength $nets] > 0} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
-  lassign [pin_location $net] driver_x driver_y
+  lassign [driver_location $net] driver_x driver_y
+  set reach [expr {$mux_input_span * $dbu}]
+  set far_loads {}
   set far_x $driver_x
   set far_y $driver_y
   foreach iterm [loads_of $net] {
     lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
-      set far_x $x
-      set far_y $y
-    }
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend nets [output_net [$iterm getInst]]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far_loads [pin_name $iterm]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > abs($far_x - $driver_x) + abs($far_y - $driver_y)} {
+        set far_x $x
+        set far_y $y
+      }
     }
   }
-  # The first cut sits at the pin, which the tester drives through the
-  # constraints' weak driving cell.
-  set at_port [expr {[llength [$net getBTerms]] > 0}]
-  if {abs($far_x - $driver_x) + abs($far_y - $driver_y) > $scan_clock_span * $dbu} {
-    set x [expr {$at_port ? $driver_x : ($driver_x + $far_x) / 2}]
-    set y [expr {$at_port ? $driver_y : ($driver_y + $far_y) / 2}]
-    set buffer [insert_buffer -buffer_cell $scan_clock_buffer -net [$net getName] \
-      -location [list [microns $x] [microns $y]] -buffer_name scan_clock -net_name scan_clock]
-    lappend nets $net [output_net [$block findInst [get_full_name $buffer]]]
-    incr scan_buffers
+  if {[llength $far_loads] > 0} {
+    # Toward the farthest load, or at a pin, which the tester drives
+    # through the constraints' weak driving cell.
+    set step [expr {[llength [$net getBTerms]] > 0 ? 0.0 : 0.8 * $reach / (abs($far_x - $driver_x) + abs($far_y - $driver_y))}]
+    set x [expr {$driver_x + $step * ($far_x - $driver_x)}]
+    set y [expr {$driver_y + $step * ($far_y - $driver_y)}]
+    insert_buffer -buffer_cell $mux_input_buffer -load_pins [get_pins $far_loads] \
+      -location [list [microns $x] [microns $y]] -buffer_name mux_input -net_name mux_input
+    incr mux_buffers
   }
-}
-
-# Func mode sees this path as constant, so later repair would shrink every
-# cell of it to the smallest size. They are sized here and kept.
-set scan_cells {}
-set nets [list [[$block findBTerm scan_clk] getNet]]
-while {[llength $nets] > 0} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[string match INV* [[$inst getMaster] getName]]} {
-      replace_cell [$inst getName] $scan_clock_inverter
-    }
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend scan_cells [$inst getName]
+    if {[is_repeater $inst] && [llength [loads_of [output_net $inst]]] <= $mux_input_fanout} {
+      if {[string match INV* [[$inst getMaster] getName]]} {
+        replace_cell [$inst getName] $mux_input_inverter
+      }
+      lappend mux_input_cells [$inst getName]
       lappend nets [output_net $inst]
     }
   }
 }
-set_dont_touch [get_cells $scan_cells]
-puts "clock tree: $scan_buffers buffers on scan_clk, [llength $scan_cells] cells kept"
+
+# Func repair would shrink these cells to the smallest size again.
+set_dont_touch [get_cells $mux_input_cells]
+puts "clock tree: [llength $sources] held inputs of the clock muxes, $mux_buffers buffers added, [llength $mux_input_cells] cells kept"
 
 # MACRO CLOCK PINS
 # A register file clock pin loads as much as 40 flops, and the tree builder
@@ -193,10 +222,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -max_skew $cts_max_skew -max_slew $cts_max_slew
 
-# PORT NET
+# PORT BUFFERS
 # The tree builder also buffers the short net from the clk_word pin to the
 # mux, which only adds two buffer delays to every clock. Those buffers are
-# taken out again.
+# taken out again. Sign-off asks for a buffer at every switching input that
+# has no port budget: clk_word, once those buffers are gone, and the two
+# asynchronous resets.
 set port_buffers {}
 set nets [list [[$block findBTerm clk_word] getNet]]
 while {[llength $nets] > 0} {
@@ -213,7 +244,14 @@ while {[llength $nets] > 0} {
 if {[llength $port_buffers] > 0} {
   remove_buffers [get_cells $port_buffers]
 }
-puts "clock tree: [llength $port_buffers] buffers taken off the clk_word pin"
+
+foreach port $buffered_inputs {
+  set net [[$block findBTerm $port] getNet]
+  lassign [driver_location $net] x y
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name port_buffer -net_name port_buffer
+}
+puts "clock tree: [llength $port_buffers] tree buffers taken off the clk_word pin, [join $buffered_inputs {, }] buffered at the pin"
 
 # FORWARDED CLOCK ON THE TREE
 # The trim_clk buffer hangs on the clk_sol leaf nearest to it, never behind
@@ -267,7 +305,7 @@ $forward_input connect $leaf
 
 # Shift mode times trim_clk as data against the mean arrival of the scan
 # clock at the registers, which lies a clock gate below the leaves. Small
-# buffers ahead of the port buffer put trim_clk that much later. The trim
+# buffers ahead of the trim_clk buffer put trim_clk that much later. The trim
 # data outputs get the hold buffers that this costs in func mode.
 foreach cell $forward_delay_buffers {
   insert_buffer -buffer_cell $cell -load_pins [get_pins [$forward getName]/A] \

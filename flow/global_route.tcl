@@ -35,8 +35,7 @@ global_route -congestion_iterations $congestion_iterations \
   -congestion_report_file $pnr_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Setup at SS on the routed estimates. Hold stays as the two corner stages
-# left it, and the final reports judge it at both corners.
+# Setup at SS. Hold at FF follows in two stages of its own.
 estimate_parasitics -global_routing
 report_worst_slack -max
 global_route -start_incremental
