@@ -27,7 +27,7 @@ include tools/tools.mk
 include checks.mk
 include ci.mk
 
-.PHONY: lint sim synth eqcheck eqcheck-placed signoff-design signoff-bench signoff-early
+.PHONY: lint sim synth eqcheck eqcheck-placed eqcheck-selftest signoff-design signoff-bench signoff-early
 
 # RTL
 lint:
@@ -45,14 +45,20 @@ synth: $(SYN_NETLIST)
 	python3 scripts/unit_cells.py $(SYN_NETLIST) | tee $(SYN_DIR)/unit_cells.txt
 
 # EQUIVALENCE
-# The netlist with the units as modules comes from the same build as the flat
-# one and carries the names that guide the proof.
+# Synthesis keeps the units as modules in a second netlist of the same build,
+# so that each unit is proved alone. The whole design in one job gave no
+# answer (runs/004_equivalence.rst).
 eqcheck: $(SYN_NETLIST)
 	$(call run_equiv,synth,$(SYN_UNITS_NETLIST))
 
-# The last netlist of the layout flow, written by flow/layout.mk.
-eqcheck-placed: $(PLACED_NETLIST)
-	$(call run_equiv,placed,$(PLACED_NETLIST))
+# The placed netlist is proved against the synthesized one, which eqcheck
+# proves against the RTL.
+eqcheck-placed: eqcheck $(PLACED_NETLIST)
+	$(call run_equiv_netlists,placed,$(SYN_UNITS_NETLIST),$(PLACED_NETLIST))
+
+# Each proof must fail on a copy of its netlist with one gate changed.
+eqcheck-selftest: $(SYN_NETLIST) $(PLACED_NETLIST)
+	$(call run_equiv_selftest,$(SYN_UNITS_NETLIST),$(PLACED_NETLIST))
 
 # SIGN-OFF
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$@
