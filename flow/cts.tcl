@@ -218,9 +218,14 @@ foreach macro [find_macros [concat $bank_pattern $spectrum_pattern $normal_patte
 }
 
 # TREE
+# Bounds on skew and slew are options of some tree builders only. Their
+# names come from the file that the make include of the tools gives.
+set cts_options {}
+if {[info exists ::env(CTS_OPTIONS)] && [file exists $::env(CTS_OPTIONS)]} {
+  source $::env(CTS_OPTIONS)
+}
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}$cts_options
 
 # PORT BUFFERS
 # The tree builder also buffers the short net from the clk_word pin to the

@@ -93,9 +93,10 @@ signoff-early-placed: $(PLACED_DEF)
 # their divider gates at the fast corner as well.
 LAYOUT_DIR ?= $(BUILD)/layout
 PYTHON_EXE ?= python3
-LAYOUT_ENV = PNR_DIR=$(LAYOUT_DIR) PLACED_DB=$(PNR_DIR)/8_detail_place.odb
+CTS_OPTIONS ?= tools/cts_options.tcl
+LAYOUT_ENV = PNR_DIR=$(LAYOUT_DIR) PLACED_DB=$(PNR_DIR)/8_detail_place.odb CTS_OPTIONS=$(CTS_OPTIONS)
 
-$(eval $(call pnr_stage,4_1_cts,cts,flow/settings_route.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/8_detail_place.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,4_1_cts,cts,flow/settings_route.tcl $(CTS_OPTIONS) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/8_detail_place.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
 
 # Repair at one corner and mode a session, in this order.
 repair_env = $(LAYOUT_ENV) STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) CORNER=$(4) SDC=constraints/fulnek_txcal_$(3).sdc \
