@@ -3,7 +3,7 @@ Run 003: clock trees, repair and the first routed layout
 
 We took the placed design of run 002 through the clock trees, timing repair
 in both modes at SS and FF, global and detailed routing on M2 to M7, fill,
-extraction and the GDS merge. Five steps decided the flow. All ran on eight
+extraction and the GDS merge. Six steps decided the flow. All ran on eight
 threads from the same placed database, and each took under two minutes from
 the tree to the GDS. Figures marked SS and FF come from the flow's final
 reports on the extracted SPEF. Clock figures come from the project's clock
@@ -16,15 +16,12 @@ so all of them are estimates.
 
 The tree builder took the word mux output as one clock net with 964 loads,
 the two divider gates among them, and put the gates four levels down. It
-then padded every other branch to match them::
-
-  [INFO CTS-0017]     Max level of the clock tree: 16.
-  [INFO CTS-0901]  Latency 49.6 - 479.5 ps, skew 429.8 ps, largest slew at a register 72.7 ps
-
-The worst clk_word register path showed two buffers on the short net from
-the clk_word pin to the mux (47 ps), the RVT mux (65 ps), twelve buffers of
-fanout one ahead of the register, and the sol gate driving the 120 um trim_clk
-wire to the east edge with a slew of 204 ps.
+then padded every other branch to match them: 16 levels, and latencies from
+50 to 480 ps by its own estimate. The worst clk_word register path showed
+two buffers on the short net from the clk_word pin to the mux (47 ps), the
+RVT mux (65 ps), twelve buffers of fanout one ahead of the register, and the
+sol gate driving the 120 um trim_clk wire to the east edge with a slew of
+204 ps.
 
 We changed four things before the tree is built: the mux output drives the
 two divider gates and one buffer that carries every clk_word load, the
@@ -38,11 +35,9 @@ clk_word, 354 ps for clk_acc and 360 ps for clk_sol, all within the caps.
 
 Global routing ended without overflow (21.7% of the capacity used, 107% at
 the tightest gcell next to the west bank column). Detailed routing stopped
-with 1,308 violations, nearly all at x = 46.66 um, the pin edge of the east
-bank column::
-
-  Violations left: 674 Metal Spacing on M4, 312 Short on M4, 204 Lef58EolKeepOut on M4, ...
-    24 at ( 46.66 61.97 ) - ( 46.76 63.19 ): pins or wires hemmed in by obstructions or supply wires
+after five rounds with 1,308 violations: 674 metal spacing and 312 shorts on
+M4, 262 end-of-line faults on M4 and M5 and a few cut spacing faults on V5,
+nearly all at x = 46.66 um, the pin edge of the east bank column.
 
 The east banks stand at x = 46.656 um, which is on an M5 track, so the
 router dropped V4 vias onto the pins. The M4 around each via reached
@@ -133,6 +128,31 @@ before the tree and keeps those cells from later repair. The worst tree pin
 slew in shift fell to 43 ps at TT, and the shorter skew between the ring and
 core trees cut the hold buffers from 5,906 to 3,492.
 
+003f: sign-off on the routed layout
+-----------------------------------
+
+We ran the sign-off command's slack, electrical and clocks groups on the
+final DEF, from a copy of the configuration that names it. Slack (36 items)
+and clocks (16 items) passed. Electrical failed on two items:
+
+- the select net of both clock muxes, one inverter driving some 170 um to
+  the ring mux, had 361 ps of slew at SS against the Liberty limit of
+  320 ps;
+- clk_word, rst_n and ring_rst_n reached cells with no buffer at the pin.
+  clk_word had lost its buffers when we took the tree builder's buffers off
+  the pin net.
+
+The stage now traces every net into the two clock muxes that func mode
+holds constant back to its source and buffers it, and puts one buffer at
+each of the three pins. With buffers every 50 um the scan clock reached the
+ring mux 162 ps after the word mux at SS, the ring tree ran 60 ps behind
+the core trees in shift mode, and the hold buffers rose to 5,414. BUFx12
+every 80 um brought the ring tree level with the core trees (353 ps against
+368 ps at SS) and 3,998 hold buffers. The buffer at the clk_word pin adds
+about 20 ps to every clock. The second sign-off run passed all three groups
+(setup slack 114.5 ps, hold slack 9.4 ps, clock skew 42.9 ps, port skew
+14.2 ps, clock slew 40.6 ps).
+
 Final figures
 -------------
 
@@ -144,21 +164,21 @@ Final figures
      - cap (ps)
      - skew (ps)
    * - clk_word
-     - 304.7
+     - 328.3
      - 350
-     - 9.6
+     - 9.1
    * - clk_acc
-     - 319.1
+     - 344.4
      - 420
-     - 32.8
+     - 32.7
    * - clk_sol
-     - 327.8
+     - 350.4
      - 420
-     - 47.0
+     - 46.7
 
-The largest skew at a crossing register pair is 18.4 ps (clk_sol to
+The largest skew at a crossing register pair is 20.9 ps (clk_sol to
 clk_acc), against the cap of 80 ps. The crossing report found no negative
-slack between the three clocks, at 63.4 ps of hold slack at worst.
+slack between the three clocks, at 62.0 ps of hold slack at worst.
 
 .. list-table::
    :header-rows: 1
@@ -169,36 +189,43 @@ slack between the three clocks, at 63.4 ps of hold slack at worst.
      - hold WNS (ps)
      - hold TNS (ps)
    * - func SS
-     - 112.4
+     - 105.3
      - 0
-     - 28.3
+     - 29.0
      - 0
    * - func FF
-     - 244.1
+     - 228.9
      - 0
-     - 10.5
+     - 10.2
      - 0
    * - shift SS
-     - 856.0
+     - 835.2
      - 0
-     - 21.6
+     - 21.1
      - 0
    * - shift FF
-     - 871.7
+     - 860.3
      - 0
-     - 8.0
+     - 10.2
      - 0
 
 - Global route: no overflow. Detailed route: no violations. Antenna check:
   none, as the kit's LEF has no antenna rules.
-- 58,573 cells with taps (54,092 without taps and fillers, 0.1% SLVT),
-  8,220.6 um² of cells and taps, 56.2% utilization with the macros. The
+- 59,044 cells with taps (54,563 without taps and fillers, 0.1% SLVT),
+  8,261.0 um² of cells and taps, 56.4% utilization with the macros. The
   tree builder added 573 buffers and 24 copies of the word clock's root
-  buffer, and hold repair 3,492 buffers.
-- Worst clock slew 63.5 ps at SS and 42.9 ps at TT, at a register clock pin.
-- Stage times: tree 6 s, the four placement repair sessions 29 s, global
-  route 11 s, the two hold sessions on global routes 14 s, detailed route
-  11 s, finish 7 s.
+  buffer, and hold repair 3,998 buffers.
+- Worst clock slew 63.6 ps at SS and 42.9 ps at TT, at a register clock pin.
+- Stage times: tree 7 s, the four placement repair sessions 23 s, global
+  route 9 s, the two hold sessions on global routes 10 s, detailed route
+  9 s, finish 8 s. A second run from an empty folder gave the same DEF.
+
+The flow also ran from the synthesis netlist with the clock muxes built from
+kit cells (an AO22 and an inverter each), placed in a folder of its own. It
+routed without violations and met setup and hold in both modes at both
+corners (hold 8.1 ps at FF in shift), with 320, 315 and 314 ps of insertion
+and at most 30 ps of skew. The committed placement still predates that
+netlist, so the figures above are from the older one.
 
 Checks
 ------
@@ -214,8 +241,9 @@ Checks
 Not run
 -------
 
-The sign-off command has not been run on this layout, since its
+The full sign-off run has not been made on this layout, and its
 configuration still points at the placed DEF. Equivalence of the final
-netlist with the RTL was not checked. Repair rebuilt nine cones of logic,
-so that check is needed before the netlist is handed off. IR drop was not
-analysed again with the tree's buffers.
+netlist was not checked: repair rebuilt nine cones of logic, and the
+synthesis netlist has changed since this placement was made, so the check
+belongs to the next full build. IR drop was not analysed again with the
+tree's buffers.

@@ -102,3 +102,12 @@ typical-only timing view are estimates.
      - 0
      - 10,880.8
      - 003_clock_trees_and_route
+   * - 003f, clock mux inputs and input pins buffered
+     - GDS, sign-off slack, electrical and clocks passed
+     - 105.3
+     - 0
+     - 10.2 (func and shift, FF)
+     - 0
+     - 0
+     - 10,921.2
+     - 003_clock_trees_and_route
