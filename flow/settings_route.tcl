@@ -1,6 +1,6 @@
 # CLOCK TREE
 set clock_wire_layer M5
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 50             ;# of the 80 ps cap, the rest for routing and OCV
 set cts_max_slew 60             ;# at SS, which keeps the clock pins near 45 ps at TT
