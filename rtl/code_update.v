@@ -73,12 +73,20 @@ module code_update (
     wire above = moved > 18'sd255;
     wire [7:0] code_next = below ? 8'd0 : (above ? 8'd255 : moved[7:0]);
 
+    // Each byte has its own write, since a structural read of the RTL took a
+    // variable part-select on the left-hand side as writing byte 0 alone.
     always @(posedge clk_sol) begin
         if (busy) begin
-            if (gain)
-                new_gain_codes[8*phase +: 8] <= code_next;
-            else
-                new_delay_codes[8*phase +: 8] <= code_next;
+            case (index)
+                3'd0: new_delay_codes[7:0] <= code_next;
+                3'd1: new_delay_codes[15:8] <= code_next;
+                3'd2: new_delay_codes[23:16] <= code_next;
+                3'd3: new_delay_codes[31:24] <= code_next;
+                3'd4: new_gain_codes[7:0] <= code_next;
+                3'd5: new_gain_codes[15:8] <= code_next;
+                3'd6: new_gain_codes[23:16] <= code_next;
+                default: new_gain_codes[31:24] <= code_next;
+            endcase
         end
     end
 
