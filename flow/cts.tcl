@@ -250,11 +250,13 @@ if {[llength $port_buffers] > 0} {
   remove_buffers [get_cells $port_buffers]
 }
 
+# Setup repair would take the reset pins' buffers out again.
 foreach port $buffered_inputs {
   set net [[$block findBTerm $port] getNet]
   lassign [driver_location $net] x y
-  insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
-    -buffer_name port_buffer -net_name port_buffer
+  set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name port_buffer -net_name port_buffer]
+  set_dont_touch $buffer
 }
 puts "clock tree: [llength $port_buffers] tree buffers taken off the clk_word pin, [join $buffered_inputs {, }] buffered at the pin"
 
