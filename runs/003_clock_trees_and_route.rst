@@ -3,7 +3,8 @@ Run 003: clock trees, repair and the first routed layout
 
 We took the placed design of run 002 through the clock trees, timing repair
 in both modes at SS and FF, global and detailed routing on M2 to M7, fill,
-extraction and the GDS merge. Six steps decided the flow. All ran on eight
+extraction and the GDS merge. Six steps decided the flow, and a last
+change of the tree's cells trimmed the insertion delays. All ran on eight
 threads from the same placed database, and each took under two minutes from
 the tree to the GDS. Figures marked SS and FF come from the flow's final
 reports on the extracted SPEF. Clock figures come from the project's clock
@@ -151,10 +152,18 @@ every 80 um brought the ring tree level with the core trees (353 ps against
 368 ps at SS) and 3,998 hold buffers. The buffer at the clk_word pin adds
 about 20 ps to every clock. The second sign-off run passed all three groups
 (setup slack 114.5 ps, hold slack 9.4 ps, clock skew 42.9 ps, port skew
-14.2 ps, clock slew 40.6 ps).
+14.2 ps, clock slew 40.6 ps). A later run lost the buffers of rst_n and
+ring_rst_n to setup repair, which takes out buffers that cost it nothing,
+so the three pin buffers are now kept from repair. On the final layout the
+slack and electrical groups pass again (setup slack 101.9 ps, hold slack
+9.8 ps).
 
 Final figures
 -------------
+
+With BUFx16f added to the tree's cells, the tree needs fewer levels. That
+took 12 to 28 ps off the late insertion delays (328, 344 and 350 ps before)
+and clk_sol skew from 47 to 33 ps, for 186 more cells.
 
 .. list-table::
    :header-rows: 1
@@ -164,21 +173,21 @@ Final figures
      - cap (ps)
      - skew (ps)
    * - clk_word
-     - 328.3
+     - 316.5
      - 350
-     - 9.1
+     - 9.4
    * - clk_acc
-     - 344.4
+     - 330.1
      - 420
-     - 32.7
+     - 35.6
    * - clk_sol
-     - 350.4
+     - 322.1
      - 420
-     - 46.7
+     - 33.1
 
-The largest skew at a crossing register pair is 20.9 ps (clk_sol to
+The largest skew at a crossing register pair is 23.3 ps (clk_sol to
 clk_acc), against the cap of 80 ps. The crossing report found no negative
-slack between the three clocks, at 62.0 ps of hold slack at worst.
+slack between the three clocks, at 71.6 ps of hold slack at worst.
 
 .. list-table::
    :header-rows: 1
@@ -189,39 +198,41 @@ slack between the three clocks, at 62.0 ps of hold slack at worst.
      - hold WNS (ps)
      - hold TNS (ps)
    * - func SS
-     - 105.3
+     - 90.0
      - 0
-     - 29.0
+     - 33.2
      - 0
    * - func FF
-     - 228.9
+     - 221.7
      - 0
-     - 10.2
+     - 10.3
      - 0
    * - shift SS
-     - 835.2
+     - 831.1
      - 0
-     - 21.1
+     - 33.2
      - 0
    * - shift FF
-     - 860.3
+     - 857.2
      - 0
-     - 10.2
+     - 10.3
      - 0
 
 - Global route: no overflow. Detailed route: no violations. Antenna check:
   none, as the kit's LEF has no antenna rules.
-- 59,044 cells with taps (54,563 without taps and fillers, 0.1% SLVT),
-  8,261.0 um² of cells and taps, 56.4% utilization with the macros. The
-  tree builder added 573 buffers and 24 copies of the word clock's root
-  buffer, and hold repair 3,998 buffers.
-- Worst clock slew 63.6 ps at SS and 42.9 ps at TT, at a register clock pin.
-- Stage times: tree 7 s, the four placement repair sessions 23 s, global
-  route 9 s, the two hold sessions on global routes 10 s, detailed route
-  9 s, finish 8 s. A second run from an empty folder gave the same DEF.
+- 59,231 cells with taps (54,750 without taps and fillers, 0.2% SLVT),
+  8,280.4 um² of cells and taps, 56.5% utilization with the macros. The
+  tree builder added 505 buffers and 24 copies of the word clock's root
+  buffer, and hold repair 4,228 buffers.
+- Worst slew at a register clock pin 65.4 ps at SS and 48.7 ps at TT.
+- Stage times: tree 7 s, the four placement repair sessions 25 s, global
+  route 10 s, the two hold sessions on global routes 14 s, detailed route
+  12 s, finish 7 s. Before the last tree change, a run from an empty
+  folder gave the same DEF as the stage-by-stage build.
 
-The flow also ran from the synthesis netlist with the clock muxes built from
-kit cells (an AO22 and an inverter each), placed in a folder of its own. It
+Before the last tree change, the flow also ran from the synthesis netlist
+with the clock muxes built from kit cells (an AO22 and an inverter each),
+placed in a folder of its own. It
 routed without violations and met setup and hold in both modes at both
 corners (hold 8.1 ps at FF in shift), with 320, 315 and 314 ps of insertion
 and at most 30 ps of skew. The committed placement still predates that

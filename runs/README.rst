@@ -111,3 +111,12 @@ typical-only timing view are estimates.
      - 0
      - 10,921.2
      - 003_clock_trees_and_route
+   * - 003g, BUFx16f in the clock tree
+     - GDS
+     - 90.0
+     - 0
+     - 10.3 (func and shift, FF)
+     - 0
+     - 0
+     - 10,940.6
+     - 003_clock_trees_and_route
