@@ -137,7 +137,9 @@ ROUTED_PICTURE := doc/img/layout.png
 
 $(FINAL_DEF): $(LAYOUT_DIR)/6_finish.hash
 
-$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+# The finish stage writes the DEF, so the GDS follows the stage's hash: the
+# DEF alone has no recipe of its own that make would see run.
+$(FINAL_GDS): $(LAYOUT_DIR)/6_finish.hash flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --platform $(PLATFORM_DIR) --top $(TOP) --out $@
 
 routed-picture: $(FINAL_GDS) flow/layout_image.py
