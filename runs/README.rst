@@ -120,3 +120,12 @@ typical-only timing view are estimates.
      - 0
      - 10,940.6
      - 003_clock_trees_and_route
+   * - 005, scan shift on the rebuilt layout
+     - GDS, scan shift simulation passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 005_scan_shift
