@@ -8,6 +8,7 @@ module fulnek_txcal_tb;
     logic    scan_clk = 1'b0;
     real     word_period = 0.888889;
     real     ring_period = 10.0;
+    realtime ring_drive = 1.0;           // master drive and read point after a ring_clk rising edge
     int      word_cycle = 0;
     int      word_falls = 0;
     realtime word_rise_time = 0.0;
@@ -35,6 +36,8 @@ module fulnek_txcal_tb;
     // ring_clk starts at a phase set by the seed, so crossings are not always hit alike.
     initial begin
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("ring_ns=%f", ring_period));
+        ring_drive = ring_period / 10.0;
         void'($urandom(seed));
         #(($urandom % 1000) / 100.0);
         forever begin
@@ -173,7 +176,7 @@ module fulnek_txcal_tb;
     end
 
     // RING MASTER
-    // Bytes are driven 1 ns after a ring_clk rising edge and read at the same point.
+    // Bytes are driven a tenth of a ring_clk period after its rising edge and read at the same point.
     logic [7:0] tx_bytes [256];
     logic [7:0] rx_bytes [256];
     int         rx_count = 0;
@@ -181,7 +184,7 @@ module fulnek_txcal_tb;
 
     task automatic ring_cycles(int count);
         repeat (count) @(posedge ring_clk);
-        #1;
+        #(ring_drive);
     endtask
 
     task automatic ring_frame(int count);
@@ -194,19 +197,19 @@ module fulnek_txcal_tb;
             begin
                 for (int i = 0; i < count; i++) begin
                     @(posedge ring_clk);
-                    #1;
+                    #(ring_drive);
                     ring_in_data = tx_bytes[i];
                     ring_in_frame = 1'b1;
                 end
                 @(posedge ring_clk);
-                #1;
+                #(ring_drive);
                 ring_in_data = 8'h00;
                 ring_in_frame = 1'b0;
             end
             begin
                 while (waited < count + 12) begin
                     @(posedge ring_clk);
-                    #1;
+                    #(ring_drive);
                     waited++;
                     if (ring_out_frame === 1'b1) begin
                         seen = 1'b1;
@@ -234,7 +237,7 @@ module fulnek_txcal_tb;
                 for (int frame = 0; frame < 2; frame++) begin
                     for (int i = 0; i < length; i++) begin
                         @(posedge ring_clk);
-                        #1;
+                        #(ring_drive);
                         ring_in_frame = 1'b1;
                         if (i == 0)
                             ring_in_data = 8'h00;
@@ -246,7 +249,7 @@ module fulnek_txcal_tb;
                             ring_in_data = (frame == 0) ? first[i - 2] : second[i - 2];
                     end
                     @(posedge ring_clk);
-                    #1;
+                    #(ring_drive);
                     ring_in_data = 8'h00;
                     ring_in_frame = 1'b0;
                 end
@@ -256,7 +259,7 @@ module fulnek_txcal_tb;
                 previous_frame = 1'b0;
                 repeat (2 * length + 12) begin
                     @(posedge ring_clk);
-                    #1;
+                    #(ring_drive);
                     if (previous_frame && ring_out_frame !== 1'b1) begin
                         if (seen == 0)
                             first_status = rx_bytes[0];
@@ -300,16 +303,20 @@ module fulnek_txcal_tb;
     endtask
 
     // Writes the values already in tx_bytes[2..], again while a transfer is still in flight
+    localparam realtime RETRY_NS = 8000.0;
+
     task automatic write_registers(int address, int count, logic [7:0] expected = 8'h01);
         logic [7:0] status;
         logic [7:0] data [256];
+        realtime    deadline;
         for (int i = 0; i < count; i++)
             data[i] = tx_bytes[2 + i];
-        for (int attempt = 0; attempt < 50; attempt++) begin
+        deadline = $realtime + RETRY_NS;
+        forever begin
             for (int i = 0; i < count; i++)
                 tx_bytes[2 + i] = data[i];
             write_raw(address, count, status);
-            if (status != 8'h08)
+            if (status != 8'h08 || $realtime > deadline)
                 break;
             ring_cycles(3);
         end
@@ -409,10 +416,10 @@ module fulnek_txcal_tb;
 
     task automatic ring_reset(int cycles);
         @(posedge ring_clk);
-        #1;
+        #(ring_drive);
         ring_rst_n = 1'b0;
         repeat (cycles) @(posedge ring_clk);
-        #1;
+        #(ring_drive);
         ring_rst_n = 1'b1;
     endtask
 
@@ -421,7 +428,7 @@ module fulnek_txcal_tb;
         ring_rst_n = 1'b0;
         strobes_on();
         repeat (4) @(posedge ring_clk);
-        #1;
+        #(ring_drive);
         ring_rst_n = 1'b1;
         repeat (8) @(posedge clk_word);
         #0.1;
@@ -521,7 +528,10 @@ module fulnek_txcal_tb;
     task automatic calibrate(int abort_pass, realtime limit_ns);
         logic [7:0] value;
         realtime    deadline;
-        read_checked('h20, 8);
+        logic [7:0] runs_before;
+        int         solve_cycles;
+        read_checked('h10, 24);
+        runs_before = register_value['h11];
         codes_before = register_word('h20, 8);
         lane.arm();
         write_register('h00, 8'h01);
@@ -546,6 +556,16 @@ module fulnek_txcal_tb;
         check_configuration_copies();
         if (!status_after[ABORTED] && !status_after[PIVOT] && lane.passes_seen != 4)
             fail($sformatf("%0d passes seen on ofs_code, expected 4", lane.passes_seen));
+
+        // RUNS counts completed runs only
+        if (register_value['h11] !== runs_before + 8'(status_after[DONE]))
+            fail($sformatf("RUNS went from %0d to %0d in a run ending with STATUS %h", runs_before,
+                           register_value['h11], status_after));
+
+        // A solve that passes every pivot ends in cycle 316, inside its budget of about 400
+        solve_cycles = int'(register_word('h1E, 2));
+        if (status_after[DONE] && (solve_cycles < 316 || solve_cycles > 400))
+            fail($sformatf("SOLVE_CYCLES reads %0d after a completed run", solve_cycles));
     endtask
 
     // Copies of DEPTH, ITERATIONS, LATENCY, SLOT_BASE, DWELL and the step limits, as written
@@ -980,11 +1000,13 @@ module fulnek_txcal_tb;
 
     // Like write_pattern, but returns the status instead of checking it
     task automatic send_pattern(bit high, output logic [7:0] status);
-        for (int attempt = 0; attempt < 50; attempt++) begin
+        realtime deadline;
+        deadline = $realtime + RETRY_NS;
+        forever begin
             for (int i = 0; i < 7; i++)
                 tx_bytes[2 + i] = high ? pattern_high[i] : pattern_low[i];
             write_raw('h01, 7, status);
-            if (status != 8'h08)
+            if (status != 8'h08 || $realtime > deadline)
                 break;
             ring_cycles(3);
         end
@@ -1148,6 +1170,38 @@ module fulnek_txcal_tb;
                     fail($sformatf("write in the first ring cycle after a core reset gave status %h", status));
             end
             check_after_core_reset($sformatf("first cycle, step %0d", step));
+        end
+
+        // Strobes that resume only after the reset, at every value of the divider counter and in
+        // both parities. The first one may hold the counter, which must never give a short pulse.
+        for (int delay = 0; delay < 8; delay++) begin
+            lane.strobe_on = 1'b0;
+            core_reset(CORE_RESET_CYCLES);
+            wait_word_cycles(12 + delay);
+            lane.strobe_parity = 1'(word_cycle);
+            lane.strobe_on = 1'b1;
+            check_after_core_reset($sformatf("strobes %0d cycles after the reset", 12 + delay));
+        end
+
+        // The holding registers keep the last pattern through a core reset, so a write of one
+        // register must leave every other copy at its reset value.
+        write_pattern(1'b1);
+        wait_copies(2, 3000.0, "pattern before the single writes");
+        for (int address = 1; address <= 7; address++) begin
+            logic [7:0] value;
+            realtime    deadline;
+            value = (address == 5) ? 8'd3 : pattern_low[address - 1];
+            core_reset(CORE_RESET_CYCLES);
+            check_after_core_reset($sformatf("single write of %h", address));
+            write_register(address, value);
+            deadline = $realtime + 3000.0;
+            do
+                read_checked('h12, 7);
+            while (register_value['h11 + address] != value && $realtime < deadline);
+            for (int i = 0; i < 7; i++)
+                if (register_value['h12 + i] != ((i == address - 1) ? value : reset_copies[i]))
+                    fail($sformatf("single write of %h: CONFIG copy %h reads %h", address, 'h12 + i,
+                                   register_value['h12 + i]));
         end
 
         // The core still calibrates after all of that
@@ -1585,6 +1639,129 @@ module fulnek_txcal_tb;
         end
     endtask
 
+    // FAST RING
+    // ring_clk is set faster than clk_sol by +ring_ns, so a request lasting one ring_clk cycle can
+    // fall between two clk_sol edges.
+    task automatic test_crossing();
+        logic [7:0]  status;
+        logic [7:0]  model [7];
+        logic [7:0]  runs_before;
+        logic [63:0] codes_seen [$];
+        logic [7:0]  status_seen [$];
+        logic [7:0]  runs_seen [$];
+        realtime     deadline;
+        bit          old_after_busy;
+        watchdog_ns = 600000.0;
+        power_up();
+
+        // Every accepted write reaches the core's copies, and only the registers that it wrote
+        for (int i = 0; i < 7; i++)
+            model[i] = reset_copies[i];
+        for (int write = 0; write < 40; write++) begin
+            int first;
+            int count;
+            if (write % 4 == 3) begin
+                first = 1;
+                count = 7;
+            end else begin
+                first = 1 + $urandom % 7;
+                count = 1;
+            end
+            for (int address = first; address < first + count; address++) begin
+                case (address)
+                    1:       model[0] = 8'(5 + $urandom % 12);
+                    2:       model[1] = 8'(1 + $urandom % 15);
+                    3:       model[2] = 8'(4 + $urandom % 16);
+                    4:       model[3] = 8'($urandom % 16);
+                    5:       model[4] = 8'($urandom % 5);
+                    default: model[address - 1] = 8'($urandom);
+                endcase
+                tx_bytes[2 + address - first] = model[address - 1];
+            end
+            write_registers(first, count);
+            deadline = $realtime + 3000.0;
+            do
+                read_checked('h12, 7);
+            while ({register_value['h12], register_value['h13], register_value['h14], register_value['h15],
+                    register_value['h16], register_value['h17], register_value['h18]}
+                   != {model[0], model[1], model[2], model[3], model[4], model[5], model[6]}
+                   && $realtime < deadline);
+            for (int i = 0; i < 7; i++)
+                if (register_value['h12 + i] != model[i])
+                    fail($sformatf("write %0d: CONFIG copy %h reads %h, expected %h", write, 'h12 + i,
+                                   register_value['h12 + i], model[i]));
+        end
+
+        // Reads of STATUS through the codes, back to back across a run's code update. Each frame
+        // must return one snapshot: all old codes or all new, and new codes with RUNS, DONE and BUSY
+        // of the finished run.
+        configure(2, 0, 1, 8, 2, 8, 8);
+        lane.set_dac('{40, -40, 20, -20}, '{2000, -2000, 1000, -1000}, 0, 65536, 0);
+        read_checked('h10, 24);
+        runs_before = register_value['h11];
+        codes_before = register_word('h20, 8);
+        lane.arm();
+        write_register('h00, 8'h01);
+        deadline = $realtime + 200000.0;
+        do begin
+            read_checked('h10, 24);
+            codes_seen.push_back(register_word('h20, 8));
+            status_seen.push_back(register_value['h10]);
+            runs_seen.push_back(register_value['h11]);
+        end while (register_value['h11] == runs_before && $realtime < deadline);
+        repeat (20) begin
+            read_checked('h10, 24);
+            codes_seen.push_back(register_word('h20, 8));
+            status_seen.push_back(register_value['h10]);
+            runs_seen.push_back(register_value['h11]);
+        end
+        lane.close_pass();
+        lane.armed = 1'b0;
+        codes_after = register_word('h20, 8);
+        if (!register_value['h10][DONE] || register_value['h11] != runs_before + 8'd1)
+            fail($sformatf("run under back-to-back reads: STATUS %h RUNS %0d", register_value['h10],
+                           register_value['h11]));
+        if (codes_after == codes_before)
+            fail("the run did not change the codes, so reads during the update went untested");
+        check_trim_ports();
+        old_after_busy = 1'b0;
+        for (int i = 0; i < codes_seen.size(); i++) begin
+            bit finished;
+            finished = (runs_seen[i] == runs_before + 8'd1);
+            if (codes_seen[i] !== codes_before && codes_seen[i] !== codes_after)
+                fail($sformatf("read %0d during the code update returned codes %h, neither %h nor %h", i,
+                               codes_seen[i], codes_before, codes_after));
+            if (runs_seen[i] != runs_before && !finished)
+                fail($sformatf("read %0d: RUNS %0d during a run", i, runs_seen[i]));
+            if (finished && (!status_seen[i][DONE] || status_seen[i][BUSY] || codes_seen[i] !== codes_after))
+                fail($sformatf("read %0d: RUNS of the finished run with STATUS %h and codes %h", i, status_seen[i],
+                               codes_seen[i]));
+            if (!finished && status_seen[i][DONE])
+                fail($sformatf("read %0d: DONE with RUNS of the run before", i));
+            if (status_seen[i][BUSY] && codes_seen[i] === codes_before)
+                old_after_busy = 1'b1;
+        end
+        if (!old_after_busy)
+            fail("no read showed the run busy with the old codes");
+
+        // A start accepted just before a core reset never runs after it
+        for (int lead = 0; lead < 24; lead += 2) begin
+            tx_bytes[2] = 8'h01;
+            write_raw('h00, 1, status);
+            if (status != 8'h01)
+                fail($sformatf("start %0d ns before a core reset gave status %h", lead, status));
+            #(lead * 1.0);
+            core_reset(CORE_RESET_CYCLES);
+            check_after_core_reset($sformatf("start %0d ns before a core reset", lead));
+            repeat (8) begin
+                read_status(status);
+                if (status[BUSY] || status[DONE])
+                    fail($sformatf("start %0d ns before a core reset ran after it (STATUS %h)", lead, status));
+                ring_cycles(20);
+            end
+        end
+    endtask
+
     // RUN SELECTION
     initial begin
         if (!$value$plusargs("test=%s", test_name))
@@ -1601,6 +1778,7 @@ module fulnek_txcal_tb;
             "ring_reset":  test_ring_reset();
             "both_resets": test_both_resets();
             "ring":        test_ring();
+            "crossing":    test_crossing();
             default:       fail({"unknown run ", test_name});
         endcase
         finish_run();
