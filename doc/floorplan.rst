@@ -24,18 +24,18 @@ of its scan twin, because the scan swap follows the floorplan.
 
    * - quantity
      - value
-   * - standard cells, synthesized (46,216 cells, 8,495 flops)
-     - 6,788 um²
-   * - scan swap, 8,495 x (0.3645 - 0.2916) um²
-     - +619 um²
+   * - standard cells, synthesized (46,135 cells, 8,500 flops)
+     - 6,797 um²
+   * - scan swap, 8,500 x (0.3645 - 0.2916) um²
+     - +620 um²
    * - standard cells after the swap
-     - 7,407 um²
+     - 7,416 um²
    * - macros, 8 x (8.36 x 33.6) + 2 x (8.36 x 28.0) um²
      - 2,715 um²
    * - core area at 52%
-     - 19,466 um²
+     - 19,483 um²
 
-A square core would be 139.5 um on a side, which is shorter than the bank
+A square core would be 139.6 um on a side, which is shorter than the bank
 column, so the column sets the height:
 
 - Bank pitch: 33.6 um plus two 2 um halos, rounded up to the 2.16 um macro
@@ -43,11 +43,12 @@ column, so the column sets the height:
 - Column: 3 x 38.88 + 33.6 = 150.24 um.
 - Least core height: the column plus a halo and one grid step above and
   below, 158.56 um, rounded up to 159.84 um.
-- Core width: 19,466 / 159.84 = 121.78 um, rounded up to the 0.432 um grid,
-  121.824 um.
+- Core width: 19,483 / 159.84 = 121.89 um, rounded up to the 0.432 um grid,
+  122.256 um.
 
-The core is 121.824 x 159.840 um (aspect 1.31, within 2:1), and the die adds
-2.16 um on each side, 126.144 x 164.160 um. The plan's first estimate was
+The core is 122.256 x 159.840 um (aspect 1.31, within 2:1), and the die adds
+2.16 um on each side, 126.576 x 164.160 um. This outline was fixed at RTL
+freeze, from the netlist of that RTL, and the flow keeps it for later netlists. The plan's first estimate was
 150 x 155 um for 9,000 um² of cells; synthesis came out smaller, so the core
 is narrower and the column keeps its height. The macro grid is 0.432 um in x
 (site width and M5 pitch) and 2.16 um in y (row height and M4 pitch), so every

@@ -39,6 +39,13 @@ set core_h [expr {max(sqrt($core_area), $min_core_h)}]
 set core_h [expr {ceil($core_h / $macro_grid_y) * $macro_grid_y}]
 set core_w [expr {$core_area / $core_h}]
 set core_w [expr {ceil($core_w / $macro_grid_x) * $macro_grid_x}]
+puts [format "floorplan: %.3f x %.3f um at %.0f%% for this netlist" $core_w $core_h [expr {100 * $target_utilization}]]
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_w core_h
+  if {$core_h < $min_core_h} {
+    error "frozen core height $core_h um is below the bank column's $min_core_h um"
+  }
+}
 if {$core_w / $core_h > $max_aspect || $core_h / $core_w > $max_aspect} {
   error "core $core_w x $core_h um breaks the $max_aspect:1 aspect limit"
 }

@@ -27,6 +27,13 @@ if {$routed} {
 # and core trees meet there on one clock. On global routes, where the wires
 # are close to final, hold is repaired once more with a smaller margin.
 if {$mode eq "func" && $corner eq "SS" && !$routed} {
+  # Both modes hold scan_mode constant, so its fanout (the register file
+  # enables) is never repaired under the mode's case analysis and kept a
+  # single small inverter with 440 ps of slew. Slew and load are repaired
+  # once with scan_mode free.
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
   repair_design
   repair_timing -setup -setup_margin $setup_margin
 }

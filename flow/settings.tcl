@@ -2,6 +2,9 @@
 set target_utilization 0.52     ;# cells after the scan swap plus macros, over the core
 set utilization_band {0.51 0.58} ;# placed, with taps, scan buffers and repair
 set max_aspect 2.0
+# The outline was fixed at RTL freeze from that netlist at 52%, so later
+# netlists keep the same die. An empty list derives it again.
+set frozen_core {122.256 159.840}
 set core_margin 2.16            ;# die edge to core, one macro grid step
 set macro_halo 2.0
 set macro_grid_x 0.432          ;# site width and M5 pitch together
