@@ -74,7 +74,6 @@
       "+test=common",
       "+test=latency",
       "+test=rows",
-      "+test=deep",
       "+test=saturate",
       "+test=core_reset +seed=11",
       "+test=ring_reset +seed=12",

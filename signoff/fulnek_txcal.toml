@@ -58,12 +58,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchronizer of its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift every register is clocked by scan_clk and the reset synchronizers are scan flops"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.cfg_req", "u_ring.snap_ack", "u_ring.cfg_ack", "u_ring.snap_req"]
 reason = "four-phase handshake between ring_clk and clk_sol, each level through two flops"
@@ -273,3 +267,13 @@ sources.VSS = [
   ["M9", 86.360, 157.080],
   ["M9", 86.360, 161.080],
 ]
+
+# DEEP RUN
+# One pass at DEPTH 16 is 2^21 samples, some 4 million clk_word cycles. It
+# runs on the RTL for coverage and mutants, and is left out of the netlist
+# simulations, where it took over 20 minutes a start.
+[[extra_bench]]
+top = "fulnek_txcal_tb"
+files = ["tb/lane_model.sv", "tb/port_monitor.sv", "tb/fulnek_txcal_tb.sv"]
+plusargs = ["+test=deep"]
+timescale = "1ns/1ps"
