@@ -547,6 +547,26 @@ The bank clock pins are taken off the tree before clock tree synthesis and
 hung on the register tree afterwards, so the banks are clocked with the
 registers that feed them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8d5aa93, after the first whole sign-off run on a
+routed layout in both modes. From then on an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
+
+The outline at freeze follows from that RTL's netlist at 52% starting
+utilization (standard cells after the scan swap plus macros, over the core):
+
+- cells 7,416 um² (46,135 cells, 8,500 flops counted as scan flops) and
+  macros 2,715 um², so the core needs 19,483 um²;
+- the bank column (four banks on a 38.88 um pitch, 150.24 um) with a halo and
+  one macro grid step above and below sets the core height, 159.840 um;
+- the width is 19,483 / 159.84 = 121.89 um, rounded up to the 0.432 um site
+  grid, 122.256 um.
+
+The core is 122.256 x 159.840 um and the die, with 2.16 um on each side,
+126.576 x 164.160 um. The aspect is 1.31, within 2:1.
+
 Unit interfaces
 ---------------
 

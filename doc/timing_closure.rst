@@ -1,0 +1,65 @@
+Timing closure
+==============
+
+The first routed layout (run 003, whole sign-off run on the same layout)
+meets setup and hold in both modes at SS, TT and FF with 5% OCV. Setup has
+about 99 ps to spare at SS, in the accumulate loop from a bank's read data
+through the add into its write data. Hold is the tight side: 8.4 ps at FF,
+between two registers of the deconvolution. Every figure rests on the
+register files' typical-only timing view, so all of them are estimates.
+
+Hold repair plan
+----------------
+
+Three groups of hold endpoints need their own treatment, and the flow gives
+each one a session of its own.
+
+Hold at FF
+~~~~~~~~~~
+
+- Repair runs once for every mode and corner on placement estimates (func
+  and shift, at SS and at FF), each with a 10 ps margin, then twice more at
+  FF on the global routes with 10 ps. The session with both corners loaded
+  gave the divided clocks the slow latency up to their divider gates at FF
+  too, so each corner has a session of its own.
+- On the global routes the worst FF hold came within 1 ps of the final
+  figure, so the margin there is not raised. A 25 ps margin on placement
+  estimates alone put in 6,437 buffers and still lost its margin to the
+  routes.
+- Shift mode is repaired for hold as well. With every register on scan_clk,
+  the D pins between the ring and core registers meet on one clock, and the
+  ring tree ran up to 60 ps behind the core trees. That costs most of the
+  4,200 hold buffers, which we keep, because capture with scan_clk uses the
+  same paths.
+
+Register file inputs (50 ps hold)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The macros need 50 ps of hold on every input at every corner, and their
+  clock pins load as much as 40 flops. Each macro clock gets a buffer beside
+  its pins before the tree, so the tree builder balances the macros with the
+  registers that feed them (banks at 290 to 294 ps against a clk_acc median of
+  306 ps).
+- The bank adders and forward muxes sit in the channel between the columns,
+  and hold buffers for the write data go there too, inside the 20 um channel.
+
+Inputs with zero minimum delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every input's minimum delay is 0, counted from the mean arrival of its
+  clock at the port registers. With the registers at their pins, the data
+  path from a pin to its register is a port buffer and a short wire, and the
+  register's clock arrives within 7 ps of that mean at every corner (port
+  skew 6.8 ps at SS), so these paths hold without buffers.
+- ``trim_update``, ``trim_delay`` and ``trim_gain`` are timed against
+  ``trim_clk`` at its pin. trim_clk hangs on a clk_sol leaf behind two BUFx2,
+  so the output hold figure (15.8 ps at FF) does not rest on repair buffers on
+  the data side.
+
+What to watch
+-------------
+
+- Hold at FF is 8.4 ps. A change of the clock tree or of the repair margins
+  is judged at FF first.
+- clk_word insertion is about 33 ps under its 350 ps cap, because the pin
+  buffer that sign-off requires on clk_word costs about 20 ps on every clock.
