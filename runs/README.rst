@@ -129,3 +129,12 @@ typical-only timing view are estimates.
      - not judged
      - not measured
      - 005_scan_shift
+   * - 006, first whole sign-off run
+     - GDS, sign-off
+     - 98.9
+     - 0
+     - 8.4 (func and shift, FF)
+     - 0
+     - 0
+     - 11,000 (8,208.7 cells, 2,715.3 macros)
+     - 006_first_signoff
