@@ -136,5 +136,5 @@ typical-only timing view are estimates.
      - 8.4 (func and shift, FF)
      - 0
      - 0
-     - 11,000 (8,208.7 cells, 2,715.3 macros)
+     - 10,924.0
      - 006_first_signoff
