@@ -23,8 +23,9 @@ def main():
         if args.design:
             with open(args.design) as handle:
                 design = json.load(handle)["files"]
-            # The RTL instantiates kit clock gates, which need the project's models.
-            files = [sim_cells.SEQ_MODELS] + args.macro + design
+            # The RTL instantiates kit clock gates and the clock select's
+            # inverter and AO22, which need the project's and the kit's models.
+            files = sim_cells.kit_files() + args.macro + design
         else:
             cells = os.path.join(args.out, "cells.v")
             sim_cells.write_models(args.netlist, cells)
