@@ -154,3 +154,4 @@ finish: $(LAYOUT_DIR)/6_finish.hash
 layout-reports: $(LAYOUT_DIR)/reports/timing.txt
 gds: $(FINAL_GDS)
 layout: $(FINAL_DEF) $(FINAL_GDS)
+include flow/handoff.mk

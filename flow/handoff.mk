@@ -1,0 +1,73 @@
+# HAND-OFF VIEWS
+# Every view is written from the final database of LAYOUT_DIR into
+# HANDOFF_DIR. Nothing here writes back into the layout.
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
+
+# The timing views take their clock arrivals from the block alone, so the
+# clock port's driving cell is dropped from the constraints they are written
+# with. Otherwise every arc carries that cell's delay.
+HANDOFF_SDC := $(HANDOFF_DIR)/$(TOP)_func_views.sdc
+HANDOFF_ENV = $(PNR_ENV) $(LAYOUT_ENV) SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
+
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).spef \
+  $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(FINAL_DB) $(FINAL_SPEF): $(LAYOUT_DIR)/6_finish.hash
+
+$(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@
+
+# One session a corner, because a session with several corners gives every
+# view the slow clock-to-output.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON) flow/settings_route.tcl
+	$(HANDOFF_ENV) CORNER=$* VIEWS=liberty $(PNR_PIN) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
+
+$(HANDOFF_ABSTRACT) &: $(FINAL_DB) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON) flow/settings_route.tcl
+	$(HANDOFF_ENV) CORNER=SS VIEWS="lef netlist" $(PNR_PIN) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views_abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/views_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# MANIFEST
+# The commit is the checkout's at the time the views were written. A design
+# input changed since that commit is flagged on the same line.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)
+	@commit=$$(git rev-parse HEAD); \
+	git diff --quiet HEAD -- rtl constraints flow design.json || commit="$$commit with local changes"; \
+	{ echo "$(TOP) hand-off views"; \
+	  echo "commit: $$commit"; \
+	  echo "database: $(FINAL_DB)"; \
+	  echo; \
+	  printf "%-28s %s\n" \
+	    $(TOP).gds "layout, routed DEF merged with the kit cell GDS" \
+	    $(TOP).lef "abstract, pins on their layers, obstruction over the block" \
+	    $(TOP).v "netlist without supply pins, fillers left out" \
+	    $(TOP)_power.v "netlist with VDD and VSS on every cell, fillers left out" \
+	    $(TOP)_SS.lib "timing model, SS corner, functional mode" \
+	    $(TOP)_TT.lib "timing model, TT corner, functional mode" \
+	    $(TOP)_FF.lib "timing model, FF corner, functional mode" \
+	    $(TOP).spef "parasitics of the routed layout" \
+	    $(notdir $(SDC_FUNC)) "constraints, functional mode" \
+	    $(notdir $(SDC_SHIFT)) "constraints, scan shift mode"; \
+	} > $@
+	@cat $@
+
+.PHONY: handoff
+handoff: $(HANDOFF_DIR)/manifest.txt

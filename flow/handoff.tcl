@@ -1,0 +1,31 @@
+set ::clock_tree_built 1
+set input_db $::env(PNR_DIR)/6_final.odb
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] settings_route.tcl]
+
+set handoff_dir $::env(HANDOFF_DIR)
+set views $::env(VIEWS)
+set top [[ord::get_db_block] getName]
+
+# TIMING MODEL
+if {"liberty" in $views} {
+  read_spef $pnr_dir/6_final.spef
+  write_timing_model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
+  puts "handoff: ${top}_$corner.lib"
+}
+
+# ABSTRACT
+# Every routing layer is covered as an obstruction, so the block can only be
+# reached at its pins.
+if {"lef" in $views} {
+  write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
+  puts "handoff: $top.lef"
+}
+
+# NETLISTS
+# The fillers hold no devices and are left out of both netlists.
+if {"netlist" in $views} {
+  write_verilog -remove_cells $fill_cells $handoff_dir/$top.v
+  write_verilog -include_pwr_gnd -remove_cells $fill_cells $handoff_dir/${top}_power.v
+  puts "handoff: $top.v ${top}_power.v"
+}
