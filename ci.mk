@@ -21,7 +21,7 @@ cases-check:
 
 # FUNCTION
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # LAYOUT THROUGH PLACEMENT
 ci-layout:
