@@ -124,6 +124,10 @@ Sampler and DAC
   exactly one ``trim_clk`` cycle after each code update, and once after each
   core reset with every code at 128, before CORE_READY rises. Between those
   pulses the codes do not change.
+- clk_sol, and so ``trim_clk``, stops while a core reset lasts. At the first
+  ``trim_clk`` edge after it the trim registers still hold their values from
+  before the reset (unknown after power-up), so the DAC can load that one
+  set; the update with codes 128 follows a few ``trim_clk`` cycles later.
 - While no run is busy, ``ofs_code`` holds its last value (0 after a core
   reset).
 
