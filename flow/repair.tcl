@@ -27,15 +27,40 @@ if {$routed} {
 # and core trees meet there on one clock. On global routes, where the wires
 # are close to final, hold is repaired once more with a smaller margin.
 if {$mode eq "func" && $corner eq "SS" && !$routed} {
-  # Both modes hold scan_mode constant, so its fanout (the register file
-  # enables) is never repaired under the mode's case analysis and kept a
-  # single small inverter with 440 ps of slew. Slew and load are repaired
-  # once with scan_mode free.
-  unset_case_analysis [get_ports scan_mode]
-  repair_design
-  set_case_analysis 0 [get_ports scan_mode]
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+
+  # Both modes hold scan_mode constant, so setup repair shrinks its fanout
+  # (the register file enables) to one small inverter, which extraction put
+  # at 440 ps of slew. That tree is repaired with scan_mode free and a
+  # margin for routing, and its repeaters are kept from later sessions.
+  # The estimator gives nets under case analysis no wire at all, so the
+  # parasitics are estimated again once scan_mode is free.
+  unset_case_analysis [get_ports scan_mode]
+  estimate_parasitics -placement
+  repair_design -slew_margin $static_slew_margin -cap_margin $static_slew_margin
+  set_case_analysis 0 [get_ports scan_mode]
+  estimate_parasitics -placement
+  set static_cells {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_mode] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+          && [$inst getName] ni $static_cells} {
+        lappend static_cells [$inst getName]
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set_dont_touch [get_cells $static_cells]
+  puts "repair: [llength $static_cells] repeaters of scan_mode kept"
 }
 
 repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]

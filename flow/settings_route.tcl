@@ -20,6 +20,7 @@ set forward_delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set setup_margin 10
 set hold_margin 10              ;# on placement estimates, at each corner and mode
 set routed_hold_margin 10       ;# on global routes, at FF
+set static_slew_margin 30       ;# percent, on nets that every mode holds constant
 
 # ROUTING
 # Capacity kept back per layer at global route. M2 holds the pin access of
