@@ -138,3 +138,12 @@ typical-only timing view are estimates.
      - 0
      - 10,924.0
      - 006_first_signoff
+   * - 007, second whole sign-off run
+     - GDS, sign-off
+     - 120.7
+     - 0
+     - 8.3 (func and shift, FF)
+     - 0
+     - 0
+     - 10,925.5
+     - 007_second_signoff
