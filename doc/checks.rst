@@ -188,3 +188,17 @@ every one fails with the expected message.
    * - unreset output
      - ``tests/cases/reset_unknown.v``, whose gain register has no reset
      - ``trim_gain`` unknown after reset
+
+Known weaknesses
+----------------
+
+- The scan shift simulation does not fail on an unknown clock pin. A clock
+  gate whose test pin stayed tied low, but whose enable was unknown, would
+  pass its chain in simulation, because the simulator takes a rise to
+  unknown as an edge. The netlists of runs 003 and 005 showed this before
+  the scan swap moved every test pin to scan_en.
+- The crossing report gives one row per endpoint and check, the worst path
+  into it, not every path into that endpoint.
+- The equivalence self-test (``make eqcheck-selftest``) is not part of CI:
+  its changed gate in the normal-equation unit gave no answer within its
+  budget, so that unit's proof has not been seen to fail on a bad netlist.
