@@ -27,7 +27,7 @@ include tools/tools.mk
 include checks.mk
 include ci.mk
 
-.PHONY: lint sim synth eqcheck eqcheck-placed eqcheck-selftest signoff-design signoff-bench signoff-early
+.PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 
 # RTL
 lint:
@@ -48,16 +48,16 @@ synth: $(SYN_NETLIST)
 # Synthesis keeps the units as modules in a second netlist of the same build,
 # so that each unit is proved alone. The whole design in one job gave no
 # answer (runs/004_equivalence.rst).
-eqcheck: $(SYN_NETLIST)
+equiv: $(SYN_NETLIST)
 	$(call run_equiv,synth,$(SYN_UNITS_NETLIST))
 
-# The placed netlist is proved against the synthesized one, which eqcheck
-# proves against the RTL.
-eqcheck-placed: eqcheck $(PLACED_NETLIST)
+# The placed netlist is proved against the synthesized one, which the target
+# above proves against the RTL.
+equiv-placed: equiv $(PLACED_NETLIST)
 	$(call run_equiv_netlists,placed,$(SYN_UNITS_NETLIST),$(PLACED_NETLIST))
 
 # Each proof must fail on a copy of its netlist with one gate changed.
-eqcheck-selftest: $(SYN_NETLIST) $(PLACED_NETLIST)
+equiv-selftest: $(SYN_NETLIST) $(PLACED_NETLIST)
 	$(call run_equiv_selftest,$(SYN_UNITS_NETLIST),$(PLACED_NETLIST))
 
 # SIGN-OFF

@@ -26,7 +26,7 @@ ci-function:
 # LAYOUT THROUGH PLACEMENT
 ci-layout:
 	$(MAKE) place check-floorplan check-floorplan-faults PNR_THREADS=$(CI_THREADS)
-	$(MAKE) eqcheck-placed
+	$(MAKE) equiv-placed
 	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
 
 # FULL SIGN-OFF

@@ -199,6 +199,6 @@ Known weaknesses
   the scan swap moved every test pin to scan_en.
 - The crossing report gives one row per endpoint and check, the worst path
   into it, not every path into that endpoint.
-- The equivalence self-test (``make eqcheck-selftest``) is not part of CI:
+- The equivalence self-test (``make equiv-selftest``) is not part of CI:
   its changed gate in the normal-equation unit gave no answer within its
   budget, so that unit's proof has not been seen to fail on a bad netlist.

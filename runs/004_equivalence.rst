@@ -81,7 +81,7 @@ Times are wall seconds on four threads.
      -
      - equivalent, 25 s
 
-``make eqcheck`` took 60 s in all, and ``make eqcheck-placed`` 92 s,
+``make equiv`` took 60 s in all, and ``make equiv-placed`` 92 s,
 including the synthesis proof that it runs first.
 
 The placed netlist that was in the build folder at the time came from a
@@ -93,7 +93,7 @@ a separate layout folder, and that netlist was proved equivalent.
 Self-test
 ---------
 
-``make eqcheck-selftest`` changes one AND2 into an OR2 in every module of a
+``make equiv-selftest`` changes one AND2 into an OR2 in every module of a
 copy of each netlist and expects every job to report a difference (exit
 status 1). It does not pass yet.
 
