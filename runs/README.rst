@@ -147,3 +147,12 @@ typical-only timing view are estimates.
      - 0
      - 10,925.5
      - 007_second_signoff
+   * - 008, whole sign-off run
+     - GDS, SIGNOFF PASS
+     - 100.1
+     - 0
+     - 8.3 (func and shift, FF)
+     - 0
+     - 0
+     - 10,925.0
+     - 008_signoff_pass
