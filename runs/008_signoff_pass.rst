@@ -71,3 +71,14 @@ so every path that touches them is an estimate, and they have no layout, so
 DRC and LVS take them as their LEF. The DEPTH 16 run is simulated on the RTL
 alone. The equivalence self-test has not been seen to fail in the
 normal-equation unit (doc/checks.rst, Known weaknesses).
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit 70a795a with an
+empty build folder: synthesis, the layout to GDS, the whole
+sign-off run and the project's checks, in 33.5 minutes on eight cores. It gave
+SIGNOFF PASS with the same figures (record: 20 of 20 within 2% of
+runs/signoff.csv), and every project check passed. Lock was not applicable
+there, since the clone had no locked limits beside it; it passed in the run
+above.
