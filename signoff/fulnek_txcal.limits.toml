@@ -98,3 +98,10 @@ min = 4096
 figure = "normal_build_lane_cycles"     # about 2,816 clk_sol cycles over the lane count
 value = "bench_normal_build_cycles * bench_cmac_lanes"
 max = 3000
+
+# OUTLINE
+# Fixed at RTL freeze: a 122.256 x 159.840 um core at 52% starting
+# utilization, with 2.16 um on each side, gives a 126.576 x 164.160 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 20779
