@@ -87,5 +87,6 @@ checks-selftest:
 	$(call expect_failure,crossing_reason,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.txt $(CHECK_TIMER) scripts/crossing_report.tcl,multicycle path .* has no written reason) \
 	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v --limit $(SLVT_LIMIT_PCT),FAIL SLVT 60.0%) \
 	$(call expect_failure,scan_length,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR) CHECK_NETLIST=tests/cases/scan_two_flops.v CHECK_CHAINS=tests/cases/scan_two_flops_wrong.tsv,chain 5: length 3) \
+	$(call expect_failure,scan_clock,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR)/scan_clock CHECK_NETLIST=tests/cases/scan_clock_unknown.v CHECK_CHAINS=tests/cases/scan_two_flops.tsv,chain 3 position 0 .*clock pin unknown \(x\)) \
 	$(call expect_failure,reset_unknown,python3 scripts/reset_xcheck.py --design tests/cases/reset_unknown.json --bench tests/reset/reset_xcheck_tb.sv --out $(SELFTEST_DIR)/reset && $(call run_check_sim,$(SELFTEST_DIR)/reset,reset_xcheck_tb,rtl,XCHECK),trim_gain: [1-9]) \
 	exit $$status

@@ -70,9 +70,10 @@ Scripts
      - 35%
    * - ``scan-shift-sim``
      - ``scripts/scan_shift_sim.py``, ``tests/scan/scan_shift_tb.sv``
-     - a random pattern shifted through all 16 chains at once in shift mode
+     - a random pattern shifted through all 16 chains at once in shift mode,
+       and the clock pin of every scan flop in both phases of scan_clk
      - every bit arrives after exactly its chain's length, inverted when
-       the length is odd
+       the length is odd, and no clock pin is unknown
    * - ``reset-xcheck``
      - ``scripts/reset_xcheck.py``, ``tests/reset/reset_xcheck_tb.sv``
      - four-state simulation of the RTL and of the netlist from an unknown
@@ -135,6 +136,15 @@ falling edge. Before a chain has filled, its output must still be unknown,
 and from then on it must equal the bit shifted in one chain length earlier.
 A failing chain is reported with the lag at which its output does match.
 
+The bench also reads the clock pin of every flop in the stitch report, a
+quarter period after each rising edge of scan_clk and at each falling edge.
+A pin that is unknown (x or z) at either time fails the run, and the first 20
+are listed with their chain and position. Without this a chain behind a clock
+gate whose enable is unknown would pass, because the simulator takes a rise
+from 0 to unknown as a clock edge. ``scripts/scan_shift_sim.py`` fails before
+the simulation when a flop of the stitch report is missing from the netlist
+or is not a scan flop.
+
 The netlist runs on the kit's combinational cell models, referenced where
 the kit installs them. The kit's flops and latches are built from UDPs that
 update in the active region, and a chain of them races at zero delay, so
@@ -185,6 +195,12 @@ every one fails with the expected message.
      - ``tests/cases/scan_two_flops.v`` with a stitch report that makes
        chain 5 one flop too long (``make_scan_case.py`` writes both)
      - chain 5 arrives after two shifts, not three
+   * - unknown scan clock
+     - ``tests/cases/scan_clock_unknown.v``, where chain 3 is behind a clock
+       gate with its test pin tied low and its enable undriven, and the
+       second flop of chain 7 has no clock (``make_scan_case.py`` writes it)
+     - clock pins of chain 3 unknown (x) and of chain 7 undriven (z), although
+       chain 3 shifts correctly
    * - unreset output
      - ``tests/cases/reset_unknown.v``, whose gain register has no reset
      - ``trim_gain`` unknown after reset
@@ -192,11 +208,6 @@ every one fails with the expected message.
 Known weaknesses
 ----------------
 
-- The scan shift simulation does not fail on an unknown clock pin. A clock
-  gate whose test pin stayed tied low, but whose enable was unknown, would
-  pass its chain in simulation, because the simulator takes a rise to
-  unknown as an edge. The netlists of runs 003 and 005 showed this before
-  the scan swap moved every test pin to scan_en.
 - The crossing report gives one row per endpoint and check, the worst path
   into it, not every path into that endpoint.
 - The equivalence self-test (``make equiv-selftest``) is not part of CI:

@@ -4,6 +4,7 @@
 module scan_shift_tb;
 
     `include "chains.svh"                   // CHAIN_COUNT, CHAIN_LENGTH
+    `include "clock_pins.svh"               // FLOP_COUNT, FLOP_CHAIN, FLOP_POSITION, FLOP_NAME, flop_clock
 
     localparam real SCAN_PERIOD = 10.0;
     localparam int EXTRA = 64;
@@ -65,13 +66,37 @@ module scan_shift_tb;
             for (int chain = 0; chain < CHAIN_COUNT; chain++)
                 scan_in[chain] = pattern[chain][cycle];
             @(posedge scan_clk);
+            #(SCAN_PERIOD / 4) check_clock_pins("high");
             @(negedge scan_clk);
+            check_clock_pins("low");
             for (int chain = 0; chain < CHAIN_COUNT; chain++)
                 observed[chain][cycle] = scan_out[chain];
         end
         check_chains();
         $finish;
     end
+
+    // CLOCK PINS
+    // Every scan flop's clock pin must be known in both phases of scan_clk.
+    // The simulator takes a rise from 0 to unknown as an edge, so a chain
+    // behind a clock gate with an unknown enable would still shift.
+    localparam int LISTED_CLOCKS = 20;
+    bit clock_unknown [FLOP_COUNT];
+    int unknown_clocks = 0;
+
+    task automatic check_clock_pins(string phase);
+        if (!$isunknown(flop_clock))
+            return;
+        for (int flop = 0; flop < FLOP_COUNT; flop++) begin
+            if (!$isunknown(flop_clock[flop]) || clock_unknown[flop])
+                continue;
+            clock_unknown[flop] = 1;
+            if (unknown_clocks < LISTED_CLOCKS)
+                $display("chain %0d position %0d (%s): clock pin unknown (%b) in the %s phase at %0.1f ns",
+                         FLOP_CHAIN[flop], FLOP_POSITION[flop], FLOP_NAME[flop], flop_clock[flop], phase, $realtime);
+            unknown_clocks++;
+        end
+    endtask
 
     // CHECK
     // After the shift edge of cycle k the last flop holds the bit shifted in
@@ -104,10 +129,12 @@ module scan_shift_tb;
                          cycles - length + 1, length, invert ? ", inverted" : "");
             end
         end
-        if (failures > 0)
-            $display("SCAN FAIL %0d of %0d chains", failures, CHAIN_COUNT);
+        if (unknown_clocks > 0)
+            $error("%0d of %0d scan flops had an unknown clock pin during shift", unknown_clocks, FLOP_COUNT);
+        if (failures > 0 || unknown_clocks > 0)
+            $display("SCAN FAIL %0d of %0d chains, %0d unknown clock pins", failures, CHAIN_COUNT, unknown_clocks);
         else
-            $display("SCAN PASS %0d chains", CHAIN_COUNT);
+            $display("SCAN PASS %0d chains, no unknown clock pin", CHAIN_COUNT);
     endtask
 
     // The shortest lag at which scan_out matches the pattern, either polarity.
