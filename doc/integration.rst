@@ -1,0 +1,268 @@
+Lane integration
+================
+
+The chip places Fulnek-TXCAL eight times, once beside each transmit lane's
+DAC. Each copy is a hard block with a die of 126.576 x 164.160 um and a core
+of 122.256 x 159.840 um, 2.16 um in from every edge. The west edge faces the
+lane's transmit DSP and takes the word clock, the tap bus and the sampler.
+The east edge drives the DAC's trim registers, the north edge joins the
+control ring and the south edge carries the scan ports. The abstract covers
+M1 to M9 over the whole block with one obstruction, so top-level wires reach
+the block only at its pins and pass around it.
+
+Figures here come from run 008 (SIGNOFF PASS, layout flow of commit 3bf585b
+on the frozen RTL of 8d5aa93) unless another source is named. Every timing
+figure rests on the register files' typical-only view, so all of them are
+estimates.
+
+Pins
+----
+
+Signal pins sit at the die edge, on M4 at the west and east and on M5 at the
+north and south. Positions are from the die origin (run 008's final DEF).
+
+=====  ==============================================  ====================
+edge   pins, south to north or west to east            position (um)
+=====  ==============================================  ====================
+west   tap_data[0] to [63]                             y 3.180 to 79.068
+west   rst_n, clk_word                                 y 80.892, 82.092
+west   smp_strobe, smp_tag, smp_data, ofs_code         y 83.292 to 108.252
+west   tap_data[64] to [127]                           y 110.988 to 161.004
+east   trim_gain[31] down to [0]                       y 4.140 to 79.068
+east   trim_update, trim_clk                           y 81.132, 82.092
+east   trim_delay[0] to [31]                           y 84.060 to 159.996
+north  ring_in_frame, ring_in_data[0] to [7]           x 84.876 to 92.412
+north  ring_rst_n, ring_clk                            x 93.372, 94.332
+north  ring_out_data[0] to [7], ring_out_frame         x 95.292 to 102.876
+south  scan_clk, scan_mode, scan_en                    x 3.180 to 5.148
+south  scan_in[i] and scan_out[i] side by side         x 11.292 to 121.260
+=====  ==============================================  ====================
+
+Every port's budget is in *Fulnek-TXCAL interface* (section Ports). Inputs
+were timed with a BUFx4_ASAP7_75t_R driving them and outputs with 5 fF of
+load (10 fF on ring_out), so a longer top-level route needs a buffer near
+the pin. The worst port slacks of run 008 in func were:
+
+==================  =========  ===============  ==============
+ports               budget     setup slack SS   hold slack FF
+==================  =========  ===============  ==============
+tap_data            355 ps     265.9 ps         19.4 ps
+smp_*               490 ps     135.9 ps         32.8 ps
+ofs_code            400 ps     300.1 ps         45.9 ps
+trim_*              1.25 ns    2,014 ps         15.6 ps
+ring_in_*           5 ns       4,501 ps         145.4 ps
+ring_out_*          5 ns       4,783 ps         63.5 ps
+==================  =========  ===============  ==============
+
+Word clock
+----------
+
+The block divides clk_word into clk_acc and clk_sol with two clock gates
+beside the clk_word pin, so the chip delivers only clk_word, ring_clk and,
+in test, scan_clk. The insertion delay is capped at 350 ps for clk_word and
+420 ps for clk_acc and clk_sol through the divider, to match the DSP and
+serializer trees on the shared word clock (*Fulnek-TXCAL specification*,
+section Clock trees). Run 008 measured, from the pin in func at SS with 5%
+OCV:
+
+========  ======  ===========  ==========  =========
+clock     cap     late         early       skew
+========  ======  ===========  ==========  =========
+clk_word  350 ps  306.5 ps     243.3 ps    22.1 ps
+clk_acc   420 ps  309.3 ps     225.5 ps    37.3 ps
+clk_sol   420 ps  304.5 ps     223.2 ps    35.4 ps
+========  ======  ===========  ==========  =========
+
+The west port budgets count from the mean clk_word arrival at the port
+registers, 270.4 ps at SS, 199.3 ps at TT and 158.6 ps at FF after the pin,
+with every port register within 7.0 ps of it at SS (run 008). The timing
+models carry these latencies, and the chip balances the DSP's launch
+registers against these port registers, not against the clk_word pin.
+
+Resets
+------
+
+rst_n (west) and ring_rst_n (north) are asynchronous and active low. Each
+reaches only a two-flop synchronizer in its own clock, so that clock must run
+while the reset is low. The two resets are independent, and what each one
+clears is in the specification and the interface note (section Resets of
+each). A bring-up runs as follows:
+
+- rst_n is held low for at least 8 clk_word cycles and ring_rst_n for at
+  least 4 ring_clk cycles.
+- After rst_n rises, the sampler must deliver smp_strobe every other
+  clk_word cycle. The dividers align to the first strobe, and without
+  strobes the core stays in reset with CORE_READY at 0.
+- The core then releases its clk_acc and clk_sol logic, drives every trim
+  code to 128 with one trim_update pulse, and raises CORE_READY at least 64
+  clk_word cycles after the synchronized reset ends.
+- A ring frame can start two ring_clk cycles after ring_rst_n rises. Writes
+  get status 0x04 until CORE_READY reads 1, and 0x08 until the node has seen
+  two snapshots after a ring reset, so the host reads STATUS first.
+
+Trim outputs
+------------
+
+trim_delay, trim_gain and trim_update leave clk_sol registers on the east
+edge, and trim_clk is clk_sol forwarded from a leaf of its tree. trim_clk is
+high for one clk_word high phase (444 ps) of its 3.556 ns period, so the
+DAC's trim registers must accept that pulse width. It stops during a core
+reset.
+
+The DAC's trim registers must load the codes at a rising trim_clk edge while
+trim_update is high, and only then. trim_update is high for one trim_clk
+cycle after each code update and once after each core reset, with every
+code at 128, and the codes hold between these pulses. After power-up the DAC
+may load one unknown set at the first trim_clk edge, before the codes of 128
+arrive (interface note, section Sampler and DAC).
+
+The outputs are budgeted against trim_clk at its pin with an output delay of
+0 to 1.25 ns. The DAC side (wires, skew between trim_clk and the data at the
+trim registers, and setup) therefore has 1.25 ns, and its hold must be met
+with no delay beyond the pins. Run 008 left 15.6 ps of hold slack at FF, so
+trim_clk is routed alongside the code bits and never reaches the trim
+registers later than they do.
+
+Control ring
+------------
+
+The eight nodes form one chain on ring_clk (100 MHz, asynchronous to the
+word clock). The host drives the first node's ring_in_data and
+ring_in_frame, each node's ring_out pins drive the next node's ring_in pins,
+and the last node's outputs return to the host. The first node is hop 0.
+Every node forwards each byte exactly two ring_clk cycles after it arrives,
+so a frame crosses the eight nodes in 16 cycles (160 ns) plus the top's
+wires. The frame format, hop counting and status codes are in the
+specification (sections Control ring and Registers), and the node's rules
+in the interface note (section Ring node).
+
+A hop is one ring_clk period from a ring_out register to the next node's
+ring_in register, and we closed the block with 5 ns of it on each side of
+the pins. In run 008 at SS the outputs reached their pins 0.19 ns after the
+ring_clk edge at the port registers, and the inputs met setup with data up
+to 9.50 ns after it. About 9.3 ns is left for the wire and the ring_clk skew
+between two nodes. At FF ring_out changed at least 72 ps after its edge and
+ring_in allowed a change up to 145 ps before its own, so ring_clk may reach
+the receiving node at most about 0.2 ns later than the sending one, plus
+the wire's delay. Running ring_clk along the chain with the data meets this.
+
+ring_out is timed with 10 fF, which the sign-off port budget takes as the
+next node's ring input. In run 008's extraction the wire behind each ring_in
+pin inside the block is already 8.2 to 11.3 fF, so each hop needs a buffer
+near the ring_out pins, or timing with its real load. The 4.78 ns of setup
+slack leaves room, but that case has not been run.
+
+Power
+-----
+
+The grid ends in a mesh on M8 and M9, which carry power alone. M8 straps
+run horizontally and M9 straps vertically, both 1.6 um wide, at a pitch of
+12.8 um and 6.4 um for a VDD/VSS pair. The abstract gives VDD and VSS as pins
+on the M9 straps, where the bumps land. The lower layers are in *Floorplan*
+(section Power grid).
+
+The sustained workload draws 61.4 mW at TT (run 008), about 56 mW of it in
+the ten register files at their typical Liberty power.
+
+We analysed static IR drop at 0.70 V with the workload's activity and the
+bump model of *Layout flow* (section Bump model) as ideal supplies. Each rail
+has a 16 um bump every 50 um in x and y, VSS offset by half a pitch, and one
+more VDD/VSS pair stands over the two bank columns at mid-height. A bump
+feeds its rail every 4 um along the M9 straps under it, which gives the 100
+VDD and 82 VSS feed points of the sign-off configuration's power sources.
+
+====  ================  ==========================  ===========
+rail  x (um)            y (um)                      feed points
+====  ================  ==========================  ===========
+VDD   13.072, 63.072    32.080, 132.080             15 each
+VDD   113.072           32.080, 82.080, 132.080     10 each
+VDD   22.324            82.080, west bank column    10
+VSS   38.072, 88.072    7.080, 157.080              8 each
+VSS   38.072, 88.072    57.080, 107.080             10 each
+VSS   50.836            82.080, east bank column    10
+====  ================  ==========================  ===========
+
+The worst drop in run 008 was 1.56% on VDD (10.9 mV, at the spectrum store)
+and 2.24% on VSS (15.7 mV, at the clk_word tree root in the west strip). The
+block's limit is 3% per rail, and in the chip the block's drop adds to
+the drop from the supply down to the block's M9 straps. The block therefore
+leaves the chip 1.44% (10.1 mV) on VDD and 0.76% (5.3 mV) on VSS for the
+package, the bumps and any top-level grid above the block. Where the chip's
+bumps land elsewhere over the block, these figures no longer hold, and the
+block's IR analysis is run again with those points as its power sources.
+
+Scan
+----
+
+Every register is a scan flop. The layout flow stitches them by location
+into 16 chains, each within one functional clock domain (*Layout flow*,
+section Scan chains). Chain i runs from scan_in[i] to scan_out[i], and the
+chain index rises from west to east along the south edge. The chains of run
+008 hold 8,500 flops:
+
+========  ====================  ==================================
+clock     chains                flops per chain
+========  ====================  ==================================
+clk_word  0, 1                  481, 480
+clk_acc   2, 3, 5               551, 550, 551
+clk_sol   4, 6 to 8, 10 to 15   535, but 536 in chain 10
+ring_clk  9                     536
+========  ====================  ==================================
+
+A chain of odd length inverts, because the scan flops have only an
+inverting output. Shift runs as follows:
+
+1. Stop clk_word, ring_clk and scan_clk low. The two clock root muxes are
+   static selects without glitch protection, so scan_mode changes only while
+   both of their inputs are low.
+2. Set scan_mode and scan_en to 1. scan_mode selects scan_clk at both roots
+   and disables the register files, and scan_en opens every clock gate.
+3. Pulse scan_clk at up to 100 MHz. Change scan_in after a falling edge and
+   sample scan_out at the next falling edge, as the shift testbench does.
+   The longest chain fills after 551 pulses.
+4. To leave, stop scan_clk low, set scan_en and scan_mode to 0, restart the
+   functional clocks and apply both resets.
+
+The shift constraints give every port 0 to 2 ns against the mean scan_clk
+arrival at the port registers, and in run 008 every port register lay
+within 72.1 ps of that mean at SS. In functional mode scan_mode and scan_en
+must be 0, and the timing models check scan_en against clk_word.
+
+During shift, trim_clk pulses with scan_clk and trim_update carries shift
+data, so the chip must keep the DAC's trim registers from loading while
+scan_mode is 1. The core reset after the test returns the codes to 128 with
+one trim_update pulse.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff`` from the final
+database: the GDS, the abstract LEF, a netlist with and one without supply
+pins, timing models at SS, TT and FF, the SPEF and the constraints of both
+modes. Its ``manifest.txt`` names every file and the commit it was written
+from, and integrators take the set of the signed-off commit (*Layout flow*,
+section Hand-off views).
+
+The crossing report is not in that set. ``make crossing-report`` writes it
+to ``build/checks/crossing/crossing.txt``, with one row per endpoint in
+``crossing.txt.paths.tsv``. In run 008 it listed every path between
+clk_word, clk_acc and clk_sol with no negative slack and no multicycle path.
+
+The timing models cover functional mode only, so scan shift at the chip is
+timed flat from the netlist, the SPEF and the shift constraints. The register
+files have no layout. They are empty boxes in the GDS, and DRC and LVS took
+them as their LEF.
+
+Open items
+----------
+
+- The equivalence proof of the normal-equation unit has not been seen to
+  fail on a changed gate, since the checker gave no answer within its
+  budget. This is the one item on the sign-off pending list.
+- Scan capture (scan_mode 1, scan_en 0) is neither timed nor simulated.
+- The scan shift simulation does not fail on an unknown clock pin, and the
+  crossing report lists only the worst path into each endpoint (*Project
+  checks*, section Known weaknesses). The DEPTH 16 run is simulated on the
+  RTL alone.
+- The ring hop with its real load and the IR drop with the chip's bumps
+  have not been run.
