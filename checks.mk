@@ -11,6 +11,7 @@ CHECK_LAYOUT ?= $(BUILD)/layout/6_final.def
 CHECK_SPEF ?= $(BUILD)/layout/6_final.spef
 CHECK_NETLIST ?= $(BUILD)/layout/6_final.v
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.tsv
+CHECK_CROSSING_SDC ?= constraints/fulnek_txcal_func.sdc
 CHECK_CORNERS ?= SS FF
 CHECK_MODES ?= func shift
 
@@ -34,12 +35,20 @@ clock-report:
 	done; done; exit $$status
 
 # CROSSINGS
+# One timing session a corner, because a session with several corners mixes
+# the latencies of the generated clocks. The tables are then joined into one
+# report with a row for each register pair.
 crossing-report:
 	@mkdir -p $(CHECK_DIR)/crossing
-	@LAYOUT=$(CHECK_LAYOUT) SPEF=$(CHECK_SPEF) SDC=constraints/fulnek_txcal_func.sdc CORNER=SS \
-	  REPORT=$(CHECK_DIR)/crossing/crossing.txt $(CHECK_TIMER) scripts/crossing_report.tcl \
-	  > $(CHECK_DIR)/crossing/crossing.log 2>&1; status=$$?; \
-	grep -E "^(crossing|check|setup|hold|multicycle|one row|FAIL)" $(CHECK_DIR)/crossing/crossing.log | head -60; exit $$status
+	@status=0; tables=; \
+	for corner in $(CHECK_CORNERS); do \
+	  table=$(CHECK_DIR)/crossing/pairs_$$corner.tsv; rm -f $$table; tables="$$tables $$table"; \
+	  LAYOUT=$(CHECK_LAYOUT) SPEF=$(CHECK_SPEF) SDC=$(CHECK_CROSSING_SDC) CORNER=$$corner \
+	    REPORT=$$table $(CHECK_TIMER) scripts/crossing_report.tcl > $$table.log 2>&1 || status=1; \
+	  grep -E "^FAIL" $$table.log | head -20; tail -1 $$table.log; \
+	done; \
+	python3 scripts/crossing_table.py --report $(CHECK_DIR)/crossing/crossing.txt $$tables || status=1; \
+	exit $$status
 
 # SLVT SHARE
 slvt-share:
@@ -83,8 +92,10 @@ checks-selftest:
 	@status=0; \
 	$(call expect_failure,clock_missing,$(CHECKS_MAKE) clock-report CHECK_DIR=$(SELFTEST_DIR)/missing CHECK_LAYOUT=$(SELFTEST_DIR)/none.def CHECK_SPEF= CHECK_CORNERS=SS CHECK_MODES=func,LAYOUT .* does not exist) \
 	$(call expect_failure,clock_insertion,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/clock_slow_tree.sdc REPORT=$(SELFTEST_DIR)/clock.txt $(CHECK_TIMER) scripts/clock_report.tcl,clk_word insertion delay .* over the 350 ps cap) \
-	$(call expect_failure,crossing_exception,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.txt $(CHECK_TIMER) scripts/crossing_report.tcl,set_false_path .* removes or rebounds paths) \
-	$(call expect_failure,crossing_reason,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.txt $(CHECK_TIMER) scripts/crossing_report.tcl,multicycle path .* has no written reason) \
+	$(call expect_failure,crossing_exception,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.tsv $(CHECK_TIMER) scripts/crossing_report.tcl,set_false_path .* removes or rebounds paths) \
+	$(call expect_failure,crossing_reason,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.tsv $(CHECK_TIMER) scripts/crossing_report.tcl,multicycle path .* has no written reason) \
+	$(call expect_failure,crossing_skew,$(CHECKS_MAKE) crossing-report CHECK_DIR=$(SELFTEST_DIR)/crossing_skew CHECK_LAYOUT=tests/cases/crossing_late_capture.v CHECK_SPEF= CHECK_CROSSING_SDC=tests/cases/crossing_late_capture.sdc,FF: clk_word -> clk_sol word_b_reg/CLK -> late_reg/CLK: skew [0-9.]+ ps over the 80 ps limit) \
+	$(call expect_failure,crossing_direction,$(CHECKS_MAKE) crossing-report CHECK_DIR=$(SELFTEST_DIR)/crossing_direction CHECK_LAYOUT=tests/cases/clock_slow_tree.v CHECK_SPEF= CHECK_CROSSING_SDC=tests/cases/clock_slow_tree.sdc,no register pair from clk_word to clk_sol) \
 	$(call expect_failure,slvt_share,python3 scripts/slvt_share.py tests/cases/slvt_heavy.v --limit $(SLVT_LIMIT_PCT),FAIL SLVT 60.0%) \
 	$(call expect_failure,scan_length,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR) CHECK_NETLIST=tests/cases/scan_two_flops.v CHECK_CHAINS=tests/cases/scan_two_flops_wrong.tsv,chain 5: length 3) \
 	$(call expect_failure,scan_clock,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR)/scan_clock CHECK_NETLIST=tests/cases/scan_clock_unknown.v CHECK_CHAINS=tests/cases/scan_two_flops.tsv,chain 3 position 0 .*clock pin unknown \(x\)) \

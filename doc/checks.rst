@@ -33,6 +33,9 @@ Inputs
    * - ``CHECK_CHAINS``
      - ``build/pnr/scan_chains.tsv``
      - scan shift (the stitch report of the layout flow)
+   * - ``CHECK_CROSSING_SDC``
+     - ``constraints/fulnek_txcal_func.sdc``
+     - crossing report
 
 Before routing, the checks can be pointed at a placed DEF with
 ``CHECK_SPEF=``. Figures from placement parasitics or ideal clocks are only
@@ -57,12 +60,13 @@ Scripts
      - insertion 350 ps (clk_word) and 420 ps (clk_acc, clk_sol), skew 80 ps,
        slew from ``set_max_transition -clock_path`` in the SDC
    * - ``crossing-report``
-     - ``scripts/crossing_report.tcl``
-     - every endpoint reached from another of the three clocks, for setup
-       and hold, with launch and capture clocks, clock arrivals, skew and
-       slack, and a count per clock pair
-     - no negative slack, no exception between the clocks except a
-       multicycle path with a written reason
+     - ``scripts/crossing_report.tcl``, ``scripts/crossing_table.py``
+     - every register pair between clk_word, clk_acc and clk_sol in all six
+       directions, with clock arrivals, skew, and setup and hold slack at SS
+       and FF, and a summary by direction
+     - skew 80 ps, no negative slack, at least one pair in each direction,
+       no exception between the clocks except a multicycle path with a
+       written reason
    * - ``slvt-share``
      - ``scripts/slvt_share.py``
      - share of kit standard cells whose master ends in ``_SL``, without
@@ -112,19 +116,41 @@ SDC makes them a check at every corner and mode.
 Crossing report
 ---------------
 
-The report holds one row per endpoint and check, with the worst path into
-that endpoint from the launching clock. A second path into the same endpoint
-is not listed, although its register pair is in the clock report's pair
-table. The skew column here is the one that the check used, capture early
-against launch late for setup and the reverse for hold, so it is larger than
-the clock report's late-to-late figure by about the derate on the tree.
+The report lists every pair of a launching and a capturing register between
+clk_word, clk_acc and clk_sol, in all six directions. Each corner of
+``CHECK_CORNERS`` (SS and FF) runs in a timing session of its own, because
+one session with several corners mixes the latencies of the generated
+clocks. ``scripts/crossing_report.tcl`` writes a table of pairs for each
+corner, and ``scripts/crossing_table.py`` joins the tables into
+``crossing.txt``.
+
+- For each direction, one search lists every endpoint that the launching
+  clock reaches. The registers of that clock in the fan-in of those endpoints
+  then get a search of their own into the capture clock, which gives the
+  worst path to each endpoint. An endpoint that no launching register
+  reaches fails the report.
+- A pair is named by its two clock pins. A register file's read clock and a
+  clock gate can be the capturing end. The setup and hold slacks of a pair
+  are the worst over the endpoints that it reaches, for example all address
+  bits of one read port.
+- The clock arrivals are late arrivals of the rising edge, as in the clock
+  report, and the skew is the capture arrival minus the launch arrival,
+  without credit for the common path. The derates are in the slacks.
+
+The report begins with a summary by direction: the number of pairs and of
+distinct launching and capturing clock pins, the skew of largest magnitude,
+and the worst setup and hold slack at each corner. It then lists the
+multicycle paths with their reasons, or says that there are none, and then
+the pairs, one row each. It fails when a pair's skew is over 80 ps or a
+slack is negative at either corner, when a direction has no pair, and when a
+pair is found at one corner only.
 
 Every exception command of the SDC is recorded as it is read. Any false
 path, clock group, maximum or minimum delay that can reach from one of the
 three clocks to another fails the report, and so does any
 ``set_disable_timing``. A multicycle path must have a comment directly above
-it, which is printed as its reason, and the endpoints that it reaches are
-marked in the table.
+it, which is printed as its reason. Pairs whose capture endpoints it reaches
+are marked in their rows.
 
 Scan shift
 ----------
@@ -188,6 +214,15 @@ every one fails with the expected message.
      - ``tests/cases/crossing_false_path.sdc``
      - a false path from clk_word to clk_acc, and a multicycle path without
        a reason
+   * - late capture register
+     - ``tests/cases/crossing_late_capture.v`` and ``.sdc``, with registers
+       of the three clocks crossing in all six directions and one clk_sol
+       register behind four hold buffers on its clock
+     - skew of that pair over 80 ps at FF (and at SS)
+   * - missing direction
+     - ``tests/cases/clock_slow_tree.v`` with its own SDC, which has no
+       path from clk_word to clk_sol
+     - no register pair from clk_word to clk_sol
    * - SLVT heavy
      - ``tests/cases/slvt_heavy.v``, three of five cells SLVT
      - 60% over the limit
@@ -208,8 +243,10 @@ every one fails with the expected message.
 Known weaknesses
 ----------------
 
-- The crossing report gives one row per endpoint and check, the worst path
-  into it, not every path into that endpoint.
+- A multicycle path marks every pair whose capture endpoint it reaches,
+  also when it starts at another register of the same clock. The design
+  has no multicycle path between the three clocks, so this has not been
+  seen in a report.
 - The equivalence self-test (``make equiv-selftest``) is not part of CI:
   its changed gate in the normal-equation unit gave no answer within its
   budget, so that unit's proof has not been seen to fail on a bad netlist.

@@ -30,6 +30,21 @@ proc clock_arrival {pin clock min_max} {
   return $best
 }
 
+# Late arrival of one clock at a clock pin, kept for the next pair.
+set arrivals [dict create]
+proc arrival {pin clock} {
+  global arrivals
+  set key [list [get_full_name $pin] $clock]
+  if {![dict exists $arrivals $key]} {
+    dict set arrivals $key [clock_arrival $pin $clock max]
+  }
+  return [dict get $arrivals $key]
+}
+
+proc slack_text {slack} {
+  return [expr {$slack eq {} ? "-" : [format %.1f $slack]}]
+}
+
 # EXCEPTION CAPTURE
 # Every exception command of the SDC is recorded with its file and line, so
 # that a multicycle path can be matched with the comment above it. The SDC is
@@ -103,7 +118,7 @@ proc option_clocks {objects} {
 }
 
 proc check {} {
-  global failures synchronous exceptions register_clock corner parasitics
+  global failures synchronous exceptions register_clock corner parasitics table
 
   set wrapper [file normalize $::env(REPORT).sdc]
   set handle [open $wrapper w]
@@ -115,21 +130,17 @@ proc check {} {
   set ::env(SDC) $sdc_file
   set exceptions [lmap entry $exceptions {expr {[lindex $entry 1] eq $wrapper ? [continue] : $entry}}]
 
-  set report [open $::env(REPORT) w]
-  puts $report "crossing report: $::env(LAYOUT), corner $corner, parasitics $parasitics"
-  puts "crossing report: $::env(LAYOUT), corner $corner, parasitics $parasitics"
+  puts "crossing pairs: $::env(LAYOUT), corner $corner, parasitics $parasitics"
 
   # REGISTER CLOCKS
   set register_clock [dict create]
-  set clock_pins [dict create]
   foreach clock $synchronous {
     if {[llength [get_clocks -quiet $clock]] == 0} {
       error "clock $clock is not defined"
     }
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-      if {[clock_arrival $pin $clock max] ne {}} {
+      if {[arrival $pin $clock] ne {}} {
         dict lappend register_clock [get_full_name [$pin instance]] $clock
-        dict set clock_pins [get_full_name $pin] $pin
       }
     }
   }
@@ -194,98 +205,130 @@ proc check {} {
     }
   }
 
-  # PATHS
-  set table [open $::env(REPORT).paths.tsv w]
-  puts $table "check\tlaunch_clock\tcapture_clock\tstartpoint\tendpoint\tlaunch_arrival_ps\tcapture_arrival_ps\tskew_ps\tslack_ps\tmulticycle"
-  set counts {}
-  foreach check {setup hold} {
-    set delay [expr {$check eq "setup" ? "max" : "min"}]
-    foreach launch $synchronous {
-      foreach capture $synchronous {
-        if {$launch eq $capture} {
-          continue
-        }
-        set paths 0
-        set worst_slack {}
-        set worst_skew 0.0
-        set multicycle_count 0
-        foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
-                            -group_path_count 10000000 -endpoint_path_count 1] {
-          set startpoint [get_full_name [get_property $path_end startpoint]]
-          set endpoint [get_full_name [get_property $path_end endpoint]]
-          set start_instance [get_full_name [[get_property $path_end startpoint] instance]]
-          set launch_arrival {}
-          foreach pin [get_pins -quiet -of_objects [get_cells $start_instance]] {
-            if {[dict exists $clock_pins [get_full_name $pin]]} {
-              set value [clock_arrival $pin $launch $delay]
-              if {$value ne {}} {
-                set launch_arrival $value
-              }
-            }
-          }
-          if {$launch_arrival eq {}} {
-            fail "$check path $startpoint -> $endpoint: no $launch arrival at the launching register"
-            continue
-          }
-          set capture_arrival [ps [$path_end target_clk_delay]]
-          set skew [expr {$capture_arrival - $launch_arrival}]
-          set slack [get_property $path_end slack]
-          set note [expr {[dict exists $marked $check $endpoint] ? [dict get $marked $check $endpoint] : ""}]
-          if {$note ne ""} {
-            incr multicycle_count
-          }
-          puts $table [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $check $launch $capture $startpoint $endpoint \
-            $launch_arrival $capture_arrival $skew $slack $note]
-          incr paths
-          if {$worst_slack eq {} || $slack < $worst_slack} {
-            set worst_slack $slack
-          }
-          if {abs($skew) > abs($worst_skew)} {
-            set worst_skew $skew
-          }
-          if {$slack < 0} {
-            fail [format "%s %s -> %s: %s -> %s slack %.1f ps" $check $launch $capture $startpoint $endpoint $slack]
-          }
-        }
-        lappend counts [list $check $launch $capture $paths $worst_slack $worst_skew $multicycle_count]
-      }
-    }
-  }
-  close $table
-
-  # SUMMARY
-  set lines {}
-  lappend lines [format "%-6s %-10s %-10s %7s %10s %10s %11s" check launch capture paths slack_ps skew_ps multicycle]
-  foreach entry $counts {
-    lassign $entry check launch capture paths slack skew multicycle_count
-    lappend lines [format "%-6s %-10s %-10s %7d %10s %10.1f %11d" $check $launch $capture $paths \
-      [expr {$slack eq {} ? "-" : [format %.1f $slack]}] $skew $multicycle_count]
-  }
-  lappend lines ""
+  # REGISTER PAIRS
+  # One search per direction finds every endpoint that the launching clock
+  # reaches. Each register of that clock in the fan-in of those endpoints
+  # then gets a search of its own into the capture clock, which gives its
+  # worst path to every endpoint, so every register pair is found once.
+  set table [open $::env(REPORT) w]
+  puts $table "# crossing pairs: $::env(LAYOUT)"
+  puts $table "# corner: $corner"
+  puts $table "# parasitics: $parasitics"
   if {[llength $multicycles] == 0} {
-    lappend lines "multicycle paths between the clocks: none"
+    puts $table "# multicycle: none"
   }
   foreach multicycle $multicycles {
     lassign $multicycle check kept where reason
-    lappend lines "multicycle $check at $where: $reason"
+    puts $table "# multicycle: $check at $where: $reason"
   }
-  lappend lines "one row per endpoint and check in [file tail $::env(REPORT)].paths.tsv"
-  foreach line $lines {
-    puts $line
-    puts $report $line
+  puts $table "launch_clock\tcapture_clock\tlaunch_pin\tcapture_pin\tendpoints\tlaunch_ps\tcapture_ps\tskew_ps\tsetup_ps\thold_ps\tmulticycle"
+
+  foreach launch $synchronous {
+    foreach capture $synchronous {
+      if {$launch eq $capture} {
+        continue
+      }
+      set endpoints [dict create]
+      foreach delay {max min} {
+        foreach path_end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $delay \
+                            -group_path_count 10000000 -endpoint_path_count 1] {
+          dict set endpoints [get_full_name [get_property $path_end endpoint]] [get_property $path_end endpoint]
+        }
+      }
+
+      set starts [dict create]
+      dict for {name pin} $endpoints {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+          if {[sta::object_type $start] eq "Pin" && [arrival $start $launch] ne {}} {
+            dict set starts [get_full_name $start] $start
+          }
+        }
+      }
+
+      set pairs [dict create]
+      set covered [dict create]
+      dict for {start_name start} $starts {
+        foreach check {setup hold} {
+          set delay [expr {$check eq "setup" ? "max" : "min"}]
+          foreach path_end [find_timing_paths -from $start -to [get_clocks $capture] -path_delay $delay \
+                              -group_path_count 10000000 -endpoint_path_count 1] {
+            if {[get_name [get_property $path_end startpoint_clock]] ne $launch} {
+              continue
+            }
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            set capture_pin [get_property $path_end endpoint_clock_pin]
+            if {$capture_pin eq "NULL" || $capture_pin eq ""} {
+              fail "$launch to $capture: endpoint $endpoint has no capture clock pin"
+              continue
+            }
+            set key [list $start_name [get_full_name $capture_pin]]
+            if {![dict exists $pairs $key]} {
+              dict set pairs $key [dict create pin $capture_pin endpoints {} setup {} hold {} note {}]
+            }
+            set slack [get_property $path_end slack]
+            set worst [dict get $pairs $key $check]
+            if {$worst eq {} || $slack < $worst} {
+              dict set pairs $key $check $slack
+            }
+            set pair_endpoints [dict get $pairs $key endpoints]
+            if {$endpoint ni $pair_endpoints} {
+              dict set pairs $key endpoints [linsert $pair_endpoints end $endpoint]
+            }
+            if {[dict exists $marked $check $endpoint]} {
+              dict set pairs $key note [dict get $marked $check $endpoint]
+            }
+            dict set covered $endpoint 1
+          }
+        }
+      }
+
+      # Every endpoint of the direction must belong to some pair.
+      dict for {name pin} $endpoints {
+        if {![dict exists $covered $name]} {
+          fail "$launch to $capture: endpoint $name has no $launch register among its startpoints"
+        }
+      }
+
+      dict for {key pair} $pairs {
+        lassign $key start_name capture_name
+        set launch_arrival [arrival [dict get $starts $start_name] $launch]
+        set capture_arrival [arrival [dict get $pair pin] $capture]
+        if {$capture_arrival eq {}} {
+          fail "$launch to $capture: no $capture arrival at $capture_name"
+          continue
+        }
+        puts $table [format "%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f\t%.1f\t%s\t%s\t%s" $launch $capture $start_name $capture_name \
+          [llength [dict get $pair endpoints]] $launch_arrival $capture_arrival [expr {$capture_arrival - $launch_arrival}] \
+          [slack_text [dict get $pair setup]] [slack_text [dict get $pair hold]] [dict get $pair note]]
+      }
+      puts [format "crossing %s -> %s: %d endpoints, %d launching registers, %d pairs" $launch $capture \
+        [dict size $endpoints] [dict size $starts] [dict size $pairs]]
+    }
   }
-  foreach text $failures {
-    puts $report "FAIL $text"
-  }
-  close $report
+  close $table
 }
 
 if {[catch check message]} {
   fail "the check could not run: $message"
 }
+
+# The table ends with the failures and a status line, so that a session
+# that stopped early leaves a table without one.
+if {[info exists table]} {
+  catch {close $table}
+}
+if {[info exists ::env(REPORT)]} {
+  set table [open $::env(REPORT) a]
+  foreach text $failures {
+    puts $table "# FAIL $text"
+  }
+  puts $table "# status: [expr {[llength $failures] > 0 ? "failed" : "passed"}]"
+  close $table
+}
+set session "crossing pairs at [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]"
 if {[llength $failures] > 0} {
-  puts "crossing report: [llength $failures] failures"
+  puts "$session: [llength $failures] failures"
   exit 1
 }
-puts "crossing report: passed"
+puts "$session: passed"
 exit 0
