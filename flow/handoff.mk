@@ -45,6 +45,18 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+# CROSSING REPORT
+# Every register pair between clk_word, clk_acc and clk_sol at SS and FF,
+# written by the project's crossing check from the final database.
+HANDOFF_CROSSINGS := $(HANDOFF_DIR)/$(TOP)_crossings.txt
+
+$(HANDOFF_CROSSINGS): $(FINAL_DB) $(FINAL_SPEF) $(SDC_FUNC) scripts/crossing_report.tcl scripts/crossing_table.py
+	$(MAKE) -s crossing-report CHECK_DIR=$(HANDOFF_DIR) CHECK_LAYOUT=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) \
+	  CHECK_CROSSING_SDC=$(SDC_FUNC) CHECK_CORNERS="SS FF"
+	cp $(HANDOFF_DIR)/crossing/crossing.txt $@
+
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_CROSSINGS)
+
 # MANIFEST
 # The commit is the checkout's at the time the views were written. A design
 # input changed since that commit is flagged on the same line.
@@ -65,7 +77,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_CO
 	    $(TOP)_FF.lib "timing model, FF corner, functional mode" \
 	    $(TOP).spef "parasitics of the routed layout" \
 	    $(notdir $(SDC_FUNC)) "constraints, functional mode" \
-	    $(notdir $(SDC_SHIFT)) "constraints, scan shift mode"; \
+	    $(notdir $(SDC_SHIFT)) "constraints, scan shift mode" \
+	    $(TOP)_crossings.txt "crossing report, register pairs between the three synchronous clocks"; \
 	} > $@
 	@cat $@
 
