@@ -7,12 +7,13 @@ reaches the same endpoint from the other clock had no row, so the report
 could not show every crossing pair with its skew, and it judged no skew at
 all. We rewrote it to list every launch and capture register pair between
 clk_word, clk_acc and clk_sol, in all six directions, with a timing session
-for each of SS and FF (doc/checks.rst, Crossing report).
+for each of SS and FF (Project checks, Crossing report).
 
 We ran ``make crossing-report`` on the layout of run 008
 (``6_final.def`` with its extracted SPEF). It passed in 17 seconds on one
-core. ``make handoff`` then wrote the same report from ``6_final.odb`` as
-``fulnek_txcal_crossings.txt``, with the same figures.
+core. The hand-off rule for ``fulnek_txcal_crossings.txt``, made alone on
+``6_final.odb`` without rebuilding the other views, wrote the same report
+with the same figures in 18 seconds.
 
 ::
 
