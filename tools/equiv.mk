@@ -76,8 +76,8 @@ endef
 # $(1) netlist with the units as modules, $(2) later netlist
 define run_equiv_selftest
 rm -rf $(call EQ_REAL,selftest) && mkdir -p $(call EQ_REAL,selftest)
-python3 tools/equiv_mutate.py $(1) $(call EQ_REAL,selftest)/units_changed.v
-python3 tools/equiv_mutate.py $(2) $(call EQ_REAL,selftest)/placed_changed.v
+python3 tools/equiv_mutate.py $(1) $(call EQ_REAL,selftest)/units_changed.v scan_out
+python3 tools/equiv_mutate.py $(2) $(call EQ_REAL,selftest)/placed_changed.v scan_out
 $(call run_equiv,selftest/synth,$(call EQ_REAL,selftest)/units_changed.v) || true
 $(call run_equiv_netlists,selftest/placed,$(1),$(call EQ_REAL,selftest)/placed_changed.v) || true
 missed=0; \
