@@ -156,3 +156,12 @@ typical-only timing view are estimates.
      - 0
      - 10,925.0
      - 008_signoff_pass
+   * - 009, equivalence self-test
+     - synthesized and placed netlists, equivalence self-test passed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not measured
+     - 009_equivalence_selftest
