@@ -250,6 +250,8 @@ Known weaknesses
   also when it starts at another register of the same clock. The design
   has no multicycle path between the three clocks, so this has not been
   seen in a report.
-- The equivalence self-test (``make equiv-selftest``) is not part of CI:
-  its changed gate in the normal-equation unit gave no answer within its
-  budget, so that unit's proof has not been seen to fail on a bad netlist.
+- The equivalence self-test (``make equiv-selftest``) is not part of CI.
+  It passes, since every proof fails on its changed gate (run 009), but it
+  changes the gate nearest an output in each unit. It does not show how a
+  proof fares on a fault deep in a datapath. Such a fault can at worst end
+  with no answer, which fails ``make equiv`` all the same.
