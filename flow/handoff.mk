@@ -14,8 +14,10 @@ HANDOFF_ENV = $(PNR_ENV) $(LAYOUT_ENV) SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v
-HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).spef \
-  $(addprefix $(HANDOFF_DIR)/,$(notdir $(SDC_FUNC) $(SDC_SHIFT)))
+HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds
+
+# Parasitics, plain constraints for each mode and corner, and the checks.
+include flow/handoff_check.mk
 
 $(FINAL_DB) $(FINAL_SPEF): $(LAYOUT_DIR)/6_finish.hash
 
@@ -37,14 +39,6 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
-
 # CROSSING REPORT
 # Every register pair between clk_word, clk_acc and clk_sol at SS and FF,
 # written by the project's crossing check from the final database.
@@ -60,7 +54,7 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_CROSSINGS)
 # MANIFEST
 # The commit is the checkout's at the time the views were written. A design
 # input changed since that commit is flagged on the same line.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS)
 	@commit=$$(git rev-parse HEAD); \
 	git diff --quiet HEAD -- rtl constraints flow design.json || commit="$$commit with local changes"; \
 	{ echo "$(TOP) hand-off views"; \
@@ -75,9 +69,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_CO
 	    $(TOP)_SS.lib "timing model, SS corner, functional mode" \
 	    $(TOP)_TT.lib "timing model, TT corner, functional mode" \
 	    $(TOP)_FF.lib "timing model, FF corner, functional mode" \
-	    $(TOP).spef "parasitics of the routed layout" \
-	    $(notdir $(SDC_FUNC)) "constraints, functional mode" \
-	    $(notdir $(SDC_SHIFT)) "constraints, scan shift mode" \
+	    $(TOP).spef "parasitics of the routed layout, extracted as sign-off extracts them" \
+	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc "plain constraints, $(mode) mode, $(corner) corner")) \
 	    $(TOP)_crossings.txt "crossing report, register pairs between the three synchronous clocks"; \
 	} > $@
 	@cat $@

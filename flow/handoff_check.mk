@@ -1,0 +1,81 @@
+# HAND-OFF PARASITICS
+# The parasitics are extracted from the final DEF as sign-off extracts them,
+# with OpenROAD's extractor, the kit's rules and the platform's cut
+# resistances. The router's own SPEF carries about 15% more net capacitance,
+# and timing on it missed sign-off's worst setup slack by 4 ps.
+STA ?= sta
+HANDOFF_MODES := func shift
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
+
+$(HANDOFF_SPEF): $(FINAL_DEF) flow/handoff_spef.tcl
+	@mkdir -p $(dir $@)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$@ \
+	  $(PNR_PIN) $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_spef.tcl > $(HANDOFF_DIR)/spef.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/spef.log; exit 1; }
+
+# CLOCK GATE ARCS
+# The kit's clock gates lose their rising arc in OpenSTA once scan_en is held
+# at 1, which leaves every register behind a gate untimed in shift mode.
+# Both timer sessions below read the sequential cells from copies whose gate
+# arcs have no condition.
+HANDOFF_SEQ_DIR = $(HANDOFF_CHECK_DIR)/liberty
+HANDOFF_SEQ_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,LVT RVT SLVT,$(HANDOFF_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_SEQ_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
+	@mkdir -p $(dir $@)
+	python3 scripts/icg_liberty.py $< $@
+
+# HAND-OFF CONSTRAINTS
+# One plain SDC for each mode and corner, written by OpenROAD's timer from the
+# signed-off SDC on the final DEF and the hand-off SPEF, in a session like
+# sign-off's own. The port budgets count from a reference register whose
+# choice depends on the corner: one file for both corners missed sign-off's
+# FF setup slack by 1.05 ps.
+HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+
+define handoff_constraints
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.sdc: constraints/$(TOP)_$(1).sdc $(FINAL_DEF) $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF) \
+	  MODE=$(1) CORNER=$$* SDC=$$< OUT=$$@ SLACKS=$(HANDOFF_CHECK_DIR)/source_$(1)_$$*.tsv \
+	  $(PNR_PIN) $(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$(1)_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$(1)_$$*.log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(mode))))
+
+# TIMING CHECK
+# Each hand-off SDC is read in a plain OpenSTA session with the hand-off
+# netlist, SPEF and the Liberty of its corner. Its worst setup and hold slack
+# must be within 1 ps of the figures of the last whole sign-off run, which
+# must have read the same DEF and SDCs, and every endpoint within 1 ps of its
+# slack under the source SDC.
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/full/report.json
+HANDOFF_LIMIT_PS := 1.0
+HANDOFF_TIMING := $(patsubst $(HANDOFF_DIR)/$(TOP)_%.sdc,$(HANDOFF_CHECK_DIR)/timing_%.tsv,$(HANDOFF_CONSTRAINTS))
+HANDOFF_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) TOP=$(TOP) \
+  NETLIST=$(HANDOFF_DIR)/$(TOP).v SPEF=$(HANDOFF_SPEF)
+
+# $(1) stem mode_corner, $(2) SDC files, $(3) folder of the slack table
+handoff_timing = $(HANDOFF_TIMING_ENV) CORNER=$(lastword $(subst _, ,$(1))) SDC="$(2)" REPORT=$(3)/timing_$(1).part \
+  $(PNR_PIN) $(STA) -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $(3)/timing_$(1).log 2>&1 \
+  || { tail -20 $(3)/timing_$(1).log; exit 1; }; \
+  mv $(3)/timing_$(1).part $(3)/timing_$(1).tsv
+
+# $(1) folder of the hand-off tables, $(2) stems
+handoff_compare = python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF_REPORT) --limit $(HANDOFF_LIMIT_PS) \
+  --input $(FINAL_DEF) $(addprefix --input ,$(SDC_FUNC) $(SDC_SHIFT)) \
+  $(foreach stem,$(2),--run $(subst _, ,$(stem)) $(HANDOFF_CHECK_DIR)/source_$(stem).tsv $(1)/timing_$(stem).tsv)
+
+$(HANDOFF_CHECK_DIR)/timing_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) \
+  scripts/handoff_timing.tcl
+	@mkdir -p $(dir $@)
+	$(call handoff_timing,$*,$<,$(HANDOFF_CHECK_DIR))
+
+.PHONY: handoff-check handoff-check-timing
+handoff-check: handoff-check-timing
+
+handoff-check-timing: $(HANDOFF_TIMING)
+	@$(call handoff_compare,$(HANDOFF_CHECK_DIR),$(patsubst $(HANDOFF_CHECK_DIR)/timing_%.tsv,%,$(HANDOFF_TIMING))) \
+	  | tee $(HANDOFF_CHECK_DIR)/timing.txt; exit $${PIPESTATUS[0]}
+
