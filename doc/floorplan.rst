@@ -98,6 +98,58 @@ after the clock tree (about five for each of the 146 inputs of a bank, some
 350 um² at the smallest buffer). That fills the channel to about 40%, which
 leaves room for the 8 x 212 macro pins to escape on M4 and turn onto M5 there.
 
+Pins
+----
+
+Every signal pin is a 0.24 x 0.024 um rectangle on the die edge, on M4 at
+the west and east edges and on M5 at the north and south edges. Each group
+is spread evenly over its stretch of the edge in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - place
+   * - clk_word, rst_n
+     - west
+     - M4
+     - mid-height (y = 82.08 um), rst_n 1.2 um below
+   * - smp_strobe, smp_tag, smp_data, ofs_code
+     - west
+     - M4
+     - from 1.2 um above clk_word upwards, 0.96 um apart
+   * - tap_data
+     - west
+     - M4
+     - bits 0 to 63 below clk_word, 64 to 127 above the sampler group
+   * - trim_clk, trim_update
+     - east
+     - M4
+     - mid-height
+   * - trim_delay, trim_gain
+     - east
+     - M4
+     - trim_delay above mid-height, trim_gain below
+   * - ring_clk, ring_rst_n, ring_in_data, ring_in_frame, ring_out_data, ring_out_frame
+     - north
+     - M5
+     - an 18 um stretch centred at three quarters of the core width
+   * - scan_clk, scan_mode, scan_en
+     - south
+     - M5
+     - west end of the core
+   * - scan_in, scan_out
+     - south
+     - M5
+     - one slot per chain, the pair of a chain side by side
+
+The supply pins VDD and VSS are the M9 straps of the power grid, where the
+bumps land. The hand-off check reads this table and holds the abstract to it
+(see the project checks note, section Hand-off check), so its first three
+columns must keep their form.
+
 Clock entry
 -----------
 

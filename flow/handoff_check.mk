@@ -72,10 +72,51 @@ $(HANDOFF_CHECK_DIR)/timing_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(
 	@mkdir -p $(dir $@)
 	$(call handoff_timing,$*,$<,$(HANDOFF_CHECK_DIR))
 
-.PHONY: handoff-check handoff-check-timing
-handoff-check: handoff-check-timing
+.PHONY: handoff-check handoff-check-timing handoff-check-views handoff-check-selftest
+handoff-check: handoff-check-timing handoff-check-views
 
 handoff-check-timing: $(HANDOFF_TIMING)
 	@$(call handoff_compare,$(HANDOFF_CHECK_DIR),$(patsubst $(HANDOFF_CHECK_DIR)/timing_%.tsv,%,$(HANDOFF_TIMING))) \
 	  | tee $(HANDOFF_CHECK_DIR)/timing.txt; exit $${PIPESTATUS[0]}
 
+# VIEWS CHECK
+# Every port of the hand-off netlist must have a pin in the abstract on the
+# edge and layer that the pin table of doc/floorplan.rst gives it, VDD and VSS
+# must have pins on M8 and M9, and every timing model must carry the arcs of
+# the interface.
+HANDOFF_POWER_LAYERS := M8 M9
+handoff_views = python3 scripts/check_abstract.py --top $(TOP) --lef $(1) --netlist $(HANDOFF_DIR)/$(TOP).v \
+  --floorplan doc/floorplan.rst --power-layers "$(HANDOFF_POWER_LAYERS)" $(addprefix --liberty ,$(2))
+
+handoff-check-views: $(HANDOFF_ABSTRACT) $(HANDOFF_LIBERTY) scripts/check_abstract.py
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(call handoff_views,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_LIBERTY)) | tee $(HANDOFF_CHECK_DIR)/views.txt; \
+	exit $${PIPESTATUS[0]}
+
+# SELF-TEST
+# Both checks must fail on bad inputs, each for the reason planted: the func
+# SDC at SS read with tests/cases/handoff_uncertainty.sdc after it, and the
+# abstract and SS model with the faults of tests/cases/handoff_view_faults.py.
+HANDOFF_SELFTEST_DIR = $(HANDOFF_CHECK_DIR)/selftest
+
+# $(1) log, $(2) messages that must all be in it
+handoff_expect = for message in $(2); do \
+  grep -q -F "$$message" $(1) || { echo "SELFTEST FAIL: not caught: $$message (see $(1))"; exit 1; }; done
+
+handoff-check-selftest: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) $(HANDOFF_ABSTRACT) \
+  $(HANDOFF_DIR)/$(TOP)_SS.lib tests/cases/handoff_uncertainty.sdc tests/cases/handoff_view_faults.py
+	@rm -rf $(HANDOFF_SELFTEST_DIR) && mkdir -p $(HANDOFF_SELFTEST_DIR)
+	@$(call handoff_timing,func_SS,$(HANDOFF_DIR)/$(TOP)_func_SS.sdc tests/cases/handoff_uncertainty.sdc,$(HANDOFF_SELFTEST_DIR))
+	@$(call handoff_compare,$(HANDOFF_SELFTEST_DIR),func_SS) > $(HANDOFF_SELFTEST_DIR)/timing.txt; code=$$?; \
+	grep -E "^(func|FAIL|hand-off)" $(HANDOFF_SELFTEST_DIR)/timing.txt; \
+	[ $$code -eq 1 ] || { echo "SELFTEST FAIL: the timing check passed"; exit 1; }; \
+	$(call handoff_expect,$(HANDOFF_SELFTEST_DIR)/timing.txt,"func SS setup: worst slack")
+	@python3 tests/cases/handoff_view_faults.py --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_DIR)/$(TOP)_SS.lib \
+	  --out-lef $(HANDOFF_SELFTEST_DIR)/faults.lef --out-liberty $(HANDOFF_SELFTEST_DIR)/faults_SS.lib
+	@$(call handoff_views,$(HANDOFF_SELFTEST_DIR)/faults.lef,$(HANDOFF_SELFTEST_DIR)/faults_SS.lib) \
+	  > $(HANDOFF_SELFTEST_DIR)/views.txt; code=$$?; \
+	grep -E "^(FAIL|abstract)" $(HANDOFF_SELFTEST_DIR)/views.txt; \
+	[ $$code -eq 1 ] || { echo "SELFTEST FAIL: the views check passed"; exit 1; }; \
+	$(call handoff_expect,$(HANDOFF_SELFTEST_DIR)/views.txt,"tap_data[5] lies on the east edge" "ofs_code[3] is on M5" \
+	  "trim_gain[0] has no pin" "smp_strobe has no setup_rising arc from clk_word")
+	@echo "hand-off checks failed on the bad inputs, as they must"
