@@ -165,3 +165,12 @@ typical-only timing view are estimates.
      - not judged
      - not measured
      - 009_equivalence_selftest
+   * - 011, plain hand-off constraints
+     - hand-off views of run 008, timing check passed, views check failed
+     - 100.1 (hand-off SDC, func, SS)
+     - 0
+     - 8.3 (func and shift, FF)
+     - not judged
+     - not judged
+     - not measured
+     - 011_handoff_constraints
