@@ -194,6 +194,82 @@ it samples every control output (``ofs_code``, ``trim_update``,
 ``ring_out_data``) at every falling edge of both clocks for 4,096 clk_word
 cycles. One unknown bit on any of them fails the run.
 
+Hand-off check
+--------------
+
+``make handoff-check`` (``flow/handoff_check.mk``) reads the views of
+``make handoff`` as lane integration will. It fails on a miss and on any
+view, figure or report line that it cannot read, and runs outside CI, after
+a whole sign-off run.
+
+- Timing (``handoff-check-timing``). Each plain SDC, one per mode and corner,
+  is read in an OpenSTA session of its own with the hand-off netlist, the
+  hand-off SPEF and the kit's Liberty of that corner, with the register files'
+  typical view at every corner. The worst setup and hold slack must be within
+  1 ps of the figures in ``build/signoff/full/report.json``, whose run must
+  have read the same final DEF and SDCs. Every endpoint must also be within
+  1 ps of its slack under the source SDC in the session that wrote the plain
+  one, so a constraint that ``write_sdc`` dropped shows as a moved endpoint.
+- Views (``handoff-check-views``). Every port of the hand-off netlist has a
+  pin in the abstract, on the edge and layer that the pin table of the
+  floorplan note gives it (section Pins), and VDD and VSS have pin shapes on
+  M8 and M9. Every bit of the timing models at SS, TT and FF carries the arcs
+  in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arcs
+     - related pin
+   * - tap_data, smp_data, smp_tag, smp_strobe
+     - setup_rising, hold_rising
+     - clk_word
+   * - ofs_code
+     - rising_edge
+     - clk_word
+   * - trim_delay, trim_gain, trim_update
+     - rising_edge
+     - clk_word
+   * - trim_clk
+     - combinational
+     - clk_word
+   * - ring_in_data, ring_in_frame
+     - setup_rising, hold_rising
+     - ring_clk
+   * - ring_out_data, ring_out_frame
+     - rising_edge
+     - ring_clk
+
+The models relate the trim outputs to clk_word, the only clock port of their
+domain, and give trim_clk as a combinational arc from clk_word. The budget of
+the trim outputs against trim_clk at its pin is therefore the difference of
+the two arcs. The port arcs start or end at port registers and pass through
+no register file, so they do not rest on the register files' typical-only
+view. The slack figures of the timing check do wherever the worst path
+touches a register file (setup at SS runs from one bank's read data to its
+write data), so those figures are estimates.
+
+In shift mode scan_en is held at 1, and OpenSTA then passes no rising edge
+through the kit's clock gates, whose rising CLK to GCLK arc is conditioned
+on the enables. The registers behind every gate would be left untimed. Both
+timer sessions therefore read the sequential cells from copies that
+``scripts/icg_liberty.py`` writes without that condition, which is how
+sign-off times them too.
+
+On the views of run 011 the timing check passed in both modes at SS, TT and
+FF, with every figure and every endpoint within 0.001 ps. The views check
+passed on every signal pin and arc and failed on the supply pins, which the
+abstract has on M9 alone.
+
+``make handoff-check-selftest`` passes only when both checks fail on bad
+inputs for the planted reason: the func SDC at SS read together with
+``tests/cases/handoff_uncertainty.sdc``, which raises the setup uncertainty
+to 30 ps, and copies of the abstract and the SS model from
+``tests/cases/handoff_view_faults.py`` with a tap pin moved to the east edge,
+an offset code pin on M5, a trim gain pin left out and the setup arc of
+smp_strobe removed.
+
 Self-test
 ---------
 

@@ -16,10 +16,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 # LAYOUT
-# The routed DEF with the kit's LEF, as sign-off reads it. The port budgets
-# leave the register files out of the mean clock arrival, and only a session
-# with the LEF masters can tell them apart; from a netlist alone the shift
-# budgets took another reference register.
+# The routed DEF with the kit's LEF, as sign-off reads it. The helper leaves
+# the register files out of the mean clock arrival only in a session that
+# knows them as LEF macros.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
