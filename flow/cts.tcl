@@ -260,6 +260,46 @@ foreach port $buffered_inputs {
 }
 puts "clock tree: [llength $port_buffers] tree buffers taken off the clk_word pin, [join $buffered_inputs {, }] buffered at the pin"
 
+# SCAN CLOCK BALANCE
+# With every register on scan_clk (shift, and capture with scan_en low) the
+# ring tree arrived 84 ps after the core trees at SS and 48 ps at FF on the
+# extracted layout, because scan_clk runs some 250 um further to the ring
+# mux on the north edge. Hold from core to ring registers in capture then
+# took 2,438 data-path buffers. Delay cells at the word mux's scan input
+# make up that lag, and no functional clock passes them. Placement estimates
+# put the lag at over 250 ps, so the count comes from the extracted layout.
+proc traces_to_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_repeater $driver]} {
+      return 0
+    }
+    set net [input_net $driver]
+  }
+  return 0
+}
+
+set scan_pin {}
+foreach iterm [$word_mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to_port [$iterm getNet] scan_clk]} {
+    lappend scan_pin [pin_name $iterm]
+  }
+}
+if {[llength $scan_pin] != 1} {
+  error "scan clock balance: [llength $scan_pin] word mux inputs on scan_clk"
+}
+lassign [$word_mux getLocation] x y
+foreach cell $scan_delay_cells {
+  set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $scan_pin] \
+    -location [list [microns $x] [microns $y]] -buffer_name scan_clk_delay -net_name scan_clk_delay]
+}
+puts "clock tree: [llength $scan_delay_cells] delay cells at $scan_pin"
+
 # FORWARDED CLOCK ON THE TREE
 # The trim_clk buffer hangs on the clk_sol leaf nearest to it, never behind
 # a clock gate. The walk passes only the tree's buffers and inverters.

@@ -15,6 +15,7 @@ set mux_input_inverter INVx4_ASAP7_75t_L
 set mux_input_span 80           ;# longest net into the clock muxes, in um
 set mux_input_fanout 4          ;# a net with more loads is a source of its own
 set forward_delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set scan_delay_cells [lrepeat 3 BUFx4_ASAP7_75t_L]
 
 # TIMING REPAIR
 set setup_margin 10
