@@ -17,8 +17,12 @@ WORKLOAD_GAIN = [900, -600, 300, -600]
 
 # SCENARIOS
 
-def scenario(config, runs, abort=None):
-    return {"config": config, "runs": runs, "abort": abort}
+def scenario(config, runs, abort=None, readbacks=()):
+    return {"config": config, "runs": runs, "abort": abort, "readbacks": list(readbacks)}
+
+
+def readback(space, row, bank=0, capture=False):
+    return {"space": space, "bank": bank, "row": row, "capture": capture}
 
 
 def scenarios():
@@ -38,6 +42,12 @@ def scenarios():
         "rows_depth0": scenario(replace(workload, depth=0, dwell=5), [small], abort=3),
         "deep": scenario(replace(workload, depth=16, dwell=0), [small], abort=0),
         "saturate": scenario(replace(workload, delay_step=64, gain_step=64), [extreme] * 4),
+        "capture": scenario(replace(workload, depth=2, iterations=1, slot_base=2), [small], readbacks=[
+            readback(model.SPACE_SPECTRUM, 9),
+            readback(model.SPACE_NORMAL, 12),
+            readback(model.SPACE_SPECTRUM, 40, capture=True),
+            readback(model.SPACE_NORMAL, 30, capture=True),
+        ]),
     }
 
 
@@ -88,6 +98,17 @@ def case_words(case, offset_delay):
             words[1104 + index] = row
     for row, value in lane.normal.items():
         words[1168 + row] = value
+
+    # Readbacks after the last run: word 10 holds {row, select} in 16 bits for
+    # each, word 11 flags those made in the capture state, and words 12 on
+    # hold the READ_DATA that each returns.
+    if len(case["readbacks"]) > 4:
+        raise ValueError("a case file holds at most four readbacks")
+    for index, request in enumerate(case["readbacks"]):
+        select = (request["bank"] << 2) | request["space"]
+        words[10] |= ((request["row"] << 8) | select) << (16 * index)
+        words[11] |= int(request["capture"]) << index
+        words[12 + index] = lane.readback(request["space"], request["bank"], request["row"], request["capture"])
     return [word & MASK64 for word in words], results
 
 

@@ -315,5 +315,48 @@ class ClosedLoop(unittest.TestCase):
                 self.assertLessEqual(np.abs(difference).max(), 1)
 
 
+class Readback(unittest.TestCase):
+    """READ_TAG, READ_TAG_ROW and READ_DATA of the interface note, Requests that meet."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.lane = model.Lane()
+        cls.lane.run(model.replace(WORKLOAD, depth=2, iterations=1, slot_base=2), PHASE_ERRORS)
+
+    def test_pending_keeps_the_previous_row(self):
+        lane = self.lane
+        data = lane.readback(model.SPACE_SPECTRUM, 0, 9)
+        self.assertEqual(data, model.spectrum_rows(lane.spectrum)[9])
+        self.assertEqual(lane.readback_pending(), (0x01, 9, data))
+        lane.readback(model.SPACE_BANK, 3, 37)
+        self.assertEqual(lane.readback_pending(), (0x0C, 37, model.bank_rows(lane.bins)[3 * 128 + 37]))
+
+    def test_rows_outside_the_stores_read_zero(self):
+        lane = self.lane
+        self.assertEqual(lane.readback(3, 0, 5), 0)
+        self.assertEqual((lane.read_tag, lane.read_row), (0x83, 5))
+        self.assertEqual(lane.readback(model.SPACE_NORMAL, 0, 70), 0)
+        self.assertEqual(lane.readback(model.SPACE_BANK, 9, 3), 0)
+        self.assertEqual(lane.read_tag, 0x80 | (9 << 2))
+
+    def test_capture_returns_the_last_row_read_back(self):
+        lane = model.Lane()
+        config = model.replace(WORKLOAD, depth=2, iterations=1, slot_base=2)
+        lane.run(config, PHASE_ERRORS)
+        with self.assertRaises(ValueError):
+            lane.readback(model.SPACE_SPECTRUM, 0, 40, capture=True)
+        spectrum = lane.readback(model.SPACE_SPECTRUM, 0, 9)
+        normal = lane.readback(model.SPACE_NORMAL, 0, 12)
+        self.assertEqual(normal, lane.normal[12])
+        self.assertEqual(lane.readback(model.SPACE_SPECTRUM, 0, 40, capture=True), spectrum)
+        self.assertEqual((lane.read_tag, lane.read_row), (0x81, 40))
+        self.assertEqual(lane.readback(model.SPACE_NORMAL, 0, 30, capture=True), normal)
+        with self.assertRaises(ValueError):
+            lane.readback(model.SPACE_BANK, 0, 3, capture=True)
+        lane.run(config, PHASE_ERRORS)
+        with self.assertRaises(ValueError):
+            lane.readback(model.SPACE_NORMAL, 0, 30, capture=True)
+
+
 if __name__ == "__main__":
     unittest.main()

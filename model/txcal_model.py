@@ -456,6 +456,10 @@ ABORTED = 1 << 5
 
 ESTIMATES_AT_START = [0, 0, 0, 0, 16384, 16384, 16384, 16384]
 
+SPACE_BANK = 0
+SPACE_SPECTRUM = 1
+SPACE_NORMAL = 2
+
 
 @dataclass
 class Iteration:
@@ -482,7 +486,7 @@ class RunResult:
 
 
 class Lane:
-    """Block state carried from run to run: the stores and the trim codes."""
+    """Block state carried from run to run: the stores, the trim codes and the readback registers."""
 
     def __init__(self, pulse=None):
         self.pulse = load_pulse() if pulse is None else pulse
@@ -491,10 +495,55 @@ class Lane:
         self.bins_known = np.zeros(PHASES * OFFSETS, dtype=bool)
         self.spectrum = None
         self.normal = {}            # normal-store row -> 64-bit value, rows known so far
+        self.read_tag = 0           # READ_TAG, READ_TAG_ROW and READ_DATA
+        self.read_row = 0
+        self.read_data = 0
+        self.store_output = {}      # space -> row on the store's read port, when known
+
+    # READBACK
+
+    def readback_pending(self):
+        """READ_TAG, READ_TAG_ROW and READ_DATA while a readback is pending."""
+        return self.read_tag & 0x7F, self.read_row, self.read_data
+
+    def readback(self, space, bank, row, capture=False):
+        """READ_DATA once a readback written while idle has completed.
+
+        In the capture state (scan_mode high, scan_en low) the stores' read
+        enables are held off, so a store readback returns the row that the
+        store's read port last gave, which must be that of an earlier readback.
+        """
+        select = (bank << 2) | space
+        data = 0
+        if space == SPACE_BANK and bank < 8:
+            if capture:
+                raise ValueError("a bank readback in the capture state returns the bank's last read, not modelled")
+            if not self.bins_known[row]:
+                raise ValueError(f"bank row {row} was not written by a pass")
+            data = bank_rows(self.bins)[bank * PHASES * OFFSETS + row]
+        elif space in (SPACE_SPECTRUM, SPACE_NORMAL) and row < 64:
+            if capture:
+                if space not in self.store_output:
+                    raise ValueError(f"space {space}: no readback since the last run, so its read port is unknown")
+                source = self.store_output[space]
+            else:
+                source = row
+                self.store_output[space] = row
+            if space == SPACE_SPECTRUM:
+                data = spectrum_rows(self.spectrum)[source]
+            elif source in self.normal:
+                data = self.normal[source]
+            else:
+                raise ValueError(f"normal-store row {source} is not known")
+        self.read_tag = 0x80 | select
+        self.read_row = row
+        self.read_data = data
+        return data
 
     def run(self, config, dac, abort_pass=None):
         """One calibration run; abort_pass ends it after that pass."""
         config = config.clamped()
+        self.store_output = {}
         passes = PHASES if abort_pass is None else min(abort_pass + 1, PHASES)
         result = RunResult(config, dac, self.codes, self.codes, passes,
                            passes * (OFFSETS << config.depth), 0)
