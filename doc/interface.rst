@@ -109,6 +109,16 @@ from ``scan_in[i]`` to ``scan_out[i]`` within one functional clock domain.
 The scan flops have only an inverting output, so a chain with an odd number
 of flops inverts.
 
+Scan patterns capture with ``scan_mode`` 1 and ``scan_en`` 0. Then
+``scan_clk`` replaces clk_word and ring_clk at their roots, and neither of
+those two pins has any effect. The divider runs from ``scan_clk``, so clk_acc
+and clk_sol (and ``trim_clk``) are ``scan_clk`` divided by 2 and 4, and the
+ring node answers frames at ``scan_clk``. The read and write enables of the
+banks and of both stores are held off. A readback still completes, with the
+new READ_TAG and READ_TAG_ROW, but its READ_DATA is the row that the memory's
+read port gave last. For a store that is its last readback in functional
+mode, when no run has read the store since.
+
 Sampler and DAC
 ---------------
 
@@ -194,12 +204,21 @@ Requests that meet
      - the frame returns one snapshot, taken in one clk_sol cycle, so the
        codes are either all old or all new
    * - readback write (READ_SPACE or READ_ROW) while a run is busy
-     - refused with status 0x02
+     - refused with status 0x02, or 0x08 while the start's own transfer is
+       unfinished; READ_TAG, READ_TAG_ROW and READ_DATA keep their values
+   * - readback write as a run ends
+     - refused with 0x02 until the shadow shows BUSY clear, at most about
+       100 ns after the run ended; the first readback write after that is
+       taken as while idle and returns the row as the run left it
    * - readback write while idle
      - the row appears in READ_DATA with READ_TAG bit 7 set, within a
-       microsecond; READ_TAG bit 7 is clear until then. A space of 3, a bank
-       of 8 or more, or a store row of 64 or more completes at once with
-       data 0
+       microsecond. A space of 3, a bank of 8 or more, or a store row of 64
+       or more completes at once with data 0
+   * - read of READ_TAG, READ_TAG_ROW or READ_DATA while a readback is
+       pending
+     - READ_TAG bit 7 reads 0; its other bits, READ_TAG_ROW and READ_DATA
+       still show the previous readback (all 0 after a core reset). The
+       three change together, in one snapshot, when the new row arrives
    * - readback written in the frame that starts a run
      - the readback finishes first, then the run starts
    * - pivot below the floor
