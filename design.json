@@ -79,7 +79,8 @@
       "+test=ring_reset +seed=12",
       "+test=both_resets +seed=13",
       "+test=ring",
-      "+test=crossing +ring_ns=2 +seed=14"
+      "+test=crossing +ring_ns=2 +seed=14",
+      "+test=capture"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,10 @@ module fulnek_txcal_tb;
     logic    clk_word = 1'b0;
     logic    ring_clk = 1'b0;
     logic    scan_clk = 1'b0;
+    logic    node_clk = 1'b0;            // clocks the ring master: ring_clk, or scan_clk in the capture state
+    bit      capture_state = 1'b0;
+    bit      word_stopped = 1'b0;        // clk_word and ring_clk stop high once set
+    bit      ring_stopped = 1'b0;
     real     word_period = 0.888889;
     real     ring_period = 10.0;
     realtime ring_drive = 1.0;           // master drive and read point after a ring_clk rising edge
@@ -27,6 +31,8 @@ module fulnek_txcal_tb;
             word_rise_time = $realtime;
             clk_word = 1'b1;
             #(high);
+            while (word_stopped)
+                #(high);
             word_falls++;
             word_fall_time = $realtime;
             clk_word = 1'b0;
@@ -42,7 +48,11 @@ module fulnek_txcal_tb;
         #(($urandom % 1000) / 100.0);
         forever begin
             #(ring_period / 2.0);
-            ring_clk = ~ring_clk;
+            if (!(ring_stopped && ring_clk)) begin
+                ring_clk = ~ring_clk;
+                if (!capture_state)
+                    node_clk = ring_clk;
+            end
         end
     end
 
@@ -50,6 +60,8 @@ module fulnek_txcal_tb;
         forever begin
             #5.0;
             scan_clk = ~scan_clk;
+            if (capture_state)
+                node_clk = scan_clk;
         end
     end
 
@@ -127,12 +139,13 @@ module fulnek_txcal_tb;
         .word_fall_time (word_fall_time),
         .rst_n          (rst_n),
         .phase_check    (phase_check),
+        .capture        (capture_state),
         .smp_strobe     (smp_strobe),
         .trim_clk       (trim_clk),
         .trim_delay     (trim_delay),
         .trim_gain      (trim_gain),
         .trim_update    (trim_update),
-        .ring_clk       (ring_clk),
+        .ring_clk       (node_clk),
         .ring_rst_n     (ring_rst_n),
         .ring_in_data   (ring_in_data),
         .ring_in_frame  (ring_in_frame),
@@ -176,14 +189,15 @@ module fulnek_txcal_tb;
     end
 
     // RING MASTER
-    // Bytes are driven a tenth of a ring_clk period after its rising edge and read at the same point.
+    // Bytes are driven a tenth of a ring_clk period after a rising edge of node_clk and read at the
+    // same point.
     logic [7:0] tx_bytes [256];
     logic [7:0] rx_bytes [256];
     int         rx_count = 0;
     logic [7:0] register_value [128];
 
     task automatic ring_cycles(int count);
-        repeat (count) @(posedge ring_clk);
+        repeat (count) @(posedge node_clk);
         #(ring_drive);
     endtask
 
@@ -196,19 +210,19 @@ module fulnek_txcal_tb;
         fork
             begin
                 for (int i = 0; i < count; i++) begin
-                    @(posedge ring_clk);
+                    @(posedge node_clk);
                     #(ring_drive);
                     ring_in_data = tx_bytes[i];
                     ring_in_frame = 1'b1;
                 end
-                @(posedge ring_clk);
+                @(posedge node_clk);
                 #(ring_drive);
                 ring_in_data = 8'h00;
                 ring_in_frame = 1'b0;
             end
             begin
                 while (waited < count + 12) begin
-                    @(posedge ring_clk);
+                    @(posedge node_clk);
                     #(ring_drive);
                     waited++;
                     if (ring_out_frame === 1'b1) begin
@@ -236,7 +250,7 @@ module fulnek_txcal_tb;
             begin
                 for (int frame = 0; frame < 2; frame++) begin
                     for (int i = 0; i < length; i++) begin
-                        @(posedge ring_clk);
+                        @(posedge node_clk);
                         #(ring_drive);
                         ring_in_frame = 1'b1;
                         if (i == 0)
@@ -248,7 +262,7 @@ module fulnek_txcal_tb;
                         else
                             ring_in_data = (frame == 0) ? first[i - 2] : second[i - 2];
                     end
-                    @(posedge ring_clk);
+                    @(posedge node_clk);
                     #(ring_drive);
                     ring_in_data = 8'h00;
                     ring_in_frame = 1'b0;
@@ -258,7 +272,7 @@ module fulnek_txcal_tb;
                 seen = 0;
                 previous_frame = 1'b0;
                 repeat (2 * length + 12) begin
-                    @(posedge ring_clk);
+                    @(posedge node_clk);
                     #(ring_drive);
                     if (previous_frame && ring_out_frame !== 1'b1) begin
                         if (seen == 0)
@@ -484,6 +498,12 @@ module fulnek_txcal_tb;
     longint      passes_total = 0;
     int          build_cycles = 0;
     int          lanes = 0;
+    int          end_readback_select = -1;   // calibrate() writes this readback through its run
+    int          end_readback_row = 0;
+    logic [63:0] end_readback_data = '0;
+    logic [7:0]  held_tag = '0;              // READ_TAG, READ_TAG_ROW and READ_DATA before that run
+    logic [7:0]  held_row = '0;
+    logic [63:0] held_data = '0;
 
     task automatic configure(int depth, int dwell, int iterations, int latency, int slot_base,
                              int delay_step, int gain_step);
@@ -535,14 +555,18 @@ module fulnek_txcal_tb;
         codes_before = register_word('h20, 8);
         lane.arm();
         write_register('h00, 8'h01);
-        wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
-        if (abort_pass > 0) begin
-            deadline = $realtime + limit_ns;
-            while (lane.passes_seen < abort_pass && $realtime < deadline)
-                ring_cycles(10);
-            write_register('h00, 8'h02);
+        if (end_readback_select >= 0) begin
+            readback_through_run(8'(end_readback_select), end_readback_row, limit_ns);
+        end else begin
+            wait_status_bit(BUSY, 1'b1, 5000.0, "run did not start");
+            if (abort_pass > 0) begin
+                deadline = $realtime + limit_ns;
+                while (lane.passes_seen < abort_pass && $realtime < deadline)
+                    ring_cycles(10);
+                write_register('h00, 8'h02);
+            end
+            wait_status_bit(BUSY, 1'b0, limit_ns, "run did not end");
         end
-        wait_status_bit(BUSY, 1'b0, limit_ns, "run did not end");
         lane.close_pass();
         lane.armed = 1'b0;
         read_checked('h10, 51);
@@ -617,11 +641,15 @@ module fulnek_txcal_tb;
 
     // Writes READ_SPACE and READ_ROW and waits for READ_TAG to show that row.
     task automatic request_row(logic [7:0] select, int row);
-        logic [7:0] status;
-        realtime    deadline;
         tx_bytes[2] = select;
         tx_bytes[3] = 8'(row);
         write_registers('h08, 2);
+        await_row(select, row);
+    endtask
+
+    task automatic await_row(logic [7:0] select, int row);
+        logic [7:0] status;
+        realtime    deadline;
         readback_space = select;
         readback_row = 8'(row);
         deadline = $realtime + 5000.0;
@@ -632,6 +660,149 @@ module fulnek_txcal_tb;
         if (register_value['h19] != (8'h80 | select) || register_value['h1A] != 8'(row))
             fail($sformatf("readback of select %h row %0d never arrived (tag %h row %h)", select, row,
                            register_value['h19], register_value['h1A]));
+    endtask
+
+    // Readback writes from the start of a run to its end. While the run is busy each is refused,
+    // with 0x08 while the start is still in transfer and 0x02 after that. The first one taken must
+    // find the run ended, and its row must arrive.
+    task automatic readback_through_run(logic [7:0] select, int row, realtime limit_ns);
+        logic [7:0] status;
+        logic [7:0] value;
+        int         refused;
+        realtime    deadline;
+        deadline = $realtime + limit_ns;
+        refused = 0;
+        do begin
+            tx_bytes[2] = select;
+            tx_bytes[3] = 8'(row);
+            write_raw('h08, 2, status);
+            if (status == 8'h02)
+                refused++;
+            else if (status != 8'h01 && status != 8'h08)
+                fail($sformatf("readback write during a run gave status %h", status));
+
+            // A refused readback leaves the previous one in place
+            if (status == 8'h02 && refused % 64 == 1) begin
+                read_checked('h19, 23);
+                if (register_value['h19] != held_tag || register_value['h1A] != held_row
+                    || register_word('h28, 8) !== held_data)
+                    fail($sformatf("readback registers %h %h %h during a run, %h %h %h before it",
+                                   register_value['h19], register_value['h1A], register_word('h28, 8), held_tag,
+                                   held_row, held_data));
+            end
+        end while (status != 8'h01 && $realtime < deadline);
+        if (status != 8'h01)
+            fail("no readback write was taken after the run");
+        if (refused == 0)
+            fail("no readback write met the run busy");
+        read_status(value);
+        if (value[BUSY])
+            fail($sformatf("readback write taken while the run was busy (STATUS %h)", value));
+        await_row(select, row);
+        end_readback_data = register_word('h28, 8);
+    endtask
+
+    // Whole frames on ring_in, driven from stream_data and stream_frame, with ring_out recorded in
+    // seen_data and seen_frame until eight cycles after the last.
+    logic [7:0] stream_data [64];
+    bit         stream_frame [64];
+    logic [7:0] seen_data [72];
+    bit         seen_frame [72];
+
+    task automatic send_stream(int length);
+        fork
+            begin
+                for (int i = 0; i < length; i++) begin
+                    @(posedge node_clk);
+                    #(ring_drive);
+                    ring_in_data = stream_data[i];
+                    ring_in_frame = stream_frame[i];
+                end
+                @(posedge node_clk);
+                #(ring_drive);
+                ring_in_data = 8'h00;
+                ring_in_frame = 1'b0;
+            end
+            begin
+                for (int i = 0; i < length + 8; i++) begin
+                    @(posedge node_clk);
+                    #(ring_drive);
+                    seen_data[i] = ring_out_data;
+                    seen_frame[i] = (ring_out_frame === 1'b1);
+                end
+            end
+        join
+    endtask
+
+    function automatic void stream_byte(inout int length, input logic [7:0] data, input bit frame);
+        stream_data[length] = data;
+        stream_frame[length] = frame;
+        length++;
+    endfunction
+
+    // Readback requests, each with a read of READ_TAG to READ_DATA close behind it, until one read has
+    // caught its request pending. There READ_TAG bit 7 must be clear and the three registers must
+    // still show the previous readback. The requests alternate between the row and its neighbour.
+    task automatic watch_pending(logic [7:0] select, int row);
+        bit caught;
+        caught = 1'b0;
+        for (int attempt = 0; attempt < 24 && !caught; attempt++) begin
+            logic [7:0]  old_tag;
+            logic [7:0]  old_row;
+            logic [63:0] old_data;
+            logic [7:0]  answer [32];
+            logic [63:0] data;
+            int          target;
+            int          length;
+            int          frame;
+            int          count;
+            logic [7:0]  write_status;
+            old_tag = register_value['h19];
+            old_row = register_value['h1A];
+            old_data = register_word('h28, 8);
+            target = (attempt % 2 == 0) ? (row ^ 1) : row;
+
+            // write frame, 2 to 7 idle cycles, read frame
+            length = 0;
+            stream_byte(length, 8'h00, 1'b1);
+            stream_byte(length, 8'h88, 1'b1);
+            stream_byte(length, select, 1'b1);
+            stream_byte(length, 8'(target), 1'b1);
+            stream_byte(length, 8'h00, 1'b1);
+            for (int i = 0; i < 2 + attempt % 6; i++)
+                stream_byte(length, 8'h00, 1'b0);
+            stream_byte(length, 8'h00, 1'b1);
+            stream_byte(length, 8'h19, 1'b1);
+            for (int i = 0; i < 24; i++)
+                stream_byte(length, 8'($urandom), 1'b1);
+            send_stream(length);
+
+            frame = 0;
+            count = 0;
+            write_status = 8'h00;
+            for (int i = 0; i < length + 8; i++) begin
+                if (seen_frame[i] && frame == 0)
+                    write_status = seen_data[i];
+                else if (seen_frame[i] && frame == 1 && count < 32)
+                    answer[count++] = seen_data[i];
+                if (i > 0 && seen_frame[i - 1] && !seen_frame[i])
+                    frame++;
+            end
+            if (write_status != 8'h01 || count != 26 || answer[25] != 8'h01)
+                fail($sformatf("readback write and read gave status %h, %0d bytes, status %h", write_status,
+                               count, answer[25]));
+            for (int i = 0; i < 8; i++)
+                data[8*i +: 8] = answer[2 + 15 + i];
+            if (!answer[2][7]) begin
+                caught = 1'b1;
+                if (answer[2] != (old_tag & 8'h7F) || answer[3] != old_row || data !== old_data)
+                    fail($sformatf("while a readback was pending: tag %h row %h data %h, previous %h %h %h",
+                                   answer[2], answer[3], data, old_tag, old_row, old_data));
+            end
+            await_row(select, target);
+        end
+        if (!caught)
+            fail("no read caught a readback pending");
     endtask
 
     task automatic readback(int space, int bank, int row, output logic [63:0] data);
@@ -1762,6 +1933,101 @@ module fulnek_txcal_tb;
         end
     endtask
 
+    // CAPTURE STATE
+    // Scan patterns capture with scan_mode high and scan_en low, every register clocked from
+    // scan_clk. clk_word and ring_clk stop high, so a clock select that let either through would hold
+    // its root high. scan_mode rises while scan_clk is low, so the roots only fall there.
+    task automatic enter_capture();
+        lane.strobe_on = 1'b0;
+        wait_word_cycles(8);
+        word_stopped = 1'b1;
+        ring_stopped = 1'b1;
+        wait (clk_word === 1'b1 && ring_clk === 1'b1);
+        @(negedge scan_clk);
+        #1.0;
+        capture_state = 1'b1;
+        node_clk = scan_clk;
+        scan_mode = 1'b1;
+        ring_cycles(4);
+    endtask
+
+    // Readback `index` of the case file, compared with the READ_DATA that the model gives it
+    task automatic scripted_readback(int index);
+        logic [7:0]  select;
+        int          row;
+        logic [63:0] data;
+        select = case_words[10][16 * index +: 8];
+        row = int'(case_words[10][16 * index + 8 +: 8]);
+        readback(int'(select[1:0]), int'(select[5:2]), row, data);
+        if (data !== case_words[12 + index])
+            fail($sformatf("%s readback %0d (select %h row %0d): %h, expected %h", case_name, index, select, row,
+                           data, case_words[12 + index]));
+    endtask
+
+    task automatic test_capture();
+        logic [7:0] value;
+        int         updates;
+        realtime    deadline;
+        watchdog_ns = 600000.0;
+        load_case("capture");
+        require_setup(2, 0, 1, 8, 2, 8, 8);
+        if (case_words[11][3:0] == 4'h0 || case_words[11][3:0] == 4'hF)
+            fail("capture: the case file needs readbacks in both states");
+        power_up();
+
+        // The readback registers read 0 after a core reset. A readback written through the run,
+        // bank 3 row 37, must leave them so until the run ends.
+        read_checked('h19, 23);
+        held_tag = register_value['h19];
+        held_row = register_value['h1A];
+        held_data = register_word('h28, 8);
+        if (held_tag != 8'h00 || held_row != 8'h00 || held_data !== 64'h0)
+            fail($sformatf("readback registers %h %h %h after a core reset", held_tag, held_row, held_data));
+        end_readback_select = 'h0C;
+        end_readback_row = 37;
+        run_case(200000.0);
+        end_readback_select = -1;
+        if (end_readback_data !== case_words[80 + 128 * 3 + 37])
+            fail($sformatf("readback at the end of the run: %h, expected %h", end_readback_data,
+                           case_words[80 + 128 * 3 + 37]));
+
+        // Readbacks in functional mode, each after the first watched while pending
+        for (int i = 0; i < 4; i++) begin
+            if (!case_words[11][i]) begin
+                if (i > 0)
+                    watch_pending(case_words[10][16 * i +: 8], int'(case_words[10][16 * i + 8 +: 8]));
+                scripted_readback(i);
+            end
+        end
+
+        enter_capture();
+        updates = monitor.updates_since_reset;
+
+        // The ring node, its crossings and the core, all on scan_clk
+        read_checked('h10, 24);
+        value = register_value[STATUS];
+        if (value[BUSY] || !value[DONE] || !value[CORE_READY] || register_value['h11] != 8'd1)
+            fail($sformatf("capture state: STATUS %h RUNS %0d", value, register_value['h11]));
+        if (register_word('h20, 8) !== codes_after)
+            fail($sformatf("capture state: codes %h, %h before it", register_word('h20, 8), codes_after));
+        write_register('h07, 8'd9);
+        deadline = $realtime + 5000.0;
+        do
+            read_checked('h18, 1);
+        while (register_value['h18] != 8'd9 && $realtime < deadline);
+        if (register_value['h18] != 8'd9)
+            fail($sformatf("capture state: GAIN_STEP copy %0d after a write of 9", register_value['h18]));
+
+        // Both stores hold their read enables off, so a readback returns the row that the store's
+        // read port gave last.
+        for (int i = 0; i < 4; i++)
+            if (case_words[11][i])
+                scripted_readback(i);
+        check_trim_ports();
+        if (monitor.updates_since_reset != updates)
+            fail("trim_update in the capture state");
+    endtask
+
     // RUN SELECTION
     initial begin
         if (!$value$plusargs("test=%s", test_name))
@@ -1779,6 +2045,7 @@ module fulnek_txcal_tb;
             "both_resets": test_both_resets();
             "ring":        test_ring();
             "crossing":    test_crossing();
+            "capture":     test_capture();
             default:       fail({"unknown run ", test_name});
         endcase
         finish_run();

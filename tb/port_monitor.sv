@@ -8,6 +8,7 @@ module port_monitor (
     input  realtime     word_fall_time,
     input  logic        rst_n,
     input  bit          phase_check,          // off while the bench moves the strobe phase on purpose
+    input  bit          capture,              // scan capture state: clk_word stopped, trim_clk from scan_clk
     input  logic        smp_strobe,
     input  logic        trim_clk,
     input  logic [31:0] trim_delay,
@@ -80,6 +81,12 @@ module port_monitor (
 
     function automatic void trim_clk_rose();
         int interval;
+        if (capture) begin
+            last_trim_rise_time = $realtime;
+            trim_rises++;
+            check_update_edge();
+            return;
+        end
         if (clk_word !== 1'b1 || word_rise_time != $realtime) begin
             $display("BENCH ERROR monitor: trim_clk rose at %0t without a clk_word rising edge", $realtime);
             error_count++;
@@ -128,6 +135,8 @@ module port_monitor (
     endfunction
 
     function automatic void trim_clk_fell();
+        if (capture)
+            return;
         if (clk_word !== 1'b0 || word_fall_time != $realtime || word_falls != rise_fall_index + 1) begin
             $display("BENCH ERROR monitor: trim_clk fell at %0t, not at the clk_word falling edge after its rise",
                      $realtime);
