@@ -18,6 +18,32 @@ if {"liberty" in $views} {
 # Every routing layer is covered as an obstruction, so the block can only be
 # reached at its pins.
 if {"lef" in $views} {
+  # M8 supply pins
+  # The power grid gives VDD and VSS pins on M9 alone, and the lane connects
+  # on M8 too. Each M8 strap of the two nets becomes a pin shape here, in
+  # this session only, since the database is never written back.
+  set block [ord::get_db_block]
+  set m8 [[ord::get_db_tech] findLayer M8]
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    set straps 0
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] ne $m8} {
+          continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m8 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $pin setPlacementStatus FIRM
+        incr straps
+      }
+    }
+    if {$straps == 0} {
+      error "handoff: $supply has no M8 strap"
+    }
+    puts "handoff: $supply pins on $straps M8 straps"
+  }
+
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$top.lef
   puts "handoff: $top.lef"
 }
