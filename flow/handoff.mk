@@ -26,9 +26,9 @@ $(HANDOFF_SDC): $(SDC_FUNC)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@
 
 # One session a corner, because a session with several corners gives every
-# view the slow clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON) flow/settings_route.tcl
-	$(HANDOFF_ENV) CORNER=$* VIEWS=liberty $(PNR_PIN) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
+# view the slow clock-to-output. The models are timed on the hand-off SPEF.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON) flow/settings_route.tcl
+	$(HANDOFF_ENV) CORNER=$* SPEF=$(HANDOFF_SPEF) VIEWS=liberty $(PNR_PIN) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/views_$*.log; exit 1; }
 
 $(HANDOFF_ABSTRACT) &: $(FINAL_DB) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON) flow/settings_route.tcl

@@ -8,8 +8,10 @@ set views $::env(VIEWS)
 set top [[ord::get_db_block] getName]
 
 # TIMING MODEL
+# The models are written on the hand-off SPEF, the extraction that sign-off
+# times, not on the router's own SPEF.
 if {"liberty" in $views} {
-  read_spef $pnr_dir/6_final.spef
+  read_spef $::env(SPEF)
   write_timing_model -library_name ${top}_$corner $handoff_dir/${top}_$corner.lib
   puts "handoff: ${top}_$corner.lib"
 }
