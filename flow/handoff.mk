@@ -53,13 +53,16 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_CROSSINGS)
 
 # MANIFEST
 # The commit is the checkout's at the time the views were written. A design
-# input changed since that commit is flagged on the same line.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS)
+# input changed since that commit is flagged on the same line. The manifest is
+# written only after the hand-off check has passed on the views, so a failed
+# check stops `make handoff` before it.
+$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) handoff-check
 	@commit=$$(git rev-parse HEAD); \
 	git diff --quiet HEAD -- rtl constraints flow design.json || commit="$$commit with local changes"; \
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit: $$commit"; \
 	  echo "database: $(FINAL_DB)"; \
+	  echo "checked: make handoff-check passed"; \
 	  echo; \
 	  printf "%-28s %s\n" \
 	    $(TOP).gds "layout, routed DEF merged with the kit cell GDS" \
