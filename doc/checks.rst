@@ -200,7 +200,9 @@ Hand-off check
 ``make handoff-check`` (``flow/handoff_check.mk``) reads the views of
 ``make handoff`` as lane integration will. It fails on a miss and on any
 view, figure or report line that it cannot read, and runs outside CI, after
-a whole sign-off run.
+a whole sign-off run. ``make handoff`` runs it once the views are written and
+writes the manifest only when it passes, so a failed check fails the
+hand-off.
 
 - Timing (``handoff-check-timing``). Each plain SDC, one per mode and corner,
   is read in an OpenSTA session of its own with the hand-off netlist, the
@@ -260,7 +262,10 @@ sign-off times them too.
 On the views of run 011 the timing check passed in both modes at SS, TT and
 FF, with every figure and every endpoint within 0.001 ps. The views check
 passed on every signal pin and arc and failed on the supply pins, which the
-abstract has on M9 alone.
+abstract then had on M9 alone. The hand-off now adds the M8 straps as pins,
+and on its views both checks pass (VDD with 14 shapes on M8 and 19 on M9,
+VSS with 13 and 19). The timing models are written on the hand-off SPEF, the
+same extraction that the timing check reads.
 
 ``make handoff-check-selftest`` passes only when both checks fail on bad
 inputs for the planted reason: the func SDC at SS read together with
@@ -268,7 +273,8 @@ inputs for the planted reason: the func SDC at SS read together with
 to 30 ps, and copies of the abstract and the SS model from
 ``tests/cases/handoff_view_faults.py`` with a tap pin moved to the east edge,
 an offset code pin on M5, a trim gain pin left out and the setup arc of
-smp_strobe removed.
+smp_strobe removed. No supply pin fault is planted. The supply rule was seen
+to fail on the abstract of run 011, whose VDD and VSS pins were on M9 alone.
 
 Self-test
 ---------
