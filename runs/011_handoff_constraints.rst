@@ -144,3 +144,61 @@ typical-only view, so they are estimates like sign-off's. The timing models
 were not compared with the flat timing, and the plain SDCs were read in
 OpenSTA alone, not in another vendor's timer. The supply pin fault stays
 open.
+
+Supply pins on M8 and models on the hand-off SPEF
+-------------------------------------------------
+
+Two open points of these views were then closed, on the same layout. The
+power grid gives VDD and VSS pins on M9 alone, so ``handoff.tcl`` now adds
+every M8 strap of the two nets, found on their special wires, as a pin shape
+before it writes the abstract. The session never writes the database back. The timing
+models were written on the router's ``6_final.spef`` and are now written on
+the hand-off SPEF, which the timing check already read. ``make handoff`` now
+runs ``make handoff-check`` and writes the manifest only when it passes.
+
+``make handoff handoff-check handoff-check-selftest
+HANDOFF_DIR=build/hoff2/views`` ran from an empty folder on two threads in
+17 minutes, and every step passed. The timing check gave the same table as
+above, every figure and endpoint within 0.001 ps. The views check now reads::
+
+    VDD: 33 shapes on M8, M9
+    VSS: 32 shapes on M8, M9
+    abstract check: passed
+
+The abstract read back into OpenROAD with VDD on 15 ports (14 on M8) and VSS
+on 14 (13 on M8), and no pin other than the added M8 shapes changed. On the
+hand-off SPEF, with about 15% less net capacitance, the models' port arcs
+moved by at most 8.7 ps at SS, 5.0 ps at TT and 4.8 ps at FF, compared entry
+by entry with the first models. Only the minimum period of ring_clk, which comes
+from the longest path inside the ring, moved further.
+
+.. list-table:: hand-off views before and after, SS models at the smallest slew and load
+   :header-rows: 1
+
+   * - item
+     - first views
+     - this run
+   * - VDD pin shapes
+     - 19 on M9
+     - 14 on M8, 19 on M9
+   * - VSS pin shapes
+     - 19 on M9
+     - 13 on M8, 19 on M9
+   * - views check
+     - failed
+     - passed
+   * - trim_delay[27] clock-to-output, rise (ps)
+     - 523.18
+     - 515.29
+   * - tap_data[27] setup, rise (ps)
+     - -124.57
+     - -118.76
+   * - ring_clk minimum period (ps)
+     - 1027.62
+     - 1009.25
+
+The self-test passed as before. Its planted faults include no supply pin, so
+the M8 rule was seen to fail only on the first abstract. The models were not
+compared with flat timing, the crossing report in the views is still timed
+on the router's SPEF, and the M8 pins lie under the block's M8 obstruction,
+as every signal pin lies under the obstruction of its layer.
