@@ -26,11 +26,15 @@ Hold at FF
   figure, so the margin there is not raised. A 25 ps margin on placement
   estimates alone put in 6,437 buffers and still lost its margin to the
   routes.
-- Shift mode is repaired for hold as well. With every register on scan_clk,
-  the D pins between the ring and core registers meet on one clock, and the
-  ring tree ran up to 60 ps behind the core trees. That costs most of the
-  4,200 hold buffers, which we keep, because capture with scan_clk uses the
-  same paths.
+- Shift mode is repaired for hold as well. The router's timer times the D
+  pins there too, as capture (scan_en low) does, so the paths between ring
+  and core registers meet on scan_clk. The ring mux sits on the north edge,
+  and scan_clk reached it far later than the word mux: the ring tree arrived
+  48 ps (FF) to 84 ps (SS) after the core trees, and 2,438 of the 4,938 hold
+  buffers of run 008 lay on core-to-ring paths. Three BUFx4 at the word
+  mux's scan input now balance the two sides (core-to-ring register pairs
+  within 4.5 ps at FF and 7.5 ps at SS on average). No functional clock
+  passes them. Run 012 gives the figures before and after.
 
 Register file inputs (50 ps hold)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
