@@ -272,9 +272,8 @@ inputs for the planted reason: the func SDC at SS read together with
 ``tests/cases/handoff_uncertainty.sdc``, which raises the setup uncertainty
 to 30 ps, and copies of the abstract and the SS model from
 ``tests/cases/handoff_view_faults.py`` with a tap pin moved to the east edge,
-an offset code pin on M5, a trim gain pin left out and the setup arc of
-smp_strobe removed. No supply pin fault is planted. The supply rule was seen
-to fail on the abstract of run 011, whose VDD and VSS pins were on M9 alone.
+an offset code pin on M5, a trim gain pin left out, the M8 shapes of VDD and
+VSS removed and the setup arc of smp_strobe removed.
 
 Self-test
 ---------

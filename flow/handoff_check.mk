@@ -118,5 +118,6 @@ handoff-check-selftest: $(HANDOFF_DIR)/$(TOP)_func_SS.sdc $(HANDOFF_DIR)/$(TOP).
 	grep -E "^(FAIL|abstract)" $(HANDOFF_SELFTEST_DIR)/views.txt; \
 	[ $$code -eq 1 ] || { echo "SELFTEST FAIL: the views check passed"; exit 1; }; \
 	$(call handoff_expect,$(HANDOFF_SELFTEST_DIR)/views.txt,"tap_data[5] lies on the east edge" "ofs_code[3] is on M5" \
-	  "trim_gain[0] has no pin" "smp_strobe has no setup_rising arc from clk_word")
+	  "trim_gain[0] has no pin" "VDD has no pin shape on M8" "VSS has no pin shape on M8" \
+	  "smp_strobe has no setup_rising arc from clk_word")
 	@echo "hand-off checks failed on the bad inputs, as they must"

@@ -202,3 +202,18 @@ the M8 rule was seen to fail only on the first abstract. The models were not
 compared with flat timing, the crossing report in the views is still timed
 on the router's SPEF, and the M8 pins lie under the block's M8 obstruction,
 as every signal pin lies under the obstruction of its layer.
+
+Supply pin fault in the self-test
+---------------------------------
+
+The faulty abstract of the self-test now also lacks the M8 shapes of VDD and
+VSS (27 ports removed). ``make handoff-check-selftest
+HANDOFF_DIR=build/hoff3/views``, on copies of the views above, was first run
+with the old faults and the new expected message, and failed as it must::
+
+    SELFTEST FAIL: not caught: VDD has no pin shape on M8 (see build/hoff3/views/check/selftest/views.txt)
+
+With the new faults it passed, and the views check reported::
+
+    FAIL VDD has no pin shape on M8 (it has M9)
+    FAIL VSS has no pin shape on M8 (it has M9)

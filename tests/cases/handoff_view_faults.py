@@ -3,7 +3,7 @@ import argparse
 import re
 
 
-def move_pin(lef, name, change):
+def change_pin(lef, name, change):
     pattern = re.compile(r"(  PIN %s\n.*?  END %s\n)" % (re.escape(name), re.escape(name)), re.S)
     match = pattern.search(lef)
     if not match:
@@ -27,13 +27,22 @@ def main():
     def to_east(block):
         return re.sub(r"RECT\s+\S+ (\S+) \S+ (\S+) ;",
                       lambda rect: f"RECT  {width - 0.24:g} {rect.group(1)} {width:g} {rect.group(2)} ;", block)
-    lef = move_pin(lef, "tap_data[5]", to_east)
+    lef = change_pin(lef, "tap_data[5]", to_east)
 
     # OFFSET CODE PIN ON M5
-    lef = move_pin(lef, "ofs_code[3]", lambda block: block.replace("LAYER M4 ;", "LAYER M5 ;"))
+    lef = change_pin(lef, "ofs_code[3]", lambda block: block.replace("LAYER M4 ;", "LAYER M5 ;"))
 
     # TRIM GAIN PIN MISSING
-    lef = move_pin(lef, "trim_gain[0]", lambda block: "")
+    lef = change_pin(lef, "trim_gain[0]", lambda block: "")
+
+    # SUPPLY PINS ON M9 ONLY
+    def drop_m8(block):
+        kept = re.sub(r"    PORT\n      LAYER M8 ;\n(?:        RECT [^\n]*\n)+    END\n", "", block)
+        if kept == block or "LAYER M8 ;" in kept:
+            raise SystemExit("the supply pins of the abstract do not have M8 ports of their own")
+        return kept
+    for name in ("VDD", "VSS"):
+        lef = change_pin(lef, name, drop_m8)
 
     with open(arguments.out_lef, "w") as handle:
         handle.write(lef)
