@@ -145,7 +145,8 @@ the pairs, one row each. It fails when a pair's skew is over 80 ps or a
 slack is negative at either corner, when a direction has no pair, and when a
 pair is found at one corner only.
 
-``make handoff`` runs the same report on the final database and keeps it
+``make handoff`` runs the same report on the final database, timed on the
+hand-off SPEF (sign-off's extraction) instead of the router's, and keeps it
 with the hand-off views as ``fulnek_txcal_crossings.txt``.
 
 Every exception command of the SDC is recorded as it is read. Any false

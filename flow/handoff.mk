@@ -4,7 +4,6 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 FINAL_DB := $(LAYOUT_DIR)/6_final.odb
-FINAL_SPEF := $(LAYOUT_DIR)/6_final.spef
 
 # The timing views take their clock arrivals from the block alone, so the
 # clock port's driving cell is dropped from the constraints they are written
@@ -19,7 +18,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds
 # Parasitics, plain constraints for each mode and corner, and the checks.
 include flow/handoff_check.mk
 
-$(FINAL_DB) $(FINAL_SPEF): $(LAYOUT_DIR)/6_finish.hash
+$(FINAL_DB): $(LAYOUT_DIR)/6_finish.hash
 
 $(HANDOFF_SDC): $(SDC_FUNC)
 	@mkdir -p $(dir $@)
@@ -41,11 +40,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
 
 # CROSSING REPORT
 # Every register pair between clk_word, clk_acc and clk_sol at SS and FF,
-# written by the project's crossing check from the final database.
+# written by the project's crossing check from the final database and timed on
+# the hand-off SPEF, as the timing models are.
 HANDOFF_CROSSINGS := $(HANDOFF_DIR)/$(TOP)_crossings.txt
 
-$(HANDOFF_CROSSINGS): $(FINAL_DB) $(FINAL_SPEF) $(SDC_FUNC) scripts/crossing_report.tcl scripts/crossing_table.py
-	$(MAKE) -s crossing-report CHECK_DIR=$(HANDOFF_DIR) CHECK_LAYOUT=$(FINAL_DB) CHECK_SPEF=$(FINAL_SPEF) \
+$(HANDOFF_CROSSINGS): $(FINAL_DB) $(HANDOFF_SPEF) $(SDC_FUNC) scripts/crossing_report.tcl scripts/crossing_table.py
+	$(MAKE) -s crossing-report CHECK_DIR=$(HANDOFF_DIR) CHECK_LAYOUT=$(FINAL_DB) CHECK_SPEF=$(HANDOFF_SPEF) \
 	  CHECK_CROSSING_SDC=$(SDC_FUNC) CHECK_CORNERS="SS FF"
 	cp $(HANDOFF_DIR)/crossing/crossing.txt $@
 

@@ -72,3 +72,13 @@ Not checked: every pair that ends at a register file's read port rests on
 its typical-only timing view, so those 88 rows are estimates. The design has
 no multicycle path between the three clocks, so the marking of multicycle
 pairs has not been seen in a report.
+
+The hand-off copy of the report is now timed on the hand-off SPEF, sign-off's
+own extraction, instead of the router's ``6_final.spef``. Made alone in
+``build/hoff3/views`` on the same layout, it passed in 13 seconds with the
+same 2,812 pairs. The skew of a pair moved by at most 2.5 ps at SS and 1.4 ps
+at FF, and the largest skew went from 24.8 to 25.7 ps. With about 15% less
+net capacitance the data paths are faster, so the pairs gained up to 18.1 ps
+of setup slack and lost up to 11.7 ps of hold slack at SS (6.8 and 4.9 ps at
+FF). The worst setup slack at SS went from 155.6 to 162.5 ps and the worst
+hold slack at FF from 28.1 to 28.2 ps.
