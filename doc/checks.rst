@@ -201,9 +201,9 @@ Hand-off check
 ``make handoff-check`` (``flow/handoff_check.mk``) reads the views of
 ``make handoff`` as lane integration will. It fails on a miss and on any
 view, figure or report line that it cannot read, and runs outside CI, after
-a whole sign-off run. ``make handoff`` runs it once the views are written and
-writes the manifest only when it passes, so a failed check fails the
-hand-off.
+a whole sign-off run. ``make handoff`` deletes the old manifest first, runs
+the check once the views are written and writes the manifest only when it
+passes, so a failed check fails the hand-off and leaves no manifest.
 
 - Timing (``handoff-check-timing``). Each plain SDC, one per mode and corner,
   is read in an OpenSTA session of its own with the hand-off netlist, the

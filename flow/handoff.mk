@@ -49,14 +49,21 @@ $(HANDOFF_CROSSINGS): $(FINAL_DB) $(HANDOFF_SPEF) $(SDC_FUNC) scripts/crossing_r
 	  CHECK_CROSSING_SDC=$(SDC_FUNC) CHECK_CORNERS="SS FF"
 	cp $(HANDOFF_DIR)/crossing/crossing.txt $@
 
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_CROSSINGS)
-
 # MANIFEST
 # The commit is the checkout's at the time the views were written. A design
 # input changed since that commit is flagged on the same line. The manifest is
 # written only after the hand-off check has passed on the views, so a failed
-# check stops `make handoff` before it.
-$(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) $(HANDOFF_CONSTRAINTS) handoff-check
+# check stops `make handoff` before it. The old manifest is deleted before any
+# view is made, or it would outlive a failed run beside unchecked views.
+# .WAIT needs GNU make 4.4.
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/manifest.txt
+
+.PHONY: handoff-manifest-delete
+handoff-manifest-delete:
+	@rm -f $(HANDOFF_MANIFEST) $(HANDOFF_MANIFEST).part
+
+$(HANDOFF_MANIFEST): handoff-manifest-delete .WAIT $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) \
+  $(HANDOFF_CONSTRAINTS) $(HANDOFF_CROSSINGS) handoff-check
 	@commit=$$(git rev-parse HEAD); \
 	git diff --quiet HEAD -- rtl constraints flow design.json || commit="$$commit with local changes"; \
 	{ echo "$(TOP) hand-off views"; \
@@ -75,8 +82,9 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_CO
 	    $(TOP).spef "parasitics of the routed layout, extracted as sign-off extracts them" \
 	    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc "plain constraints, $(mode) mode, $(corner) corner")) \
 	    $(TOP)_crossings.txt "crossing report, register pairs between the three synchronous clocks"; \
-	} > $@
+	} > $@.part
+	@mv $@.part $@
 	@cat $@
 
 .PHONY: handoff
-handoff: $(HANDOFF_DIR)/manifest.txt
+handoff: $(HANDOFF_MANIFEST)

@@ -217,3 +217,13 @@ With the new faults it passed, and the views check reported::
 
     FAIL VDD has no pin shape on M8 (it has M9)
     FAIL VSS has no pin shape on M8 (it has M9)
+
+A failed check stopped the manifest from being written but left the one of
+the last passing run beside the new views. ``make handoff`` now deletes it
+before any view is made and writes the new one through a temporary file.
+With the views check made to fail (``HANDOFF_POWER_LAYERS="M7 M8 M9"`` on the
+command line, so VDD and VSS lacked M7 shapes), the old rule left the
+manifest in ``build/hoff3/views`` and the new rule deleted it, serially and
+with ``-j2``. ``make handoff`` on the same views then passed and wrote a new
+manifest. The crossing report of these views is now timed on the hand-off
+SPEF (see the record of the crossing report by register pair).
