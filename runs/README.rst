@@ -174,3 +174,30 @@ typical-only timing view are estimates.
      - not judged
      - not measured
      - 011_handoff_constraints
+   * - 010, crossing report by register pair
+     - routed layout of run 008, crossing report passed
+     - 155.6 (crossing pairs only, SS)
+     - 0
+     - 28.1 (crossing pairs only, FF)
+     - not judged
+     - not judged
+     - not measured
+     - 010_crossing_pairs
+   * - 012, scan_clk balance at the word mux
+     - GDS, flow reports; sign-off slack, electrical and clocks passed
+     - 154.6
+     - 0
+     - 8.8 (func and shift, FF)
+     - 0
+     - 0
+     - 10,919.4 (flow's cell area with taps)
+     - 012_scan_clock_balance
+   * - 013, whole sign-off run, clean clone
+     - GDS, sign-off; every check but record passed
+     - 154.6
+     - 0
+     - 8.8 (func and shift, FF)
+     - 0
+     - 0
+     - 10,788.8
+     - 013_signoff_scan_balance

@@ -3,17 +3,17 @@ fulnek_txcal,bench_cmac_lanes,2
 fulnek_txcal,bench_normal_build_cycles,1434
 fulnek_txcal,bench_samples_accumulated,12288
 fulnek_txcal,bench_samples_dropped,0
-fulnek_txcal,cell_area_um2,8209.72
+fulnek_txcal,cell_area_um2,8073.46
 fulnek_txcal,core_area_um2,19541.4
 fulnek_txcal,die_area_um2,20778.7
 fulnek_txcal,excepted_endpoints,934
 fulnek_txcal,exceptions,20
-fulnek_txcal,hold_slack_ns,0.00832
+fulnek_txcal,hold_slack_ns,0.008811
 fulnek_txcal,max_delays_ns,19.4444
 fulnek_txcal,normal_build_lane_cycles,2868
 fulnek_txcal,period_ns,0.888889
-fulnek_txcal,power_mw,61.4288
-fulnek_txcal,setup_slack_ns,0.100089
+fulnek_txcal,power_mw,61.4217
+fulnek_txcal,setup_slack_ns,0.154606
 fulnek_txcal,synth_cells,46135
 fulnek_txcal,timed_endpoints,36883
-fulnek_txcal,wire_length_um,311566
+fulnek_txcal,wire_length_um,309462
