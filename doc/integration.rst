@@ -10,16 +10,20 @@ control ring and the south edge carries the scan ports. The abstract covers
 M1 to M9 over the whole block with one obstruction, so top-level wires reach
 the block only at its pins and pass around it.
 
-Figures here come from run 008 (SIGNOFF PASS, layout flow of commit 3bf585b
-on the frozen RTL of 8d5aa93) unless another source is named. Every timing
-figure rests on the register files' typical-only view, so all of them are
-estimates.
+Figures here come from run 013 unless another source is named. That run
+was ``make signoff`` in a clean clone of commit 1698b9f, the layout flow of
+that commit on the RTL frozen at 8d5aa93. Every sign-off check passed but
+the record check, which compares the main figures with those on record and
+failed because the setup slack was 54.5 ps better than run 008's. The
+project's checks passed on the same layout. Every timing figure rests on
+the register files' typical-only view, so all of them are estimates.
 
 Pins
 ----
 
 Signal pins sit at the die edge, on M4 at the west and east and on M5 at the
-north and south. Positions are from the die origin (run 008's final DEF).
+north and south. Positions are from the die origin (run 013's final DEF,
+the same as run 008's).
 
 =====  ==============================================  ====================
 edge   pins, south to north or west to east            position (um)
@@ -41,17 +45,18 @@ south  scan_in[i] and scan_out[i] side by side         x 11.292 to 121.260
 Every port's budget is in *Fulnek-TXCAL interface* (section Ports). Inputs
 were timed with a BUFx4_ASAP7_75t_R driving them and outputs with 5 fF of
 load (10 fF on ring_out), so a longer top-level route needs a buffer near
-the pin. The worst port slacks of run 008 in func were:
+the pin. The worst port slacks of run 013 in func, from sign-off's timing at
+SS and FF, were:
 
 ==================  =========  ===============  ==============
 ports               budget     setup slack SS   hold slack FF
 ==================  =========  ===============  ==============
-tap_data            355 ps     265.9 ps         19.4 ps
-smp_*               490 ps     135.9 ps         32.8 ps
-ofs_code            400 ps     300.1 ps         45.9 ps
-trim_*              1.25 ns    2,014 ps         15.6 ps
-ring_in_*           5 ns       4,501 ps         145.4 ps
-ring_out_*          5 ns       4,783 ps         63.5 ps
+tap_data            355 ps     265.1 ps         25.5 ps
+smp_*               490 ps     154.6 ps         28.0 ps
+ofs_code            400 ps     300.7 ps         51.4 ps
+trim_*              1.25 ns    2,023 ps         15.5 ps
+ring_in_*           5 ns       4,651 ps         67.6 ps
+ring_out_*          5 ns       4,781 ps         63.2 ps
 ==================  =========  ===============  ==============
 
 Word clock
@@ -62,20 +67,20 @@ beside the clk_word pin, so the chip delivers only clk_word, ring_clk and,
 in test, scan_clk. The insertion delay is capped at 350 ps for clk_word and
 420 ps for clk_acc and clk_sol through the divider, to match the DSP and
 serializer trees on the shared word clock (*Fulnek-TXCAL specification*,
-section Clock trees). Run 008 measured, from the pin in func at SS with 5%
+section Clock trees). Run 013 measured, from the pin in func at SS with 5%
 OCV:
 
 ========  ======  ===========  ==========  =========
 clock     cap     late         early       skew
 ========  ======  ===========  ==========  =========
-clk_word  350 ps  306.5 ps     243.3 ps    22.1 ps
-clk_acc   420 ps  309.3 ps     225.5 ps    37.3 ps
-clk_sol   420 ps  304.5 ps     223.2 ps    35.4 ps
+clk_word  350 ps  306.4 ps     243.4 ps    22.0 ps
+clk_acc   420 ps  308.8 ps     224.9 ps    37.5 ps
+clk_sol   420 ps  305.0 ps     223.6 ps    35.3 ps
 ========  ======  ===========  ==========  =========
 
 The west port budgets count from the mean clk_word arrival at the port
-registers, 270.4 ps at SS, 199.3 ps at TT and 158.6 ps at FF after the pin,
-with every port register within 7.0 ps of it at SS (run 008). The timing
+registers, 270.3 ps at SS, 199.3 ps at TT and 158.6 ps at FF after the pin,
+with every port register within 6.8 ps of it at SS (run 013). The timing
 models carry these latencies, and the chip balances the DSP's launch
 registers against these port registers, not against the clk_word pin.
 
@@ -119,7 +124,7 @@ arrive (interface note, section Sampler and DAC).
 The outputs are budgeted against trim_clk at its pin with an output delay of
 0 to 1.25 ns. The DAC side (wires, skew between trim_clk and the data at the
 trim registers, and setup) therefore has 1.25 ns, and its hold must be met
-with no delay beyond the pins. Run 008 left 15.6 ps of hold slack at FF, so
+with no delay beyond the pins. Run 013 left 15.5 ps of hold slack at FF, so
 trim_clk is routed alongside the code bits and never reaches the trim
 registers later than they do.
 
@@ -138,19 +143,21 @@ in the interface note (section Ring node).
 
 A hop is one ring_clk period from a ring_out register to the next node's
 ring_in register, and we closed the block with 5 ns of it on each side of
-the pins. In run 008 at SS the outputs reached their pins 0.19 ns after the
+the pins. In run 013 at SS the outputs reached their pins 0.19 ns after the
 ring_clk edge at the port registers, and the inputs met setup with data up
-to 9.50 ns after it. About 9.3 ns is left for the wire and the ring_clk skew
-between two nodes. At FF ring_out changed at least 72 ps after its edge and
-ring_in allowed a change up to 145 ps before its own, so ring_clk may reach
-the receiving node at most about 0.2 ns later than the sending one, plus
-the wire's delay. Running ring_clk along the chain with the data meets this.
+to 9.65 ns after it. About 9.45 ns is left for the wire and the ring_clk
+skew between two nodes. At FF ring_out changed at least 71 ps after its edge
+and ring_in allowed a change up to 68 ps before its own, so ring_clk may
+reach the receiving node at most about 0.14 ns later than the sending one,
+plus the wire's delay. Running ring_clk along the chain with the data meets
+this.
 
 ring_out is timed with 10 fF, which the sign-off port budget takes as the
-next node's ring input. In run 008's extraction the wire behind each ring_in
-pin inside the block is already 8.2 to 11.3 fF, so each hop needs a buffer
-near the ring_out pins, or timing with its real load. The 4.78 ns of setup
-slack leaves room, but that case has not been run.
+next node's ring input. In run 013's sign-off extraction (the hand-off SPEF)
+the wire behind each ring_in pin inside the block is already 8.5 to 11.9 fF,
+so each hop needs a buffer near the ring_out pins, or timing with its real
+load. The 4.78 ns of setup slack leaves room, but that case has not been
+run.
 
 Power
 -----
@@ -158,18 +165,24 @@ Power
 The grid ends in a mesh on M8 and M9, which carry power alone. M8 straps
 run horizontally and M9 straps vertically, both 1.6 um wide, at a pitch of
 12.8 um and 6.4 um for a VDD/VSS pair. The abstract gives VDD and VSS as pins
-on the M9 straps, where the bumps land. The lower layers are in *Floorplan*
-(section Power grid).
+on every M8 and every M9 strap, so the lane can connect on either layer. The
+bumps land on M9. The lower layers are in *Floorplan* (section Power grid).
 
-The sustained workload draws 61.4 mW at TT (run 008), about 56 mW of it in
-the ten register files at their typical Liberty power.
+By the Liberty views the sustained workload draws 34.4 mW at TT (run 013),
+29.3 mW of it in the ten register files at their typical Liberty power. For
+the IR analysis the specification takes 3 mW for each 128x64 bank and 1.5 mW
+for each 64x64 store. The locked sign-off limits (``[power.macro_mw]``) add
+these figures to each macro's own Liberty power instead of replacing it.
+Sign-off's power figure of 61.42 mW is therefore the workload's 34.4 mW plus
+27 mW over the ten macros, and the IR drop below was analysed at that power.
 
-We analysed static IR drop at 0.70 V with the workload's activity and the
-bump model of *Layout flow* (section Bump model) as ideal supplies. Each rail
-has a 16 um bump every 50 um in x and y, VSS offset by half a pitch, and one
-more VDD/VSS pair stands over the two bank columns at mid-height. A bump
-feeds its rail every 4 um along the M9 straps under it, which gives the 100
-VDD and 82 VSS feed points of the sign-off configuration's power sources.
+We analysed static IR drop at 0.70 V with the workload's activity, the
+macro power above and the bump model of *Layout flow* (section Bump model)
+as ideal supplies. Each rail has a 16 um bump every 50 um in x and y, VSS
+offset by half a pitch, and one more VDD/VSS pair stands over the two bank
+columns at mid-height. A bump feeds its rail every 4 um along the M9 straps
+under it, which gives the 100 VDD and 82 VSS feed points of the sign-off
+configuration's power sources.
 
 ====  ================  ==========================  ===========
 rail  x (um)            y (um)                      feed points
@@ -182,7 +195,7 @@ VSS   38.072, 88.072    57.080, 107.080             10 each
 VSS   50.836            82.080, east bank column    10
 ====  ================  ==========================  ===========
 
-The worst drop in run 008 was 1.56% on VDD (10.9 mV, at the spectrum store)
+The worst drop in run 013 was 1.56% on VDD (10.9 mV, at the spectrum store)
 and 2.24% on VSS (15.7 mV, at the clk_word tree root in the west strip). The
 block's limit is 3% per rail, and in the chip the block's drop adds to
 the drop from the supply down to the block's M9 straps. The block therefore
@@ -198,7 +211,7 @@ Every register is a scan flop. The layout flow stitches them by location
 into 16 chains, each within one functional clock domain (*Layout flow*,
 section Scan chains). Chain i runs from scan_in[i] to scan_out[i], and the
 chain index rises from west to east along the south edge. The chains of run
-008 hold 8,500 flops:
+013 hold 8,500 flops:
 
 ========  ====================  ==================================
 clock     chains                flops per chain
@@ -224,9 +237,11 @@ inverting output. Shift runs as follows:
    functional clocks and apply both resets.
 
 The shift constraints give every port 0 to 2 ns against the mean scan_clk
-arrival at the port registers, and in run 008 every port register lay
-within 72.1 ps of that mean at SS. In functional mode scan_mode and scan_en
-must be 0, and the timing models check scan_en against clk_word.
+arrival at the port registers, 383.3 ps after the scan_clk pin at SS. In run
+013 every port register lay within 13.1 ps of that mean at SS, against
+72.1 ps in run 008, before the ring tree was balanced with the core trees on
+scan_clk (run 012). In functional mode scan_mode and scan_en must be 0,
+and the timing models check scan_en against clk_word.
 
 During shift, trim_clk pulses with scan_clk and trim_update carries shift
 data, so the chip must keep the DAC's trim registers from loading while
@@ -237,32 +252,94 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-database: the GDS, the abstract LEF, a netlist with and one without supply
-pins, timing models at SS, TT and FF, the SPEF and the constraints of both
-modes. Its ``manifest.txt`` names every file and the commit it was written
-from, and integrators take the set of the signed-off commit (*Layout flow*,
-section Hand-off views).
+database, runs the hand-off check on them and writes ``manifest.txt`` only
+when that check passes. The manifest names every file and the commit it was
+written from, and integrators take the set of the signed-off commit
+(*Layout flow*, section Hand-off views).
 
-The crossing report is not in that set. ``make crossing-report`` writes it
-to ``build/checks/crossing/crossing.txt``, with one row per endpoint in
-``crossing.txt.paths.tsv``. In run 008 it listed every path between
-clk_word, clk_acc and clk_sol with no negative slack and no multicycle path.
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+   * - ``fulnek_txcal.gds``
+     - layout, with the register files as empty boxes
+   * - ``fulnek_txcal.lef``
+     - abstract, with signal pins on M4 and M5, VDD and VSS on the M8 and M9
+       straps, and one obstruction on M1 to M9
+   * - ``fulnek_txcal.v``, ``fulnek_txcal_power.v``
+     - netlist without and with VDD and VSS on every cell
+   * - ``fulnek_txcal_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models in func, written on the hand-off SPEF
+   * - ``fulnek_txcal.spef``
+     - parasitics, extracted as sign-off extracts them
+   * - ``fulnek_txcal_func_SS.sdc`` and the other five
+     - plain constraints, one file per mode (func, shift) and corner (SS,
+       TT, FF)
+   * - ``fulnek_txcal_crossings.txt``
+     - crossing report, one row per register pair
+
+The SPEF is sign-off's own extraction, the same file but for its date line,
+so the models, the crossing report and any top-level timing on it see the
+signed-off parasitics. The router's SPEF carries about 15% more net
+capacitance and is not handed off.
+
+The signed-off SDCs load only under the sign-off command. The plain SDCs
+hold what the timer read from them on the routed layout (clocks, port
+delays, case analysis, derates, loads, driving cells and every exception
+with its reason), and a plain STA session reads them with the netlist, the
+SPEF and the kit's Liberty. There is one per corner because the reference
+register of the port budgets is picked at each corner. Units are ps and fF.
+In shift mode scan_en is 1, and the timer then passes no rising edge through
+the kit's clock gates, whose CLK to GCLK arc is conditioned on the enables.
+A top-level shift session must therefore read the sequential Liberty without
+that condition, as sign-off and the hand-off check do
+(``scripts/icg_liberty.py`` writes such copies).
+
+The hand-off check times every plain SDC in a session of its own and requires
+sign-off's worst setup and hold slack to within 1 ps. It also holds the
+abstract to the floorplan's pin table with VDD and VSS on M8 and M9, and the
+models to the interface arcs (*Project checks*, section Hand-off check). On
+the views of run 008's layout both checks passed, every slack within
+0.001 ps of sign-off (run 011). The views of run 013's layout have not been
+written yet.
 
 The timing models cover functional mode only, so scan shift at the chip is
-timed flat from the netlist, the SPEF and the shift constraints. The register
-files have no layout. They are empty boxes in the GDS, and DRC and LVS took
-them as their LEF.
+timed flat from the netlist, the SPEF and the shift constraints. The models
+relate the trim outputs to clk_word and give trim_clk as a combinational arc
+from clk_word, so the trim budget against trim_clk is the difference of the
+two arcs.
+
+The crossing report lists every register pair between clk_word, clk_acc and
+clk_sol in all six directions, with both clock arrivals, the skew and the
+setup and hold slack at SS and FF, after a summary by direction. In run 013
+the project's crossing report found 2,812 pairs, a largest skew of 24.3 ps at
+SS against the 80 ps limit, a worst setup slack of 162.7 ps at SS, a worst
+hold slack of 28.6 ps at FF and no multicycle path. That report was timed on
+the router's SPEF. On run 008's layout the hand-off copy, timed on sign-off's
+extraction, moved no pair's skew by more than 2.5 ps (run 010).
+
+The register files have no layout. They are empty boxes in the GDS, and DRC
+and LVS took them as their LEF.
 
 Open items
 ----------
 
-- The equivalence proof of the normal-equation unit has not been seen to
-  fail on a changed gate, since the checker gave no answer within its
-  budget. This is the one item on the sign-off pending list.
-- Scan capture (scan_mode 1, scan_en 0) is neither timed nor simulated.
-- The scan shift simulation does not fail on an unknown clock pin, and the
-  crossing report lists only the worst path into each endpoint (*Project
-  checks*, section Known weaknesses). The DEPTH 16 run is simulated on the
-  RTL alone.
+The sign-off pending list is empty. Since run 008 the equivalence self-test
+passes in every unit (run 009), the scan shift simulation fails on an unknown
+clock pin, and the crossing report has one row per register pair (run 010).
+These items remain open:
+
+- The register files have a typical-only timing view, so every timing figure
+  here is an estimate.
+- Scan capture (scan_mode 1, scan_en 0) is simulated by the testbench's
+  capture run on the RTL and on both netlists, but it is not timed as a mode.
+  Sign-off times func and shift only.
+- The DEPTH 16 run is simulated on the RTL alone.
+- The hand-off views have not been written from run 013's layout, and the
+  timing models have not been compared with flat timing.
 - The ring hop with its real load and the IR drop with the chip's bumps
   have not been run.
+- The equivalence self-test changes the gate nearest an output in each unit,
+  so how a proof fares on a fault deep in a datapath is not shown (*Project
+  checks*, section Known weaknesses).
