@@ -4,13 +4,17 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
-hazards. A second round on the plan and the requirements added C1 to C4. Each
-row gives the failing case, its severity, the fix now in the specification,
-and the test or run that must show it closed.
+hazards. A second round on the plan and the requirements added C1 to C4. The
+closure work after the first passing sign-off run (run 008) added C5 onward,
+from the mutants that the bench left alive and from the hold buffers of that
+layout. Each row gives the failing case, its severity, the fix or the reason
+for none, and the bench run (by its plusargs), monitor rule, model self-test,
+proof, check or run record that covers it. A cell says so where a case is
+covered only in part.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 5 31 7 27 30
 
    * - id
      - failing case
@@ -24,8 +28,9 @@ and the test or run that must show it closed.
      - high
      - the transform gathers phase q, lag l from row {(q + l) mod 4, o}
        (specification, Deconvolution)
-     - model check that dY_q/dd_q = -j w Y_q; bench compares every spectrum
-       row with the model
+     - ``+test=workload`` (all 64 spectrum rows against the model), model
+       self-tests test_measured_bins and test_random_full_scale_bins (the
+       transform against an FFT of each phase's gathered response)
    * - R2
      - a sampler firing 2 ps late gives the same banks as all four phases
        2 ps late; the normal matrix has rank 6 and the factorization meets a
@@ -33,36 +38,42 @@ and the test or run that must show it closed.
      - high
      - a fixed penalty pins the sum of the delay steps and of the gain steps
        to zero (numerics, Normal-equation build)
-     - bench run with a common sampler offset and gain: mean codes unchanged,
-       no PIVOT
+     - ``+test=common`` (codes within 1 of the workload's, mean codes within
+       1 of 128, no PIVOT), model self-tests test_common_modes_are_null and
+       test_common_sampler_errors
    * - R3
      - the sample is registered one cycle after its strobe, so entry L - 3
        pairs it with the next word; L = 19 addressed entry 16 of 16
      - high
      - select entry L - 2 of 18 entries (specification, Sampler contract and
        capture)
-     - bench runs at L = 4 and L = 19 with a known pulse
+     - ``+test=latency`` (LATENCY 4 and 19, bank rows against the model and
+       the pulse peak at lag 2), model self-test test_pass_matches_the_model
    * - R4
      - strobes fix only the divide-by-2 phase, so clk_sol may rise on either
        of two strobes and the DAC captures 1,778 ps after launch, not 3,556
      - medium
      - clk_sol is forwarded on trim_clk and the trim outputs are timed
        against it at the pin
-     - sign-off port budget on trim_* against trim_clk; bench checks codes
-       only at trim_clk edges
+     - sign-off sdc and slack checks with the trim outputs budgeted against
+       trim_clk at its pin (run 013), port monitor rule that the trim codes and
+       trim_update change only at a rising trim_clk edge
    * - R5
      - depth 2^0 with dwell 2^1 ends a pass after 32 samples with offsets 16
        to 31 never visited, and those rows keep the previous run's sums
      - high
      - dwell used is 2^min(DWELL, DEPTH), so a pass is whole sweeps
-     - bench runs at DEPTH 0 with a larger DWELL, and at DEPTH 16
+     - ``+test=rows`` (DEPTH 0 with DWELL 5, bank rows of offsets 16 to 31
+       among those compared), port monitor rule on the fine offset sweep of
+       ``ofs_code``
    * - R6
      - with two lanes both finish an entry in the same cycle, but the normal
        store has one write port and the build has no gap
      - low
      - result registers are written one per cycle during the next pass
-     - bench compares normal-store rows with the model; model runs for 1, 2
-       and 3 lanes
+     - ``+test=workload`` (every normal-store row that the build writes,
+       against the model). Partly, because only the two-lane build of the
+       RTL is simulated
    * - R7
      - with no strobe clk_sol stays in reset, a ring write's request waits,
        and the old request starts a run once strobes begin; a ring reset
@@ -70,41 +81,51 @@ and the test or run that must show it closed.
      - high
      - core-ready bit synchronized into ring_clk; writes refused while it is
        low; the ring reset clears only the handshake state
-     - bench: ring writes during a core reset and before the first strobe;
-       ring reset in each cycle of a handshake
+     - ``+test=both_resets`` (writes and starts before the first strobe),
+       ``+test=core_reset`` (writes during a core reset), ``+test=ring_reset``
+       (ring resets swept across a handshake and a run)
    * - R8
      - a two-bit up counter makes clk_sol rise when clk_acc falls, while the
        generated clocks declare both rising at 0
      - medium
      - gate dividers whose clk_sol pulse coincides with every second clk_acc
        pulse, declared with edges {1 2 5} and {1 2 9}
-     - bench assertion on trim_clk's edges against clk_word and the strobe
+     - port monitor rules on trim_clk (rises with clk_word, falls at the next
+       falling edge, four cycles apart, only at edges that sample a strobe).
+       Partly, because clk_acc has no port and its edges {1 2 5} are not
+       simulated
    * - R9
      - 252.6 + 6 rounds to 259, code 3 in 8 bits; 1.2 - 4 gives 253
      - medium
      - saturate to 0..255 with the SATURATED status
-     - bench runs that drive codes to both ends with steps of both signs
+     - ``+test=saturate`` (codes reach 0 and 255 with SATURATED, no code
+       beyond its step limit), model self-test test_table_of_the_numerics
    * - R10
      - a flop divider reading the strobe register puts the divided roots at
        about 335 ps, leaving 85 ps of the 420 ps cap for a 150 um tree
      - high
      - divide with clock gates right after the root mux, enables from leaf
        counter registers
-     - insertion delay and skew scripts on the routed layout
+     - ``make clock-report`` on the routed layout (clk_acc 308.8 ps and
+       clk_sol 305.0 ps against 420 ps in run 013)
    * - R11
      - an iteration that measures and transforms took about 19,250 clk_sol
        cycles against 1,408 plus the solve
      - high
      - a run measures and transforms once, then iterates on the stored
        spectrum
-     - the workload's FIGURE normal_build_cycles and its sign-off goal
+     - every completed run of the bench (four passes on ``ofs_code`` at
+       ITERATIONS 2 in ``+test=workload``, SOLVE_CYCLES 316 to 400), sign-off
+       goals check on normal_build_lane_cycles, at most 3,000 (2,868 in run
+       013)
    * - R12
      - the banks draw 24 mW in about 37 x 140 um; with one source point per
        bump the drop reads 4 to 6%
      - high
      - bumps modelled as pad footprints on the M9 straps, a pair over the
        bank cluster, fine M5 straps on the macro rails
-     - IR analysis at placement, then sign-off's ir check
+     - placement IR analysis of ``make place-reports`` (run 002), sign-off
+       ir check (1.56% VDD, 2.24% VSS in run 013)
    * - C1
      - a start accepted just before a core reset leaves its request high;
        the core takes it after reset and calibrates with default settings
@@ -113,27 +134,92 @@ and the test or run that must show it closed.
        is low (WRITE_LOST); core_ready stays low at least 64 clk_word
        cycles; the core's acknowledge resets to 1, so it needs a low request
        before it takes a new one
-     - bench: a start just before a core reset never runs after it
+     - ``+test=core_reset`` and ``+test=crossing`` (starts swept up to the
+       reset, none runs after it), ``+test=both_resets`` (WRITE_LOST once).
+       Partly, because the 64-cycle low time of core_ready is not measured
    * - C2
      - after a core reset the block's codes return to 128 while a DAC that
        loads on trim_update keeps the old ones
      - medium
      - the DAC loads only on trim_update; after the sol reset trim_update
        pulses once with the reset codes, before core-ready rises
-     - bench: one trim_update with codes 128 before CORE_READY after each
-       core reset
+     - every bench run (one trim_update before CORE_READY at each core
+       reset, most in ``+test=core_reset``), port monitor rule that the
+       first update after a core reset carries codes 128
    * - C3
      - codes read a byte at a time over the ring can mix old and new sets,
        and a byte read as it changes can be wrong
      - medium
      - a snapshot of every read-only register crosses by one handshake, and
        each read frame is answered from a copy frozen at its command byte
-     - bench: multi-byte reads during a code update return one consistent
-       set
+     - ``+test=crossing`` (STATUS to GAIN_CODE3 read back to back across a
+       code update with ring_clk at 2 ns)
    * - C4
      - targets of 290 ps for clk_word and 340 ps for clk_sol, with 5% OCV,
        put crossing pairs 81.5 ps apart before any spread in either tree
      - medium
      - one arrival target of about 325 ps for all three trees (specification,
        Clock trees)
-     - skew scripts at every crossing register pair on the routed layout
+     - ``make clock-report`` and ``make crossing-report`` on the routed
+       layout (worst pair skew 24.3 ps at SS in run 013)
+   * - C5
+     - READ_DATA while a bank readback is pending was left open by the
+       register map, so a mutant that clears it at the request survived
+     - low
+     - READ_TAG bit 7 reads 0 and the three readback registers keep the
+       previous row until the new one arrives, all three together
+       (interface, Requests that meet)
+     - ``+test=capture`` (reads two to seven cycles behind a request until
+       one finds it pending), model self-test
+       test_pending_keeps_the_previous_row
+   * - C6
+     - a bank readback written while a run is busy, or in the first cycle
+       after the run ends, had no stated outcome, and a mutant of the bank
+       readback data register that loads in every clk_acc cycle survived
+     - low
+     - refused with 0x02 (0x08 while the start is in transfer) and the
+       readback registers kept, until the shadow shows BUSY clear. The first
+       one taken after that returns the row as the run left it (interface,
+       Requests that meet)
+     - ``+test=capture`` (bank 3 row 37 written from the start of a run to
+       its end). Partly, because no run tells the register mutant apart, so
+       ``make proof-bank-readback`` proves that it changes nothing the
+       sequencer takes
+   * - C7
+     - the scan capture state (scan_mode high, scan_en low, every register on
+       scan_clk, clk_word and ring_clk stopped) was never simulated, so
+       mutants of the ring clock select and of the normal store's read
+       enable survived
+     - medium
+     - scan_clk replaces both roots, the divider runs from it, the memory
+       enables are held off and a readback returns the row that the read
+       port gave last (interface, Ports)
+     - ``+test=capture`` on the RTL, and on the synthesized and final
+       netlists in sign-off's gatesim check (run 013), model self-test
+       test_capture_returns_the_last_row_read_back
+   * - C8
+     - a mutant of a normal-equation lane that hands off its sum in every
+       cycle survived, and no case at the ports tells it apart
+     - low
+     - none, because the build reads a lane's result only in the cycle after
+       result_ready, where the changed lane gives the same result
+     - ``make proof-cmac-hand-off``, with ``make proof-point-stream`` for the
+       point stream rules that it assumes
+   * - C9
+     - a mutant of a width bit in the solver's result shifter
+       (u_solver.u_engine.u_result_shift) survived
+     - low
+     - none, because the width decides saturation only above 34 bits, and
+       the changed bit only moves widths of 26 bits or less
+     - ``make proof-round-shift``
+   * - C10
+     - with every register on scan_clk the ring tree arrived 48 ps (FF) to
+       84 ps (SS) after the core trees, because scan_clk reaches the ring
+       mux on the north edge late, and 2,438 hold buffers of run 008 served
+       core-to-ring paths
+     - medium
+     - three delay cells at the word mux's scan input, which no functional
+       clock passes (timing closure, Hold at FF)
+     - run 012 (hold buffers by side from ``scripts/hold_buffer_paths.tcl``,
+       4,938 before and 3,408 after) and run 013 (sign-off clocks check,
+       worst skew 35.8 ps against 110.3 ps)
