@@ -26,6 +26,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include checks.mk
 include ci.mk
+include proofs/proofs.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 

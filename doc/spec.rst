@@ -470,6 +470,11 @@ Sizes and margins
 - Normal-equation build: 64 ceil(44 / C) + C + 22 clk_sol cycles, 1,432 for
   two lanes, so the build's cycle count times the lane count is 2,864 against
   the specification's 3,000.
+- Lane hand-off: a lane loads its 64-bit result register only when it hands
+  off a sum, at the first point of the next pass or after the build's last
+  point. The enable saves the power of loading it in every cycle. It does
+  not change what is written, because the points of a build arrive back to
+  back.
 
 Cycle counts
 ------------

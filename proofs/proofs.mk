@@ -1,0 +1,66 @@
+# MUTANT PROOFS
+# Each proof holds a unit against a copy with one change that the mutant
+# check left alive. A task named wrong runs the same proof on a copy with a
+# change that does matter, and passes only when that proof fails.
+PROOF_DIR ?= $(BUILD)/proofs
+PROOF_THREADS ?= 3
+PROOF_CHANGED = $(abspath $(PROOF_DIR))/changed
+MUTATE = python3 proofs/mutate.py
+
+.PHONY: proofs proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback
+
+proofs: proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback
+
+# $(1) proof name. Only exit 0 passes: sby returns non-zero for a failed,
+# undecided or broken task.
+define run_proof
+mkdir -p $(PROOF_DIR)
+cd proofs && PROOF_CHANGED=$(PROOF_CHANGED) sby -f -j $(PROOF_THREADS) --prefix $(abspath $(PROOF_DIR))/$(1) $(1).sby \
+  > $(abspath $(PROOF_DIR))/$(1).log 2>&1; code=$$?; \
+grep -E "DONE \(" $(abspath $(PROOF_DIR))/$(1).log; \
+if [ $$code -ne 0 ]; then echo "PROOF FAIL $(1) (see $(PROOF_DIR)/$(1).log)"; fi; exit $$code
+endef
+
+# SOLVER RESULT SHIFTER
+# The width bit that the mutant inverts is compared in two places, so each
+# reading is proved, and both together. Inverting bit 40 instead must fail.
+proof-round-shift:
+	mkdir -p $(PROOF_CHANGED)
+	$(MUTATE) rtl/round_shift.v round_shift round_shift_changed "if (value[bit_index] != value[bit_index + 1])" \
+	  "if ((value[bit_index] ^ (bit_index == 24)) != value[bit_index + 1])" --output $(PROOF_CHANGED)/round_shift_low.v
+	$(MUTATE) rtl/round_shift.v round_shift round_shift_changed "if (value[bit_index] != value[bit_index + 1])" \
+	  "if (value[bit_index] != (value[bit_index + 1] ^ (bit_index + 1 == 24)))" --output $(PROOF_CHANGED)/round_shift_high.v
+	$(MUTATE) rtl/round_shift.v round_shift round_shift_changed "if (value[bit_index] != value[bit_index + 1])" \
+	  "if ((value[bit_index] ^ (bit_index == 24)) != (value[bit_index + 1] ^ (bit_index + 1 == 24)))" \
+	  --output $(PROOF_CHANGED)/round_shift_both.v
+	$(MUTATE) rtl/round_shift.v round_shift round_shift_changed "if (value[bit_index] != value[bit_index + 1])" \
+	  "if ((value[bit_index] ^ (bit_index == 40)) != value[bit_index + 1])" --output $(PROOF_CHANGED)/round_shift_wrong.v
+	$(call run_proof,round_shift_width)
+
+# NORMAL-EQUATION LANE HAND-OFF
+# Lane 0 of two against a copy that hands off in every cycle, under the point
+# stream rules. Handing off only at pass starts must fail.
+proof-cmac-hand-off:
+	mkdir -p $(PROOF_CHANGED)
+	$(MUTATE) rtl/cmac_lane.v cmac_lane cmac_lane_changed "accumulator_live && (product_start || flush);" \
+	  "accumulator_live && 1'b1;" --output $(PROOF_CHANGED)/cmac_lane_hand_off.v
+	$(MUTATE) rtl/cmac_lane.v cmac_lane cmac_lane_changed "accumulator_live && (product_start || flush);" \
+	  "accumulator_live && product_start;" --output $(PROOF_CHANGED)/cmac_lane_wrong.v
+	$(call run_proof,cmac_hand_off)
+
+# The same rules, checked on the normal-equation unit that drives the lanes.
+# A bin that leaves three points instead of four must fail.
+proof-point-stream:
+	mkdir -p $(PROOF_CHANGED)
+	$(MUTATE) rtl/jacobian_unit.v jacobian_unit jacobian_unit "if (point_index == 2'd3)" \
+	  "if (point_index == 2'd2)" --output $(PROOF_CHANGED)/jacobian_unit_wrong.v
+	$(call run_proof,point_stream_driver)
+
+# BANK READBACK REGISTER
+# The register that the sequencer reads against one that loads in every
+# clk_acc cycle. Loading the row a cycle late, once rb_done is up, must fail.
+proof-bank-readback:
+	mkdir -p $(PROOF_CHANGED)
+	$(MUTATE) rtl/accumulator.v accumulator accumulator "if (rb_pending)\n            rb_data <= dc_rdata;" \
+	  "if (rb_done)\n            rb_data <= dc_rdata;" --output $(PROOF_CHANGED)/accumulator_wrong.v
+	$(call run_proof,bank_readback)
