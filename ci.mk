@@ -30,10 +30,10 @@ ci-layout:
 	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
 
 # FULL SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command and the
-# project's own checks. Both must pass.
+# Every level from the checkout to GDS, then the sign-off command, the
+# project's own checks and the mutant proofs. All must pass.
 signoff: layout
-	$(MAKE) signoff-full checks
+	$(MAKE) signoff-full checks proofs
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --out $(SIGNOFF_FULL_DIR)
