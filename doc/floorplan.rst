@@ -255,7 +255,7 @@ Every flop becomes an SDFH of the same drive and threshold after the
 floorplan. After the first global placement the flops are stitched into 16
 chains by location, each within one functional clock domain, and the chain
 ends are kept off synchronizer first stages. The scan enable gets its own
-buffer tree (fanout 24, four levels for 8,497 loads). The flow notes (Layout
+buffer tree (fanout 24, four levels for 9,064 loads in run 013). The flow notes (Layout
 flow, section Scan chains) give the ordering rules.
 
 .. list-table::
@@ -270,17 +270,17 @@ flow, section Scan chains) give the ordering rules.
      - 2
      - 481
    * - clk_acc
-     - 1,651
+     - 1,652
      - 3
      - 551
    * - clk_sol
-     - 5,349
+     - 5,351
      - 10
-     - 535
+     - 536
    * - ring_clk
-     - 534
+     - 536
      - 1
-     - 534
+     - 536
 
 Checks
 ------

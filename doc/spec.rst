@@ -116,7 +116,7 @@ so the ring node always sees it low, even for the shortest core reset.
 Without strobes the divider never aligns, and the acc and sol logic stays in
 reset with ``core_ready`` low.
 
-The minimum ``rst_n`` low time is 8 clk_word cycles (9 ns): two for the
+The minimum ``rst_n`` low time is 8 clk_word cycles (7.1 ns): two for the
 synchronizer and the rest as margin. Everything behind ``rst_n`` is cleared by
 the sequence above. A core reset clears every run, status bit, configuration
 copy and estimate in the core, and returns the trim codes to 128. It does not
