@@ -300,9 +300,9 @@ The hand-off check times every plain SDC in a session of its own and requires
 sign-off's worst setup and hold slack to within 1 ps. It also holds the
 abstract to the floorplan's pin table with VDD and VSS on M8 and M9, and the
 models to the interface arcs (*Project checks*, section Hand-off check). On
-the views of run 008's layout both checks passed, every slack within
-0.001 ps of sign-off (run 011). The views of run 013's layout have not been
-written yet.
+the views of the release (run 014, the layout of run 013) both checks
+passed, every slack within 0.001 ps of sign-off and no endpoint more than
+0.005 ps off.
 
 The timing models cover functional mode only, so scan shift at the chip is
 timed flat from the netlist, the SPEF and the shift constraints. The models
@@ -316,8 +316,8 @@ setup and hold slack at SS and FF, after a summary by direction. In run 013
 the project's crossing report found 2,812 pairs, a largest skew of 24.3 ps at
 SS against the 80 ps limit, a worst setup slack of 162.7 ps at SS, a worst
 hold slack of 28.6 ps at FF and no multicycle path. That report was timed on
-the router's SPEF. On run 008's layout the hand-off copy, timed on sign-off's
-extraction, moved no pair's skew by more than 2.5 ps (run 010).
+the router's SPEF. The hand-off copy of run 014, timed on sign-off's
+extraction, gives 25.6 ps as the largest skew.
 
 The register files have no layout. They are empty boxes in the GDS, and DRC
 and LVS took them as their LEF.
@@ -336,8 +336,7 @@ These items remain open:
   capture run on the RTL and on both netlists, but it is not timed as a mode.
   Sign-off times func and shift only.
 - The DEPTH 16 run is simulated on the RTL alone.
-- The hand-off views have not been written from run 013's layout, and the
-  timing models have not been compared with flat timing.
+- The timing models have not been compared with flat timing.
 - The ring hop with its real load and the IR drop with the chip's bumps
   have not been run.
 - The equivalence self-test changes the gate nearest an output in each unit,

@@ -201,3 +201,12 @@ typical-only timing view are estimates.
      - 0
      - 10,788.8
      - 013_signoff_scan_balance
+   * - 014, release 1.0, clean clone
+     - GDS, SIGNOFF PASS, hand-off views, release run
+     - 154.6
+     - 0
+     - 8.8 (func and shift, FF)
+     - 0
+     - 0
+     - 10,788.8
+     - 014_release
