@@ -48,6 +48,16 @@ done < $(SIM_DIR)/runs.txt; \
 test $$index -gt 0 && exit $$status
 endef
 
+# One bench run on the RTL files given: $(1) log, $(2) plusargs, $(3) seed, $(4) RTL files.
+# Each kind of error is printed once with its count, and the run passes only on BENCH PASS.
+define run_bench_case
+mkdir -p $(dir $(1)); \
+$(SIM_TOOL) sim --top $(BENCH_TOP) --seed $(3) --threads $(THREADS) --timescale 1ns/1ps $(KIT_SIM_MODELS) $(MACRO_MODELS) $(4) $(BENCH_FILES) $(2) +period_ns=$(WORD_PERIOD_NS) \
+  > $(1) 2>&1; code=$$?; \
+grep "BENCH ERROR" $(1) | sed 's/[0-9][0-9]*/N/g' | sort | uniq -c; tail -1 $(1); \
+test $$code -eq 0 && tail -1 $(1) | grep -q "BENCH PASS"
+endef
+
 # EQUIVALENCE
 include tools/equiv.mk
 
