@@ -17,7 +17,7 @@ CHECK_MODES ?= func shift
 
 MACRO_SIM_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeregfile_64x64.v
 
-.PHONY: checks clock-report crossing-report slvt-share scan-shift-sim reset-xcheck reset-xcheck-rtl reset-xcheck-netlist checks-selftest
+.PHONY: checks clock-report crossing-report slvt-share scan-shift-sim reset-xcheck reset-xcheck-rtl reset-xcheck-netlist checks-selftest bench-selftest
 
 checks: clock-report crossing-report slvt-share scan-shift-sim reset-xcheck
 
@@ -87,9 +87,21 @@ elif grep -q -E "$(3)" $(SELFTEST_DIR)/$(1).log; then echo "selftest $(1): faile
 else echo "SELFTEST FAIL $(1): failed without \"$(3)\" (see $(SELFTEST_DIR)/$(1).log)"; status=1; fi;
 endef
 
+# The bench monitor on a clock and reset unit whose divider holds twice after each core reset,
+# in the core reset run with the seed that `make sim` gives it.
+BENCH_SELFTEST_RUN := +test=core_reset +seed=11
+BENCH_SELFTEST_SEED = $(shell python3 -c 'import json, sys; print(json.load(open("design.json"))["bench"]["plusargs"].index(sys.argv[1]) + 1)' "$(BENCH_SELFTEST_RUN)")
+BENCH_DOUBLE_HOLD_FILES = $(patsubst rtl/clock_reset.v,tests/cases/clock_reset_double_hold.v,$(RTL_FILES))
+BENCH_DOUBLE_HOLD = $(call expect_failure,bench_double_hold,$(call run_bench_case,$(SELFTEST_DIR)/bench_double_hold/run.log,$(BENCH_SELFTEST_RUN),$(BENCH_SELFTEST_SEED),$(BENCH_DOUBLE_HOLD_FILES)),the divider held more than once after a reset)
+
+bench-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@status=0; $(BENCH_DOUBLE_HOLD) exit $$status
+
 checks-selftest:
 	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
 	@status=0; \
+	$(BENCH_DOUBLE_HOLD) \
 	$(call expect_failure,clock_missing,$(CHECKS_MAKE) clock-report CHECK_DIR=$(SELFTEST_DIR)/missing CHECK_LAYOUT=$(SELFTEST_DIR)/none.def CHECK_SPEF= CHECK_CORNERS=SS CHECK_MODES=func,LAYOUT .* does not exist) \
 	$(call expect_failure,clock_insertion,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/clock_slow_tree.sdc REPORT=$(SELFTEST_DIR)/clock.txt $(CHECK_TIMER) scripts/clock_report.tcl,clk_word insertion delay .* over the 350 ps cap) \
 	$(call expect_failure,crossing_exception,LAYOUT=tests/cases/clock_slow_tree.v SDC=tests/cases/crossing_false_path.sdc REPORT=$(SELFTEST_DIR)/crossing.tsv $(CHECK_TIMER) scripts/crossing_report.tcl,set_false_path .* removes or rebounds paths) \

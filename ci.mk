@@ -5,7 +5,7 @@ SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
 
 .PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-full
 
-ci: check-tools lint model-test cases-check checks-selftest ci-function ci-layout
+ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout
 
 # MODEL
 model-test:
@@ -30,10 +30,11 @@ ci-layout:
 	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
 
 # FULL SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command, the
-# project's own checks and the mutant proofs. All must pass.
+# Every level from the checkout to GDS, then the sign-off command, the bench
+# runs on the simulator, the project's own checks and the mutant proofs. All
+# must pass.
 signoff: layout
-	$(MAKE) signoff-full checks proofs
+	$(MAKE) signoff-full sim checks proofs
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --out $(SIGNOFF_FULL_DIR)

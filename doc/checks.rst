@@ -324,6 +324,10 @@ every one fails with the expected message.
    * - unreset output
      - ``tests/cases/reset_unknown.v``, whose gain register has no reset
      - ``trim_gain`` unknown after reset
+   * - divider held twice
+     - ``tests/cases/clock_reset_double_hold.v`` in place of the clock and
+       reset unit, in the testbench's core reset run
+     - the divider held more than once after a reset
 
 Known weaknesses
 ----------------

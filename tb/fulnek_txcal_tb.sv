@@ -419,34 +419,37 @@ module fulnek_txcal_tb;
         lane.strobe_on = 1'b1;
     endtask
 
+    // Both resets are driven with nonblocking assignments. Some runs move them a set time after a
+    // ring_clk edge, which can fall exactly on a clk_word or ring_clk edge, and there the
+    // synchronizers, the lane model and the monitors must all see the level from before that edge.
     task automatic core_reset(int cycles);
         @(posedge clk_word);
         #0.1;
-        rst_n = 1'b0;
+        rst_n <= 1'b0;
         repeat (cycles) @(posedge clk_word);
         #0.1;
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
     endtask
 
     task automatic ring_reset(int cycles);
         @(posedge ring_clk);
         #(ring_drive);
-        ring_rst_n = 1'b0;
+        ring_rst_n <= 1'b0;
         repeat (cycles) @(posedge ring_clk);
         #(ring_drive);
-        ring_rst_n = 1'b1;
+        ring_rst_n <= 1'b1;
     endtask
 
     task automatic power_up();
-        rst_n = 1'b0;
-        ring_rst_n = 1'b0;
+        rst_n <= 1'b0;
+        ring_rst_n <= 1'b0;
         strobes_on();
         repeat (4) @(posedge ring_clk);
         #(ring_drive);
-        ring_rst_n = 1'b1;
+        ring_rst_n <= 1'b1;
         repeat (8) @(posedge clk_word);
         #0.1;
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
         ring_cycles(6);
         wait_core_ready();
     endtask
@@ -1300,7 +1303,7 @@ module fulnek_txcal_tb;
         // Writes while the core is held in reset are refused and never act later
         @(posedge clk_word);
         #0.1;
-        rst_n = 1'b0;
+        rst_n <= 1'b0;
         ring_cycles(4);
         write_pattern(1'b1, 8'h04);
         tx_bytes[2] = 8'h01;
@@ -1311,7 +1314,7 @@ module fulnek_txcal_tb;
         if (status[CORE_READY])
             fail("CORE_READY set during a core reset");
         wait_word_cycles(20);
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
         check_after_core_reset("writes during reset");
         repeat (8) begin
             read_status(status);
@@ -1325,11 +1328,11 @@ module fulnek_txcal_tb;
         for (int step = 0; step < 4; step++) begin
             @(posedge clk_word);
             #0.1;
-            rst_n = 1'b0;
+            rst_n <= 1'b0;
             wait_word_cycles(CORE_RESET_CYCLES - 1);
             if ((word_cycle & 1) != (int'(lane.strobe_parity) ^ step[0]))
                 wait_word_cycles(1);
-            rst_n = 1'b1;
+            rst_n <= 1'b1;
             if (step[1]) begin
                 read_registers('h10, 1, status);
                 if (status != 8'h01)
@@ -1398,10 +1401,10 @@ module fulnek_txcal_tb;
             if (status != 8'h01)
                 fail($sformatf("step %0d: write before the ring reset gave %h", step, status));
             #(step * 1.0);
-            ring_rst_n = 1'b0;
+            ring_rst_n <= 1'b0;
             repeat (RING_RESET_CYCLES) @(posedge ring_clk);
             #0.3;
-            ring_rst_n = 1'b1;
+            ring_rst_n <= 1'b1;
             ring_cycles(100);
             read_checked('h12, 7);
             copies = copies_match();
@@ -1423,10 +1426,10 @@ module fulnek_txcal_tb;
         for (int step = 0; step < 120; step += 3) begin
             @(posedge ring_clk);
             #(step * 1.0);
-            ring_rst_n = 1'b0;
+            ring_rst_n <= 1'b0;
             repeat (RING_RESET_CYCLES) @(posedge ring_clk);
             #0.3;
-            ring_rst_n = 1'b1;
+            ring_rst_n <= 1'b1;
             ring_cycles(30);
             read_checked('h10, 9);
             if (!register_value['h10][BUSY] && !register_value['h10][DONE])
@@ -1482,13 +1485,13 @@ module fulnek_txcal_tb;
         load_case("workload");
 
         // From the random start, both resets together and no strobe yet
-        rst_n = 1'b0;
-        ring_rst_n = 1'b0;
+        rst_n <= 1'b0;
+        ring_rst_n <= 1'b0;
         lane.strobe_on = 1'b0;
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         #1;
-        ring_rst_n = 1'b1;
-        rst_n = 1'b1;
+        ring_rst_n <= 1'b1;
+        rst_n <= 1'b1;
         ring_cycles(6);
         write_pattern(1'b1, 8'h04);
         tx_bytes[2] = 8'h01;
@@ -1527,9 +1530,9 @@ module fulnek_txcal_tb;
                     begin
                         repeat (10 - lead) @(posedge ring_clk);
                         #2;
-                        rst_n = 1'b0;
+                        rst_n <= 1'b0;
                         wait_word_cycles(CORE_RESET_CYCLES);
-                        rst_n = 1'b1;
+                        rst_n <= 1'b1;
                     end
                 join
                 read_status(status);
@@ -1549,10 +1552,10 @@ module fulnek_txcal_tb;
         end
 
         // A slipped strobe sets STROBE_PHASE, which only a core reset clears
+        wait_word_cycles(1);
         phase_check = 1'b0;
-        @(negedge clk_word);
         lane.strobe_on = 1'b0;
-        @(negedge clk_word);
+        wait_word_cycles(1);
         lane.strobe_parity = !lane.strobe_parity;
         lane.strobe_on = 1'b1;
         wait_status_bit(STROBE_PHASE, 1'b1, 3000.0, "STROBE_PHASE not set by a slipped strobe");
@@ -1563,10 +1566,10 @@ module fulnek_txcal_tb;
             fail("STROBE_PHASE cleared by a ring reset");
         @(posedge clk_word);
         #0.1;
-        rst_n = 1'b0;
+        rst_n <= 1'b0;
         phase_check = 1'b1;
         wait_word_cycles(CORE_RESET_CYCLES);
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
         check_after_core_reset("strobe slip");
         read_status(status);
         if (status[STROBE_PHASE])
@@ -1580,13 +1583,13 @@ module fulnek_txcal_tb;
         #20000.0;
         @(posedge ring_clk);
         #1;
-        ring_rst_n = 1'b0;
-        rst_n = 1'b0;
+        ring_rst_n <= 1'b0;
+        rst_n <= 1'b0;
         wait_word_cycles(CORE_RESET_CYCLES);
-        rst_n = 1'b1;
+        rst_n <= 1'b1;
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         #1;
-        ring_rst_n = 1'b1;
+        ring_rst_n <= 1'b1;
         ring_cycles(6);
         check_after_core_reset("both resets in a run");
         updates = monitor.updates_since_reset;
@@ -1938,6 +1941,7 @@ module fulnek_txcal_tb;
     // scan_clk. clk_word and ring_clk stop high, so a clock select that let either through would hold
     // its root high. scan_mode rises while scan_clk is low, so the roots only fall there.
     task automatic enter_capture();
+        wait_word_cycles(1);
         lane.strobe_on = 1'b0;
         wait_word_cycles(8);
         word_stopped = 1'b1;

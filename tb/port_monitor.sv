@@ -34,6 +34,8 @@ module port_monitor (
     bit  released = 1'b0;
     int  first_strobe_after_release = -1;
     int  last_strobe_cycle = -100;
+    int  long_intervals = 0;                  // held divider cycles since the last release
+    int  edge_taken = 0;                      // last clk_word edge that this block has taken
 
     // Sampled at the rising edge, so the values are those of the cycle that it ends.
     always @(posedge clk_word) begin
@@ -41,6 +43,7 @@ module port_monitor (
             reset_low_cycles++;
             released = 1'b0;
             first_strobe_after_release = -1;
+            long_intervals = 0;
         end else begin
             if (!released) begin
                 released = 1'b1;
@@ -53,6 +56,7 @@ module port_monitor (
             if (released && first_strobe_after_release < 0)
                 first_strobe_after_release = word_cycle - 1;
         end
+        edge_taken = word_cycle;
     end
 
     function automatic bit aligned();
@@ -64,17 +68,19 @@ module port_monitor (
     int      trim_rises = 0;
     int      last_rise_edge = -1;
     int      rise_fall_index = 0;
-    int      long_intervals = 0;
     realtime last_trim_rise_time = -1.0;
     bit      update_at_last_rise = 1'b0;
 
     // Only clean 0-1 and 1-0 transitions are judged, so a start from X is not taken as an edge.
     logic trim_clk_previous = 1'b0;
 
+    // trim_clk rises in the time step of a clk_word edge, so a rise waits until the block above
+    // has taken that edge. The simulator may wake the two blocks in either order.
     always @(trim_clk) begin
-        if (trim_clk === 1'b1 && trim_clk_previous === 1'b0)
+        if (trim_clk === 1'b1 && trim_clk_previous === 1'b0) begin
+            wait (edge_taken == word_cycle);
             trim_clk_rose();
-        else if (trim_clk === 1'b0 && trim_clk_previous === 1'b1)
+        end else if (trim_clk === 1'b0 && trim_clk_previous === 1'b1)
             trim_clk_fell();
         trim_clk_previous = trim_clk;
     end
@@ -115,8 +121,6 @@ module port_monitor (
                 error_count++;
             end
         end
-        if (!released)
-            long_intervals = 0;
 
         // The strobe captured at this edge was driven in the cycle before it.
         if (phase_check && aligned() && word_cycle - last_strobe_cycle <= 4) begin
