@@ -22,10 +22,17 @@ BENCH_TOP = $(call design,bench top)
 BENCH_FILES = $(call design,bench files)
 WORD_PERIOD_NS := 0.888889
 
+# RELEASE
+# Release 1.1 is release 1.0's layout with the ECO in eco/. The hand-off
+# views are written from the ECO's layout and checked against its sign-off.
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco/layout
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/eco/report.json
+
 include tools/tools.mk
 -include flow/layout.mk
 include checks.mk
 include ci.mk
+include eco/eco.mk
 include proofs/proofs.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early

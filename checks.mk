@@ -11,6 +11,7 @@ CHECK_LAYOUT ?= $(BUILD)/layout/6_final.def
 CHECK_SPEF ?= $(BUILD)/layout/6_final.spef
 CHECK_NETLIST ?= $(BUILD)/layout/6_final.v
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.tsv
+CHECK_DESIGN ?= design.json
 CHECK_CROSSING_SDC ?= constraints/fulnek_txcal_func.sdc
 CHECK_CORNERS ?= SS FF
 CHECK_MODES ?= func shift
@@ -65,7 +66,7 @@ scan-shift-sim:
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl:
-	@python3 scripts/reset_xcheck.py --design design.json --bench tests/reset/reset_xcheck_tb.sv \
+	@python3 scripts/reset_xcheck.py --design $(CHECK_DESIGN) --bench tests/reset/reset_xcheck_tb.sv \
 	  $(addprefix --macro ,$(MACRO_SIM_MODELS)) --out $(CHECK_DIR)/reset_rtl
 	@$(call run_check_sim,$(CHECK_DIR)/reset_rtl,reset_xcheck_tb,rtl,XCHECK)
 

@@ -31,10 +31,13 @@ ci-layout:
 
 # FULL SIGN-OFF
 # Every level from the checkout to GDS, then the sign-off command, the bench
-# runs on the simulator, the project's own checks and the mutant proofs. All
-# must pass.
+# runs on the simulator, the project's own checks and the mutant proofs. The
+# ECO follows on the frozen design's database, with the same steps of its own.
+# All must pass.
 signoff: layout
 	$(MAKE) signoff-full sim checks proofs
+	$(MAKE) eco
+	$(MAKE) signoff-eco eco-sim eco-checks
 
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --out $(SIGNOFF_FULL_DIR)

@@ -1,15 +1,19 @@
 # HAND-OFF VIEWS
-# Every view is written from the final database of LAYOUT_DIR into
-# HANDOFF_DIR. Nothing here writes back into the layout.
+# Every view is written from the final database of HANDOFF_LAYOUT_DIR, the
+# released layout, into HANDOFF_DIR. Nothing here writes back into the
+# layout.
 HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
 HANDOFF_CORNERS := SS TT FF
-FINAL_DB := $(LAYOUT_DIR)/6_final.odb
+FINAL_DB := $(HANDOFF_LAYOUT_DIR)/6_final.odb
+HANDOFF_DEF := $(HANDOFF_LAYOUT_DIR)/6_final.def
+HANDOFF_GDS := $(HANDOFF_LAYOUT_DIR)/6_final.gds
 
 # The timing views take their clock arrivals from the block alone, so the
 # clock port's driving cell is dropped from the constraints they are written
 # with. Otherwise every arc carries that cell's delay.
 HANDOFF_SDC := $(HANDOFF_DIR)/$(TOP)_func_views.sdc
-HANDOFF_ENV = $(PNR_ENV) $(LAYOUT_ENV) SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ENV = $(PNR_ENV) $(LAYOUT_ENV) PNR_DIR=$(HANDOFF_LAYOUT_DIR) SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
 
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 HANDOFF_ABSTRACT := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v
@@ -18,7 +22,7 @@ HANDOFF_COPIES := $(HANDOFF_DIR)/$(TOP).gds
 # Parasitics, plain constraints for each mode and corner, and the checks.
 include flow/handoff_check.mk
 
-$(FINAL_DB): $(LAYOUT_DIR)/6_finish.hash
+$(FINAL_DB): $(HANDOFF_LAYOUT_DIR)/6_finish.hash
 
 $(HANDOFF_SDC): $(SDC_FUNC)
 	@mkdir -p $(dir $@)
@@ -34,7 +38,7 @@ $(HANDOFF_ABSTRACT) &: $(FINAL_DB) $(HANDOFF_SDC) flow/handoff.tcl $(PNR_COMMON)
 	$(HANDOFF_ENV) CORNER=SS VIEWS="lef netlist" $(PNR_PIN) $(PNR_TOOL) -exit flow/handoff.tcl > $(HANDOFF_DIR)/views_abstract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/views_abstract.log; exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -65,7 +69,7 @@ handoff-manifest-delete:
 $(HANDOFF_MANIFEST): handoff-manifest-delete .WAIT $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) \
   $(HANDOFF_CONSTRAINTS) $(HANDOFF_CROSSINGS) handoff-check
 	@commit=$$(git rev-parse HEAD); \
-	git diff --quiet HEAD -- rtl constraints flow design.json || commit="$$commit with local changes"; \
+	git diff --quiet HEAD -- rtl constraints flow design.json eco || commit="$$commit with local changes"; \
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit: $$commit"; \
 	  echo "database: $(FINAL_DB)"; \

@@ -8,9 +8,9 @@ HANDOFF_MODES := func shift
 HANDOFF_SPEF := $(HANDOFF_DIR)/$(TOP).spef
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
 
-$(HANDOFF_SPEF): $(FINAL_DEF) flow/handoff_spef.tcl
+$(HANDOFF_SPEF): $(HANDOFF_DEF) flow/handoff_spef.tcl
 	@mkdir -p $(dir $@)
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(FINAL_DEF) OUT=$@ \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(HANDOFF_DEF) OUT=$@ \
 	  $(PNR_PIN) $(OPENROAD) -no_splash -threads $(PNR_THREADS) -exit flow/handoff_spef.tcl > $(HANDOFF_DIR)/spef.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/spef.log; exit 1; }
 
@@ -35,9 +35,9 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 define handoff_constraints
-$(HANDOFF_DIR)/$(TOP)_$(1)_%.sdc: constraints/$(TOP)_$(1).sdc $(FINAL_DEF) $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) DEF=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_SPEF) \
 	  MODE=$(1) CORNER=$$* SDC=$$< OUT=$$@ SLACKS=$(HANDOFF_CHECK_DIR)/source_$(1)_$$*.tsv \
 	  $(PNR_PIN) $(OPENROAD) -no_splash -threads 1 -exit flow/handoff_sdc.tcl > $(HANDOFF_CHECK_DIR)/sdc_$(1)_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECK_DIR)/sdc_$(1)_$$*.log; exit 1; }
@@ -64,7 +64,7 @@ handoff_timing = $(HANDOFF_TIMING_ENV) CORNER=$(lastword $(subst _, ,$(1))) SDC=
 
 # $(1) folder of the hand-off tables, $(2) stems
 handoff_compare = python3 scripts/handoff_compare.py --signoff $(HANDOFF_SIGNOFF_REPORT) --limit $(HANDOFF_LIMIT_PS) \
-  --input $(FINAL_DEF) $(addprefix --input ,$(SDC_FUNC) $(SDC_SHIFT)) \
+  --input $(HANDOFF_DEF) $(addprefix --input ,$(SDC_FUNC) $(SDC_SHIFT)) \
   $(foreach stem,$(2),--run $(subst _, ,$(stem)) $(HANDOFF_CHECK_DIR)/source_$(stem).tsv $(1)/timing_$(stem).tsv)
 
 $(HANDOFF_CHECK_DIR)/timing_%.tsv: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) \
