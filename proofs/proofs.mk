@@ -7,9 +7,9 @@ PROOF_THREADS ?= 3
 PROOF_CHANGED = $(abspath $(PROOF_DIR))/changed
 MUTATE = python3 proofs/mutate.py
 
-.PHONY: proofs proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback
+.PHONY: proofs proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback proof-busy-window proof-reset-race
 
-proofs: proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback
+proofs: proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback proof-busy-window proof-reset-race
 
 # $(1) proof name. Only exit 0 passes: sby returns non-zero for a failed,
 # undecided or broken task.
@@ -64,3 +64,28 @@ proof-bank-readback:
 	$(MUTATE) rtl/accumulator.v accumulator accumulator "if (rb_pending)\n            rb_data <= dc_rdata;" \
 	  "if (rb_done)\n            rb_data <= dc_rdata;" --output $(PROOF_CHANGED)/accumulator_wrong.v
 	$(call run_proof,bank_readback)
+
+# BUSY WINDOW
+# The ring node, both crossings and the sequencer at any clock ratio: no
+# configuration, start or readback write is accepted or taken while a run is
+# busy. The ECO's ring node is proved. The frozen one must fail, and so must
+# the ECO's with a sequencer that sets busy a cycle late.
+proof-busy-window: $(ECO_DESIGN) proof-changed-ring
+	$(MUTATE) rtl/calibration_sequencer.v calibration_sequencer calibration_sequencer \
+	  "if (start_pulse && !busy) begin\n                busy <= 1'b1;\n" "if (start_pulse && !busy) begin\n" \
+	  --output $(PROOF_CHANGED)/calibration_sequencer_step.v
+	$(MUTATE) $(PROOF_CHANGED)/calibration_sequencer_step.v calibration_sequencer calibration_sequencer \
+	  "start_pending <= 1'b0;\n                        run_start <= 1'b1;" \
+	  "start_pending <= 1'b0;\n                        busy <= 1'b1;\n                        run_start <= 1'b1;" \
+	  --output $(PROOF_CHANGED)/calibration_sequencer_late.v
+	$(call run_proof,busy_window)
+
+# The same property against core resets at any time, in clk_word cycles, as
+# a bounded check from power-up. The frozen ring node must fail.
+proof-reset-race: $(ECO_DESIGN) proof-changed-ring
+	$(call run_proof,reset_race)
+
+.PHONY: proof-changed-ring
+proof-changed-ring: $(ECO_DESIGN)
+	mkdir -p $(PROOF_CHANGED)
+	cp $(ECO_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_eco.v
