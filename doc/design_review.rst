@@ -5,9 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second round on the plan and the requirements added C1 to C4. The
-closure work after the first passing sign-off run (run 008) added C5 onward,
+closure work after the first passing sign-off run (run 008) added C5 to C10,
 from the mutants that the bench left alive and from the hold buffers of that
-layout. Each row gives the failing case, its severity, the fix or the reason
+layout. C11 to C13 came after release 1.0, from a bench run that failed on
+one simulator and from a model check of the ring node's handshakes (run 015). Each row gives the failing case, its severity, the fix or the reason
 for none, and the bench run (by its plusargs), monitor rule, model self-test,
 proof, check or run record that covers it. A cell says so where a case is
 covered only in part.
@@ -223,3 +224,46 @@ covered only in part.
      - run 012 (hold buffers by side from ``scripts/hold_buffer_paths.tcl``,
        4,938 before and 3,408 after) and run 013 (sign-off clocks check,
        worst skew 35.8 ps against 110.3 ps)
+   * - C11
+     - the port monitor kept its count of held divider cycles from one core
+       reset to the next, so a single hold after a later reset counted as the
+       second and ``+test=core_reset +seed=11`` failed on the project
+       simulator, while Verilator drew other random values and passed
+     - low (bench only)
+     - the count is cleared in every clk_word cycle with ``rst_n`` low, and
+       the bench's inputs and monitors no longer race at clock edges
+       (testbench notes, Port monitors)
+     - ``make sim`` (every run on the project simulator, in ``make signoff``
+       and CI) and ``make bench-selftest``, which must fail on
+       ``tests/cases/clock_reset_double_hold.v``
+   * - C12
+     - a snapshot loaded in the clk_sol cycle after the core took a start
+       carried the start's transfer parity with BUSY still clear, so the node
+       accepted a configuration, start or readback write during the run and
+       the core took it. With RTL synchronizers it needs ring_clk under
+       7.1 ns or a ring_clk period that wanders (9.8 to 10.7 ns); a
+       synchronizer that resolves a cycle late reaches it at 10 ns
+     - high
+     - ECO of release 1.1: the snapshot's BUSY is ``busy | start_pulse``
+       (specification, Snapshot)
+     - ``+test=ring_races +ring_ns=2 +seed=15``, busy window part (42 of
+       300 starts took a write on release 1.0, none on 1.1), and ``make
+       proof-busy-window`` (no violation in 120 steps at any clock ratio
+       from power-up; fails on release 1.0 and on a sequencer that sets busy
+       a cycle late). Partly: the check is bounded, and a ring reset with
+       ring_clk under 7.1 ns still lets a write through (testbench notes,
+       Known weaknesses)
+   * - C13
+     - a start accepted by the node in the two ring_clk edges after a core
+       reset began could reach the core's synchronizer just as the core left
+       reset. The core saw the stale low, dropped its acknowledge and took
+       the request that the node had already withdrawn, so the run started
+       after the reset. It needs the shortest core reset and a ring_clk
+       period over 10.67 ns (12 clk_word cycles)
+     - medium
+     - ECO of release 1.1: the acknowledge drops only while ``core_ready``
+       is set (specification, Configuration)
+     - ``+test=ring_races +ring_ns=2 +seed=15``, reset race part at 10.7 ns
+       (3 of 444 attempts started a withdrawn run on release 1.0, none on
+       1.1) and ``make proof-reset-race`` (bounded model check in clk_word
+       cycles, fails on release 1.0 at cycle 193)

@@ -148,9 +148,15 @@ when it sees the request low. This is a four-phase handshake; the holding
 registers do not change while ``cfg_req`` or the synchronized ``cfg_ack`` is
 high, because the node refuses write frames then.
 
-The core side's acknowledge resets to 1, and it takes a new request only after
-it has seen ``cfg_req`` low. So a request that was high when the core left
-reset is never taken.
+The core side's acknowledge resets to 1, and it drops only when it sees
+``cfg_req`` low while ``core_ready`` is set. The core therefore takes no
+request until the node has seen ``core_ready`` low, for at least three ring_clk
+periods, and withdrawn whatever it had raised. A request raised just as a core
+reset began, which could still sit in the request's synchronizer when the core
+left reset, is never taken. Release 1.0 dropped the acknowledge as soon as it
+saw ``cfg_req`` low. With the shortest core reset and a ring_clk period over
+10.67 ns, a start that the node had withdrawn could then still run (run
+015).
 
 When the synchronized ``core_ready`` is low, the ring node withdraws a pending
 request (drops ``cfg_req`` before any acknowledge), sets the sticky status bit
@@ -167,7 +173,12 @@ when it sees the synchronized request, and acknowledges. The core drops the
 request on the synchronized acknowledge and loads the next snapshot once the
 acknowledge has dropped. The snapshot repeats without pause, so the shadow is
 at most about 100 ns old, and every shadow copy is one consistent set taken in
-one clk_sol cycle. A read frame is answered from a copy of the shadow that is
+one clk_sol cycle. The snapshot's BUSY bit is set while the sequencer is
+busy and also in the cycle in which the core has taken a start, so a snapshot
+that carries the start's transfer parity always shows the run. Release 1.0
+took the sequencer's flag alone, which rises one cycle after the start: a
+snapshot taken in that cycle let the node accept a write during the run
+(run 015). A read frame is answered from a copy of the shadow that is
 frozen at its command byte.
 
 Control ring
