@@ -210,3 +210,13 @@ typical-only timing view are estimates.
      - 0
      - 10,788.8
      - 014_release
+   * - 015, ECO of release 1.1 on run 014's database, test clone
+     - GDS, ECO sign-off PASS (frozen check: 3 cells added, 0 moved), project
+       checks, bench on both simulators, model checks
+     - 154.6
+     - 0
+     - 8.8 (func and shift, FF)
+     - 0
+     - 0
+     - 10,789.0
+     - 015_busy_window

@@ -17,3 +17,21 @@ fulnek_txcal,setup_slack_ns,0.154606
 fulnek_txcal,synth_cells,46135
 fulnek_txcal,timed_endpoints,36883
 fulnek_txcal,wire_length_um,309462
+fulnek_txcal_eco,bench_cmac_lanes,2
+fulnek_txcal_eco,bench_normal_build_cycles,1434
+fulnek_txcal_eco,bench_samples_accumulated,12288
+fulnek_txcal_eco,bench_samples_dropped,0
+fulnek_txcal_eco,cell_area_um2,8073.66
+fulnek_txcal_eco,core_area_um2,19541.4
+fulnek_txcal_eco,die_area_um2,20778.7
+fulnek_txcal_eco,excepted_endpoints,934
+fulnek_txcal_eco,exceptions,20
+fulnek_txcal_eco,hold_slack_ns,0.008811
+fulnek_txcal_eco,max_delays_ns,19.4444
+fulnek_txcal_eco,normal_build_lane_cycles,2868
+fulnek_txcal_eco,period_ns,0.888889
+fulnek_txcal_eco,power_mw,61.4204
+fulnek_txcal_eco,setup_slack_ns,0.154606
+fulnek_txcal_eco,synth_cells,45880
+fulnek_txcal_eco,timed_endpoints,36883
+fulnek_txcal_eco,wire_length_um,309498
