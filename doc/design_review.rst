@@ -241,8 +241,8 @@ covered only in part.
        carried the start's transfer parity with BUSY still clear, so the node
        accepted a configuration, start or readback write during the run and
        the core took it. With RTL synchronizers it needs ring_clk under
-       7.1 ns or a ring_clk period that wanders (9.8 to 10.7 ns); a
-       synchronizer that resolves a cycle late reaches it at 10 ns
+       7.1 ns; a synchronizer that resolves a cycle late reaches it at
+       10 ns
      - high
      - ECO of release 1.1: the snapshot's BUSY is ``busy | start_pulse``
        (specification, Snapshot)

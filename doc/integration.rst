@@ -10,6 +10,15 @@ control ring and the south edge carries the scan ports. The abstract covers
 M1 to M9 over the whole block with one obstruction, so top-level wires reach
 the block only at its pins and pass around it.
 
+Release 1.1 is release 1.0's layout with an ECO in the ring node: three
+cells beside their loads and nine nets routed again, with ports, pins,
+outline, clock trees and every other cell as release 1.0 left them (run 015).
+The views of release 1.1 are written from that layout. The ECO adds one
+register pair from clk_word to clk_sol (core_ready to the core's
+acknowledge), so the crossing report has 2,813 pairs where release 1.0 had
+2,812. Every other figure of this note is the same in the sign-off and
+hand-off runs of release 1.1 (run 016), so it holds for both releases.
+
 Figures here come from run 013 unless another source is named. That run
 was ``make signoff`` in a clean clone of commit 1698b9f, the layout flow of
 that commit on the RTL frozen at 8d5aa93. Every sign-off check passed but

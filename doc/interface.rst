@@ -230,9 +230,8 @@ rows of this table in rare timing (run 015):
 
 - A write of a configuration register, a start or a readback can be taken
   while a run is busy, when the snapshot is loaded in the clk_sol cycle after
-  the core took the start. That needs ring_clk under 7.1 ns, or a ring_clk
-  period that wanders between 9.8 and 10.7 ns, or a synchronizer that resolves
-  a cycle late.
+  the core took the start. That needs ring_clk under 7.1 ns, or at 10 ns a
+  synchronizer that resolves a cycle late.
 - A start taken by the node in the two ring_clk edges after a core reset began
   can still run after the reset, and the node then refuses writes with 0x08
   until the next ring or core reset. That needs the shortest core reset and

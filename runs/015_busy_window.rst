@@ -79,6 +79,11 @@ Both are fixed in ``control_ring``, by ``eco/busy_window_rtl.patch``:
 - the core's acknowledge drops only while ``core_ready`` is set, so no
   request raised around a core reset is taken after it.
 
+With core resets only at power-up, ``reset_race`` found no violation on
+release 1.0 in 314 clk_word cycles (stopped there, at 100 s a cycle), which
+agrees with the bench below: at ring_clk near 10 ns the busy window is not
+reached with RTL synchronizers.
+
 With the patch, ``busy_window`` finds no violation in 120 steps and
 ``reset_race`` none in 260 clk_word cycles, while release 1.0 fails them at
 steps 48 and 193 and a sequencer that sets busy a cycle late fails
