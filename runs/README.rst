@@ -220,3 +220,13 @@ typical-only timing view are estimates.
      - 0
      - 10,789.0
      - 015_busy_window
+   * - 016, release 1.1, clean clone
+     - GDS, SIGNOFF PASS of the frozen design and of the ECO, hand-off views,
+       release run
+     - 154.6
+     - 0
+     - 8.8 (func and shift, FF)
+     - 0
+     - 0
+     - 10,789.0
+     - 016_release_1_1
