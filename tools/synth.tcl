@@ -1,8 +1,9 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR CMAC_COUNT|default THREADS RTL_FILES..
+# Usage: gatesyn tools/synth.tcl OUT_DIR CMAC_COUNT|default THREADS SDC RTL_FILES..
 set out_dir [lindex $argv 0]
 set cmac_count [lindex $argv 1]
 set threads [lindex $argv 2]
-set rtl_files [lrange $argv 3 end]
+set sdc_file [lindex $argv 3]
+set rtl_files [lrange $argv 4 end]
 set top fulnek_txcal
 
 set_thread_count $threads
@@ -49,7 +50,7 @@ if {$cmac_count ne "default"} {
     set parameters [list -parameter CMAC_COUNT=$cmac_count]
 }
 read_rtl -top $top {*}$parameters -blackbox fakeregfile_128x64 -blackbox fakeregfile_64x64 $rtl_files
-read_sdc -read_dir /opt/signoff constraints/fulnek_txcal_func.sdc
+read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
 

@@ -26,7 +26,7 @@ endef
 # SYNTHESIS
 $(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	mkdir -p $(SYN_DIR)
-	$(SYNTH_TOOL) --run-record $(SYN_DIR)/record.txt tools/synth.tcl $(SYN_DIR) $(or $(CMAC_COUNT),default) $(THREADS) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	$(SYNTH_TOOL) --run-record $(SYN_DIR)/record.txt tools/synth.tcl $(SYN_DIR) $(or $(CMAC_COUNT),default) $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-9]|PROOF-001" $(SYN_DIR)/synth.log
 
 # SIMULATION
