@@ -7,7 +7,7 @@ PROOF_THREADS ?= 3
 PROOF_CHANGED = $(abspath $(PROOF_DIR))/changed
 MUTATE = python3 proofs/mutate.py
 
-.PHONY: proofs proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback proof-busy-window proof-reset-race
+.PHONY: proofs proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback proof-busy-window proof-reset-race proof-reset-race-80g
 
 proofs: proof-round-shift proof-cmac-hand-off proof-point-stream proof-bank-readback proof-busy-window proof-reset-race
 
@@ -84,6 +84,12 @@ proof-busy-window: $(ECO_DESIGN) proof-changed-ring
 # a bounded check from power-up. The frozen ring node must fail.
 proof-reset-race: $(ECO_DESIGN) proof-changed-ring
 	$(call run_proof,reset_race)
+
+# The 80 GBd grade: 10 ns of ring_clk is 12.5 clk_word cycles of 800 ps,
+# beyond the 12 that the race needs, so the frozen ring node fails at the
+# specified ring clock.
+proof-reset-race-80g: $(ECO_DESIGN) proof-changed-ring
+	$(call run_proof,reset_race_80g)
 
 .PHONY: proof-changed-ring
 proof-changed-ring: $(ECO_DESIGN)

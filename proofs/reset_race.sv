@@ -1,5 +1,8 @@
 // The ring node, its crossings and the sequencer against core resets at any time, with the clocks and the reset sequence in clk_word cycles.
-module reset_race (
+module reset_race #(
+    parameter RING_SHORT = 11,                  // ring_clk periods in steps
+    parameter RING_LONG = 12
+) (
     input         ring_long,
     input         ring_reset,
     input         ring_release,
@@ -22,8 +25,10 @@ module reset_race (
 
     // CLOCKS
     // One step is one clk_word cycle. clk_sol rises every fourth step while
-    // it runs, and ring_clk every 11 or 12 steps (9.8 to 10.7 ns), as the
-    // inputs choose, so its phase to clk_sol wanders.
+    // it runs, and ring_clk every RING_SHORT or RING_LONG steps, as the
+    // inputs choose, so its phase to clk_sol wanders. The default of 11 or 12
+    // steps is 9.8 to 10.7 ns at 888.9 ps. At 800 ps, 10 ns is 12.5 steps, so
+    // the 80 GBd check takes 12 or 13 (9.6 to 10.4 ns).
     reg [1:0] sol_count = 2'd0;
     reg       sol_stopped = 1'b1;
     reg       clk_sol = 1'b0;
@@ -31,7 +36,7 @@ module reset_race (
     reg       ring_clk = 1'b0;
 
     wire sol_rises = !sol_stopped && (sol_count == 2'd3);
-    wire ring_rises = (ring_count == 4'd10 && !ring_long) || ring_count == 4'd11;
+    wire ring_rises = (ring_count == RING_SHORT - 1 && !ring_long) || ring_count == RING_LONG - 1;
 
     always @($global_clock) begin
         sol_count <= sol_count + 2'd1;
