@@ -8,10 +8,12 @@ hazards. A second round on the plan and the requirements added C1 to C4. The
 closure work after the first passing sign-off run (run 008) added C5 to C10,
 from the mutants that the bench left alive and from the hold buffers of that
 layout. C11 to C13 came after release 1.0, from a bench run that failed on
-one simulator and from a model check of the ring node's handshakes (run 015). Each row gives the failing case, its severity, the fix or the reason
-for none, and the bench run (by its plusargs), monitor rule, model self-test,
-proof, check or run record that covers it. A cell says so where a case is
-covered only in part.
+one simulator and from a model check of the ring node's handshakes (run 015).
+C14 came from working the specification's bounds through at the 80 GBd
+grade's 800 ps word clock (specification, Speed grades). Each row gives the
+failing case, its severity, the fix or the reason for none, and the bench run
+(by its plusargs), monitor rule, model self-test, proof, check or run record
+that covers it. A cell says so where a case is covered only in part.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +269,23 @@ covered only in part.
        (3 of 444 attempts started a withdrawn run on release 1.0, none on
        1.1) and ``make proof-reset-race`` (bounded model check in clk_word
        cycles, fails on release 1.0 at cycle 193)
+   * - C14
+     - at 80 GBd the specified 10 ns ring_clk is 12.5 clk_word cycles, over
+       the 12 that the race of C13 needs, so it is reached at nominal
+       clocks. On release 1.0 with clk_word at 0.8 ns and ring_clk at 10 ns,
+       a start judged 21.5 to 21.9 ns after ``rst_n`` fell, with a core reset
+       of the minimum length in strobe phase 0, was withdrawn by the node and
+       still ran after the reset
+     - high (80 GBd)
+     - none beyond the ECO of release 1.1, from which the grade is built. Its
+       acknowledge rule needs core_ready low for more than three ring_clk
+       periods, and 64 clk_word cycles are 51.2 ns (specification, Speed
+       grades)
+     - ``+test=reset_race +ring_ns=10 +seed=15`` at ``+period_ns=0.8``
+       (32 of 448 attempts ran a withdrawn start on release 1.0, none on 1.1;
+       the same run at 0.888889 ns passes on release 1.0), and ``make
+       proof-reset-race-80g`` (ring_clk every 12 or 13 clk_word cycles, 9.6
+       to 10.4 ns: release 1.0 fails at cycle 205, release 1.1 shows no
+       violation in 280 cycles). Partly: the check is bounded, and the bench
+       list has no run at 10 ns, since the ring races run takes its reset race
+       part at 10.7 ns (passed on release 1.1 at 0.8 ns)

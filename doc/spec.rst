@@ -511,6 +511,174 @@ cycles each):
 
 An iteration (build and solve) is 1,748 clk_sol cycles with two lanes.
 
+Speed grades
+------------
+
+The block has a second speed grade for 80 GBd lanes. It carries the same
+64-symbol word at 1.25 GHz and keeps the function, outline, pins, clock tree
+targets and port budgets of the 72 GBd grade. The port delays stay in
+picoseconds, because they come from the neighbours' clock-to-output times and
+wires, and ring_clk and scan_clk stay at 10 ns. The 80 GBd grade is built from
+release 1.1's RTL, the frozen RTL with the ECO of that release, and has its
+own sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 72 GBd
+     - 80 GBd
+   * - clk_word
+     - 888.889 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
+   * - clk_acc
+     - 1777.778 ps
+     - 1600 ps
+   * - clk_sol
+     - 3555.556 ps
+     - 3200 ps
+   * - ring_clk, scan_clk
+     - 10 ns
+     - 10 ns
+
+For IR analysis the register files' power is scaled with their clocks, to
+3.34 mW per 128x64 bank and 1.67 mW per 64x64 store (3 mW and 1.5 mW at
+72 GBd). The ten macros then draw 30.06 mW instead of 27 mW, 26.72 mW of it in
+the banks.
+
+Bounds in time
+~~~~~~~~~~~~~~
+
+Most rules of this specification count clock cycles and hold at both grades
+as written. The table gives every bound that is stated in time, or that the
+word clock turns into time, at both grades. Times derived from cycle counts
+are rounded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - rule
+     - 72 GBd
+     - 80 GBd
+   * - divided clock pulse, trim_clk high time
+     - one clk_word high phase
+     - 444 ps
+     - 400 ps
+   * - rst_n low
+     - at least 8 clk_word cycles
+     - 7.1 ns
+     - 6.4 ns
+   * - ring_rst_n low
+     - at least 4 ring_clk cycles
+     - 40 ns
+     - 40 ns
+   * - core_ready low, and from the end of ``rst_word`` to core_ready
+     - at least 64 clk_word cycles, more than three ring_clk periods (30 ns)
+     - 56.9 ns
+     - 51.2 ns
+   * - one ring node
+     - 2 ring_clk cycles
+     - 20 ns
+     - 20 ns
+   * - tap word to history
+     - at most 3 clk_word cycles
+     - 2.67 ns
+     - 2.4 ns
+   * - tap word to its sample's strobe (LATENCY)
+     - 4 to 19 clk_word cycles
+     - 3.6 to 16.9 ns
+     - 3.2 to 15.2 ns
+   * - fine offset step to ``ofs_code`` (F)
+     - 4 clk_word cycles
+     - 3.56 ns
+     - 3.2 ns
+   * - strobe spacing, accumulate loop
+     - one clk_acc cycle
+     - 1778 ps
+     - 1600 ps
+   * - west ports, clk_word cycle left inside the block
+     - the period less 355 ps (tap), 490 ps (sampler) and 400 ps
+       (``ofs_code``)
+     - 534, 399 and 489 ps
+     - 445, 310 and 400 ps
+   * - trim outputs, launch to capture at the DAC
+     - one clk_sol period
+     - 3556 ps
+     - 3200 ps
+   * - trim outputs, left inside the block
+     - the clk_sol period less the 1.25 ns output delay
+     - 2306 ps
+     - 1950 ps
+   * - synchronizer resolution time
+     - about one period of the capturing clock: clk_word (``rst_n``),
+       clk_sol (``cfg_req``, ``snap_ack``), ring_clk (the others)
+     - 889 ps, 3556 ps, 10 ns
+     - 800 ps, 3200 ps, 10 ns
+   * - shadow age between read frames
+     - at most 9 ring_clk and 6 clk_sol periods
+     - 111 ns
+     - 109 ns
+   * - run at DEPTH 5 and ITERATIONS 2
+     - about 22,000 clk_sol cycles
+     - about 78 us
+     - about 70 us
+   * - one iteration with two lanes
+     - 1,748 clk_sol cycles
+     - 6.2 us
+     - 5.6 us
+   * - busy window of release 1.0 (design review, C12)
+     - ring_clk under two clk_sol periods
+     - 7.1 ns
+     - 6.4 ns
+   * - ring reset cutting a start's transfer
+     - ring_clk under two clk_sol periods
+     - 7.1 ns
+     - 6.4 ns
+   * - core reset race of release 1.0 (design review, C13)
+     - ring_clk over 12 clk_word cycles
+     - 10.67 ns
+     - 9.6 ns
+
+The core reset race is the one bound that the 80 GBd grade crosses. Its
+specified ring_clk of 10 ns is 12.5 clk_word cycles, so release 1.0's ring
+node can take a start that it had withdrawn and run it after a core reset of
+the minimum length, at nominal clocks (design review, C14). Release 1.1's
+acknowledge rule closes the race at both grades. It needs the node to see
+core_ready low and withdraw the request before core_ready rises again. The
+node does so within three ring_clk periods (30 ns), and core_ready stays low
+for 51.2 ns at least. The grade must therefore be built from release 1.1's RTL
+and never from release 1.0's.
+
+The busy window of release 1.0 and the ring reset case move further from the
+specified ring_clk, from 7.1 ns to 6.4 ns. The busy window run
+(``+test=busy_window +seed=15``) on release 1.0 at ``+period_ns=0.8`` took no
+write in 300 starts with ring_clk at 10 ns and 7 ns, and 2 with ring_clk at
+6 ns. As at 72 GBd, a snapshot acknowledge synchronizer that resolves a cycle
+late lets the start's commit and the acknowledge's fall share one ring_clk
+edge, so release 1.0 can reach the busy window at 10 ns all the same, which RTL
+simulation cannot show. Release 1.1 closes it, and its model check holds at
+any clock ratio (design review, C12). The ring reset case stays a known
+weakness of the testbench at both grades.
+
+LATENCY counts clk_word cycles. A lane whose delay from the tap pins to the
+sample's strobe is fixed in time needs a LATENCY about 11% larger at
+80 GBd, and a delay over 15.2 ns no longer fits in 19 cycles.
+
+trim_clk is high for 400 ps, and the DAC's trim registers must accept that
+pulse. The DAC keeps its 1.25 ns of the trim path, so the block's share
+shrinks by 356 ps. At the west ports the block's share shrinks by 89 ps, and
+the sampler inputs leave it 310 ps.
+
+The bound on the shadow's age falls by 2 ns, so the figure of about 100 ns
+in section Snapshot describes both grades.
+
+No synchronizer MTBF is specified for either grade. At 80 GBd the ``rst_n``
+synchronizer loses 89 ps of resolution time and the clk_sol synchronizers
+356 ps, and the clk_sol ones sample 11% more often. The ring_clk
+synchronizers do not change. We have no resolution time constant for the
+kit's flops, so this is not turned into an MTBF.
+
 Run sequence
 ------------
 
