@@ -7,8 +7,9 @@ design = $(shell python3 -c 'import json, sys; value = json.load(open("design.js
 
 RTL_FILES := $(call design,files)
 MACRO_MODELS := $(wildcard rtl/macros/*.v)
-SDC_FUNC := constraints/fulnek_txcal_func.sdc
-SDC_SHIFT := constraints/fulnek_txcal_shift.sdc
+SDC_PREFIX := constraints/fulnek_txcal_
+SDC_FUNC := $(SDC_PREFIX)func.sdc
+SDC_SHIFT := $(SDC_PREFIX)shift.sdc
 SIGNOFF_CONFIG := signoff/fulnek_txcal.toml
 
 # CMAC_COUNT is left empty to keep the RTL default; set it only for trial builds.
@@ -18,6 +19,7 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 SYN_UNITS_NETLIST := $(SYN_DIR)/$(TOP)_units.v
 
 SIM_DIR := $(BUILD)/sim
+SIM_DESIGN := design.json
 BENCH_TOP = $(call design,bench top)
 BENCH_FILES = $(call design,bench files)
 WORD_PERIOD_NS := 0.888889
@@ -34,6 +36,7 @@ include checks.mk
 include ci.mk
 include eco/eco.mk
 include proofs/proofs.mk
+include grade80/grade80.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 
@@ -44,9 +47,9 @@ lint:
 sim: $(SIM_DIR)/runs.txt
 	$(run_bench)
 
-$(SIM_DIR)/runs.txt: design.json
+$(SIM_DIR)/runs.txt: $(SIM_DESIGN)
 	mkdir -p $(SIM_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SIM_DESIGN) > $@
 
 # SYNTHESIS
 synth: $(SYN_NETLIST)

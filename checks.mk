@@ -12,7 +12,7 @@ CHECK_SPEF ?= $(BUILD)/layout/6_final.spef
 CHECK_NETLIST ?= $(BUILD)/layout/6_final.v
 CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.tsv
 CHECK_DESIGN ?= design.json
-CHECK_CROSSING_SDC ?= constraints/fulnek_txcal_func.sdc
+CHECK_CROSSING_SDC ?= $(SDC_FUNC)
 CHECK_CORNERS ?= SS FF
 CHECK_MODES ?= func shift
 
@@ -29,7 +29,7 @@ clock-report:
 	@status=0; \
 	for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 	  report=$(CHECK_DIR)/clock/clock_$${mode}_$${corner}.txt; rm -f $$report; \
-	  LAYOUT=$(CHECK_LAYOUT) SPEF=$(CHECK_SPEF) SDC=constraints/fulnek_txcal_$$mode.sdc MODE=$$mode CORNER=$$corner \
+	  LAYOUT=$(CHECK_LAYOUT) SPEF=$(CHECK_SPEF) SDC=$(SDC_PREFIX)$$mode.sdc MODE=$$mode CORNER=$$corner \
 	    REPORT=$$report $(CHECK_TIMER) scripts/clock_report.tcl > $$report.log 2>&1 || status=1; \
 	  if [ -s $$report ]; then cat $$report; else grep -E "FAIL|Error" $$report.log; fi; \
 	  tail -1 $$report.log; \

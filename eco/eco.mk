@@ -26,23 +26,29 @@ eco: eco-src eco-synth eco-layout eco-equiv
 # whose content then differs are written into it, so a bench change alone
 # does not start a new synthesis. A hunk that needs fuzz or does not apply
 # stops the build.
-$(ECO_SRC).hash: FORCE
-	@mkdir -p $(ECO_DIR)
-	@hash=$$(sha256sum $(ECO_PATCHES) $$(find $(ECO_COPY) -type f | sort) | sha256sum | cut -c1-16); \
-	if [ -d $(ECO_SRC) ] && [ "$$(cat $@ 2>/dev/null)" = "$$hash" ]; then \
-	  echo "eco sources: inputs unchanged"; \
+# $(1) folder of the copy, $(2) patches in the order applied, $(3) files and
+# folders copied
+define patched_copy
+$(1).hash: FORCE
+	@mkdir -p $$(dir $(1))
+	@hash=$$$$(sha256sum $(2) $$$$(find $(3) -type f | sort) | sha256sum | cut -c1-16); \
+	if [ -d $(1) ] && [ "$$$$(cat $$@ 2>/dev/null)" = "$$$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
 	else \
-	  rm -rf $@ $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && \
-	  cp -r --parents $(ECO_COPY) $(ECO_SRC).new && \
-	  for patch in $(ECO_PATCHES); do \
-	    echo "applying $$patch"; \
-	    patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(ECO_SRC).new < $$patch || exit 1; \
+	  rm -rf $$@ $(1).new && mkdir -p $(1).new && \
+	  cp -r --parents $(3) $(1).new && \
+	  for patch in $(2); do \
+	    echo "applying $$$$patch"; \
+	    patch -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch -d $(1).new < $$$$patch || exit 1; \
 	  done && \
-	  rsync -rc --delete $(ECO_SRC).new/ $(ECO_SRC)/ && rm -rf $(ECO_SRC).new && echo $$hash > $@; \
+	  rsync -rc --delete $(1).new/ $(1)/ && rm -rf $(1).new && echo $$$$hash > $$@; \
 	fi
+endef
 
-$(ECO_DESIGN): $(ECO_SRC).hash scripts/eco_design.py
-	python3 scripts/eco_design.py --source $(ECO_SRC) --output $@ $(sort $(ECO_COPY) $(ECO_PATCHED))
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_PATCHES),$(ECO_COPY)))
+
+$(ECO_DESIGN): $(ECO_SRC).hash scripts/patched_design.py
+	python3 scripts/patched_design.py --source $(ECO_SRC) --output $@ $(sort $(ECO_COPY) $(ECO_PATCHED))
 
 eco-src: $(ECO_DESIGN)
 

@@ -35,7 +35,7 @@ $(HANDOFF_SEQ_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 HANDOFF_CONSTRAINTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
 
 define handoff_constraints
-$(HANDOFF_DIR)/$(TOP)_$(1)_%.sdc: constraints/$(TOP)_$(1).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1)_%.sdc: $(SDC_PREFIX)$(1).sdc $(HANDOFF_DEF) $(HANDOFF_SPEF) $(HANDOFF_SEQ_LIBERTY) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIBERTY_DIR=$(HANDOFF_SEQ_DIR) DEF=$(HANDOFF_DEF) SPEF=$(HANDOFF_SPEF) \
 	  MODE=$(1) CORNER=$$* SDC=$$< OUT=$$@ SLACKS=$(HANDOFF_CHECK_DIR)/source_$(1)_$$*.tsv \

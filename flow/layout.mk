@@ -14,9 +14,11 @@ PLACED_DEF := $(PNR_DIR)/fulnek_txcal_placed.def
 PLACED_NETLIST := $(PNR_DIR)/fulnek_txcal_placed.v
 LAYOUT_PICTURE := doc/img/placed.png
 
-PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) THREADS=$(PNR_THREADS)
+GRADE_SETTINGS ?=
+PNR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) THREADS=$(PNR_THREADS) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS)
 PNR_PIN = $(if $(PNR_CPUS),taskset -c $(PNR_CPUS))
-PNR_COMMON := flow/settings.tcl flow/load.tcl
+PNR_COMMON := flow/settings.tcl flow/load.tcl $(GRADE_SETTINGS)
 
 # $(1) stage, $(2) script, $(3) inputs besides the script, $(4) extra environment,
 # $(5) folder of the stage's database (PNR_DIR if empty)
@@ -99,7 +101,7 @@ LAYOUT_ENV = PNR_DIR=$(LAYOUT_DIR) PLACED_DB=$(PNR_DIR)/8_detail_place.odb CTS_O
 $(eval $(call pnr_stage,4_1_cts,cts,flow/settings_route.tcl $(CTS_OPTIONS) $(SDC_FUNC) $(SDC_SHIFT) $(PNR_DIR)/8_detail_place.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
 
 # Repair at one corner and mode a session, in this order.
-repair_env = $(LAYOUT_ENV) STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) CORNER=$(4) SDC=constraints/fulnek_txcal_$(3).sdc \
+repair_env = $(LAYOUT_ENV) STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) CORNER=$(4) SDC=$(SDC_PREFIX)$(3).sdc \
   PARASITICS=$(or $(5),placement)
 $(eval $(call pnr_stage,4_2_repair_func_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_1_cts.hash,\
   $(call repair_env,4_1_cts,4_2_repair_func_ss,func,SS),$(LAYOUT_DIR)))
@@ -122,7 +124,7 @@ $(LAYOUT_DIR)/reports/timing.txt: $(LAYOUT_DIR)/6_finish.hash flow/final_reports
 	@mkdir -p $(dir $@)
 	@rm -f $@
 	@for corner in SS FF; do for mode in func shift; do \
-	  $(PNR_ENV) $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode SDC=constraints/fulnek_txcal_$$mode.sdc \
+	  $(PNR_ENV) $(LAYOUT_ENV) CORNER=$$corner MODE=$$mode SDC=$(SDC_PREFIX)$$mode.sdc \
 	    $(PNR_PIN) $(PNR_TOOL) -exit flow/final_reports.tcl > $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log; exit 1; }; \
 	  grep "^timing" $(LAYOUT_DIR)/reports/final_$${mode}_$$corner.log | tee -a $@; \

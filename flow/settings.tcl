@@ -75,3 +75,9 @@ set clock_layers {M4 M7}
 # REPORTS
 set path_report_count 20
 set placed_goal_share 0.05      ;# placed WNS may miss by this share of the period
+
+# SPEED GRADE
+# A speed grade's own settings file replaces the values that it sets.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

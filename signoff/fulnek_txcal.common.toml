@@ -1,20 +1,4 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/fulnek_txcal_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/fulnek_txcal_shift.sdc"]
-
 # TIMING
-# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
-[[timing.clock]]
-name = ["trim_clk"]
-modes = ["func"]
-period_ns = 3.55556
-uncertainty_ns = [0.008, 0.027]
-
 # Shift mode budgets every port against scan_clk, as the tester drives it.
 [[timing.port]]
 name = ["*"]

@@ -1,6 +1,23 @@
 include = ["signoff/fulnek_txcal.limits.toml", "signoff/fulnek_txcal.common.toml"]
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fulnek_txcal_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fulnek_txcal_shift.sdc"]
+
+# FORWARDED CLOCK
+# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
+[[timing.clock]]
+name = ["trim_clk"]
+modes = ["func"]
+period_ns = 3.55556
+uncertainty_ns = [0.008, 0.027]
+
 [files]
 synth = "build/syn/fulnek_txcal.v"
 def = "build/layout/6_final.def"

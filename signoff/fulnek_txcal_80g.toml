@@ -1,0 +1,32 @@
+include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml"]
+design = "build/g80/design.json"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fulnek_txcal_80g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fulnek_txcal_80g_shift.sdc"]
+
+# FORWARDED CLOCK
+# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
+[[timing.clock]]
+name = ["trim_clk"]
+modes = ["func"]
+period_ns = 3.2
+uncertainty_ns = [0.008, 0.027]
+
+[files]
+synth = "build/g80/syn/fulnek_txcal.v"
+def = "build/g80/layout/6_final.def"
+gds = "build/g80/layout/6_final.gds"
+
+# DEEP RUN
+# The deep run of the grade's design, on its copy of the bench.
+[[extra_bench]]
+top = "fulnek_txcal_tb"
+files = ["build/g80/src/tb/lane_model.sv", "build/g80/src/tb/port_monitor.sv", "build/g80/src/tb/fulnek_txcal_tb.sv"]
+plusargs = ["+test=deep"]
+timescale = "1ns/1ps"
