@@ -1,11 +1,12 @@
-# CI and full sign-off targets. CI stops at global placement and its placed
-# netlist; `make signoff` rebuilds everything to GDS.
+# CI and full sign-off targets. CI stops at placement: the 72 GBd grade's
+# placed netlist and early sign-off, and the 80 GBd grade's placement and early
+# sign-off. `make signoff` rebuilds both grades to GDS.
 CI_THREADS ?= 8
 SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
 
-.PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-full
+.PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-72g signoff-full
 
-ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout
+ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout ci-grade80
 
 # MODEL
 model-test:
@@ -30,11 +31,17 @@ ci-layout:
 	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
 
 # FULL SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off command, the bench
-# runs on the simulator, the project's own checks and the mutant proofs. The
-# ECO follows on the frozen design's database, with the same steps of its own.
-# All must pass.
-signoff: layout
+# Both speed grades from the checkout. For 72 GBd: every level to GDS, the
+# sign-off command, the bench runs on the simulator, the project's own checks
+# and the mutant proofs; then the ECO on the frozen design's database, with
+# the same steps of its own. The 80 GBd grade follows with its own chain
+# (grade80/grade80.mk). Either grade runs alone, so the two can run side by
+# side. All must pass.
+signoff:
+	$(MAKE) signoff-72g
+	$(MAKE) signoff-grade80
+
+signoff-72g: layout
 	$(MAKE) signoff-full sim checks proofs
 	$(MAKE) eco
 	$(MAKE) signoff-eco eco-sim eco-checks

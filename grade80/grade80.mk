@@ -24,7 +24,7 @@ G80_VARS = SYN_DIR=$(G80_DIR)/syn RTL_FILES="$(call g80_design,files)" SDC_PREFI
 G80_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G80_VARS)
 
 .PHONY: g80 g80-src g80-synth g80-place g80-layout g80-equiv g80-equiv-synth g80-equiv-final g80-equiv-reference \
-  g80-sim g80-checks g80-handoff signoff-80g g80-signoff g80-ci
+  g80-sim g80-sim-race g80-checks g80-handoff signoff-80g signoff-grade80 ci-grade80
 
 g80: g80-src g80-synth g80-layout g80-equiv
 
@@ -71,6 +71,16 @@ g80-sim: $(G80_DESIGN)
 	$(G80_MAKE) sim SIM_DIR=$(G80_DIR)/sim SIM_DESIGN=$(G80_DESIGN) \
 	  BENCH_TOP="$(call g80_design,bench top)" BENCH_FILES="$(call g80_design,bench files)"
 
+# The core reset race that the grade's word clock brings within the
+# specified ring clock (design review, C14), at 10 ns of ring_clk.
+G80_RACE_RUN := +test=reset_race +ring_ns=10 +seed=15
+
+g80-sim-race: BENCH_TOP = $(call g80_design,bench top)
+g80-sim-race: BENCH_FILES = $(call g80_design,bench files)
+g80-sim-race: WORD_PERIOD_NS = $(G80_PERIOD_NS)
+g80-sim-race: $(G80_DESIGN)
+	@$(call run_bench_case,$(G80_DIR)/sim/reset_race_10ns.log,$(G80_RACE_RUN),1,$(call g80_design,files))
+
 # PROJECT CHECKS
 g80-checks: $(G80_DESIGN)
 	$(G80_MAKE) checks CHECK_DIR=$(G80_DIR)/checks CHECK_DESIGN=$(G80_DESIGN) \
@@ -81,10 +91,16 @@ g80-checks: $(G80_DESIGN)
 signoff-80g: $(G80_DESIGN)
 	signoff run $(G80_CONFIG) -j $(CI_THREADS) --out $(G80_SIGNOFF_DIR)
 
-# The grade from the checkout: layout, sign-off, bench runs, checks and
-# equivalence. All must pass.
-g80-signoff: g80
-	$(MAKE) signoff-80g g80-sim g80-checks g80-equiv-reference
+# The grade from the checkout: layout, sign-off, bench runs, checks,
+# equivalence and the race proof. All must pass.
+signoff-grade80: g80
+	$(MAKE) signoff-80g g80-sim g80-sim-race g80-checks g80-equiv-reference proof-reset-race-80g
+
+# CI
+# Placement, the floorplan check and the early sign-off of the grade.
+ci-grade80: g80-src
+	$(G80_MAKE) place check-floorplan PNR_THREADS=$(CI_THREADS)
+	signoff run $(G80_CONFIG) -j $(CI_THREADS) --early $(G80_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/80g_early
 
 # HAND-OFF
 g80-handoff: g80-layout
