@@ -10,7 +10,8 @@ from the mutants that the bench left alive and from the hold buffers of that
 layout. C11 to C13 came after release 1.0, from a bench run that failed on
 one simulator and from a model check of the ring node's handshakes (run 015).
 C14 came from working the specification's bounds through at the 80 GBd
-grade's 800 ps word clock (specification, Speed grades). Each row gives the
+grade's 800 ps word clock (specification, Speed grades), and C15 and C16 from
+that grade's first layout (run 017). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -286,6 +287,38 @@ that covers it. A cell says so where a case is covered only in part.
        the same run at 0.888889 ns passes on release 1.0), and ``make
        proof-reset-race-80g`` (ring_clk every 12 or 13 clk_word cycles, 9.6
        to 10.4 ns: release 1.0 fails at cycle 205, release 1.1 shows no
-       violation in 280 cycles). Partly: the check is bounded, and the bench
-       list has no run at 10 ns, since the ring races run takes its reset race
-       part at 10.7 ns (passed on release 1.1 at 0.8 ns)
+       violation in 280 cycles), both in ``make signoff-grade80`` as ``make
+       g80-sim-race`` and the proof. Partly: the check is bounded, and the
+       sign-off bench list has no run at 10 ns, since the ring races run takes
+       its reset race part at 10.7 ns (passed on release 1.1 at 0.8 ns)
+   * - C15
+     - at 80 GBd the bank loop from read data through the 32-bit accumulate
+       add into the same bank's write data must close in 1.6 ns. Synthesis
+       builds the add as a ripple of some 30 full adders and majority cells
+       (about 1.2 ns), which its own estimate passes with 5 ps to spare,
+       while release 1.1's layout gives the loop about -22 ps at 1.6 ns. A
+       derate or 200 ps of extra uncertainty on clk_acc in synthesis, or the
+       upper word's increment and decrement written with ``+`` and ``-``,
+       still gave a ripple
+     - high (80 GBd)
+     - the grade's ``grade80/accumulate_add.patch``: a 12-bit add and a
+       choice of the upper 20 bits plus one, minus one or unchanged, with
+       increment and decrement written as gates. Cycles and forwarding are
+       unchanged
+     - ``make g80-equiv-reference`` (every unit of the grade's netlist
+       equal to release 1.1's RTL, the accumulator included), every bench
+       run at 0.8 ns (``make g80-sim``), sign-off's slack check on the
+       grade (run 017: 196.4 ps into the banks' write data at SS)
+   * - C16
+     - the shift-mode repair sessions on placement estimates read the
+       scan_clk route from its branch at the word mux to the ring mux about
+       a quarter slower than extraction (108 against 79 ps at FF, 175
+       against 137 ps at SS), so they saw the ring tree about 30 ps late
+       and buffered core-to-ring pairs that hold once routed
+     - low (area and power)
+     - the grade's flow scales that route's repeaters, wires and the ring
+       mux by 0.75 in those sessions (``scan_route_scale``). The 72 GBd flow
+       is unchanged
+     - ``scripts/hold_buffer_paths.tcl`` on the grade's layout (run 017):
+       3,755 hold buffers before, 3,468 after; core-to-ring 1,016 before,
+       817 after

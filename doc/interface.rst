@@ -29,7 +29,7 @@ pin.
      - 1
      - west
      -
-     - 888.889 ps
+     - 888.889 ps (800 ps at 80 GBd)
    * - rst_n
      - in
      - 1
@@ -235,7 +235,9 @@ rows of this table in rare timing (run 015):
 - A start taken by the node in the two ring_clk edges after a core reset began
   can still run after the reset, and the node then refuses writes with 0x08
   until the next ring or core reset. That needs the shortest core reset and
-  a ring_clk period over 10.67 ns (12 clk_word cycles).
+  a ring_clk period over 12 clk_word cycles: 10.67 ns at 72 GBd, 9.6 ns at
+  80 GBd, where the specified 10 ns reaches it. The 80 GBd grade is built
+  from release 1.1, which closes both.
 
 Resets
 ------

@@ -230,3 +230,14 @@ typical-only timing view are estimates.
      - 0
      - 10,789.0
      - 016_release_1_1
+   * - 017, 80 GBd grade at 800 ps, accumulate add and scan_clk route
+       scaling
+     - GDS, SIGNOFF PASS of the grade, project checks, bench at 0.8 ns,
+       equivalence to release 1.1's RTL
+     - 49.6
+     - 0
+     - 7.0 (FF)
+     - 0
+     - 0
+     - 10,817.4
+     - 017_grade80_layout
