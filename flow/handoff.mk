@@ -69,7 +69,7 @@ handoff-manifest-delete:
 $(HANDOFF_MANIFEST): handoff-manifest-delete .WAIT $(HANDOFF_LIBERTY) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES) $(HANDOFF_SPEF) \
   $(HANDOFF_CONSTRAINTS) $(HANDOFF_CROSSINGS) handoff-check
 	@commit=$$(git rev-parse HEAD); \
-	git diff --quiet HEAD -- rtl constraints flow design.json eco || commit="$$commit with local changes"; \
+	git diff --quiet HEAD -- rtl constraints flow design.json eco grade80 || commit="$$commit with local changes"; \
 	{ echo "$(TOP) hand-off views"; \
 	  echo "commit: $$commit"; \
 	  echo "database: $(FINAL_DB)"; \
