@@ -60,6 +60,19 @@ Inputs with zero minimum delay
   so the output hold figure (15.8 ps at FF) does not rest on repair buffers on
   the data side.
 
+80 GBd grade
+------------
+
+At 800 ps the grade's layout (run 017) meets setup with 49.6 ps at SS, at
+the sampler inputs, whose 490 ps input delay leaves 310 ps of the cycle
+inside the block. The accumulate loop has 196.4 ps once its add holds a
+12-bit carry chain in place of the 32-bit ripple that synthesis built
+(design review, C15). Hold is 7.0 ps at FF with the same repair sessions
+and margins. In the shift sessions on placement estimates the grade scales
+the scan_clk route to the ring mux to its extracted delay (design review,
+C16), which took 287 hold buffers out; 3,468 remain, against 3,408 at
+72 GBd.
+
 What to watch
 -------------
 

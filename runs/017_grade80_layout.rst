@@ -190,4 +190,10 @@ Liberty views, 68.2 mW with that macro power. All timing figures rest on the
 register files' typical-only view, so they are estimates.
 
 Not done in this run: the record check compares nothing on a first run, so
-the grade's record is first judged by the clean-clone run (run 018).
+the grade's record is first judged by the clean-clone run (run 018). The
+four-state reset check runs its bench with the 72 GBd word period on the
+grade too; it simulates without delays, so the period sets only the time
+scale. A layout of release 1.1's RTL at 800 ps, for a before-and-after of
+the accumulate loop in the layout, stopped in detailed placement, where
+timing repair found no buffer it could use, and was not pursued; the loop's figure before the patch is the one
+from release 1.1's layout above.
