@@ -36,6 +36,15 @@ Inputs
    * - ``CHECK_CROSSING_SDC``
      - ``constraints/fulnek_txcal_func.sdc``
      - crossing report
+   * - ``SDC_PREFIX``
+     - ``constraints/fulnek_txcal_``
+     - clock report (the mode's SDC is the prefix, the mode and ``.sdc``)
+
+``make eco-checks`` and ``make g80-checks`` run the same checks on the
+ECO's layout and on the 80 GBd grade's, with these variables pointed at
+them. The four-state reset check's bench runs clk_word at 0.888889 ns for
+both grades; it simulates without delays, so the period sets only the time
+scale.
 
 Before routing, the checks can be pointed at a placed DEF with
 ``CHECK_SPEF=``. Figures from placement parasitics or ideal clocks are only
