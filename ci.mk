@@ -1,12 +1,13 @@
 # CI and full sign-off targets. CI stops at placement: the 72 GBd grade's
-# placed netlist and early sign-off, and the 80 GBd grade's placement and early
-# sign-off. `make signoff` rebuilds both grades to GDS.
+# placed netlist and early sign-off, then the 80 GBd grade's placement, early
+# sign-off and bench runs at 0.8 ns. `make signoff` rebuilds both grades to
+# GDS.
 CI_THREADS ?= 8
 SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
 
 .PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-72g signoff-full
 
-ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout ci-grade80
+ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout ci-grade80 g80-sim
 
 # MODEL
 model-test:
