@@ -417,6 +417,9 @@ These items remain open:
 - The timing models have not been compared with flat timing.
 - The ring hop with its real load and the IR drop with the chip's bumps
   have not been run.
+- At 80 GBd the sampler inputs keep 49.6 ps of setup slack at SS and hold
+  is 7.0 ps at FF, the least margins of either grade; the grade's other
+  open items are those above.
 - The equivalence self-test changes the gate nearest an output in each unit,
   so how a proof fares on a fault deep in a datapath is not shown (*Project
   checks*, section Known weaknesses).
