@@ -339,8 +339,8 @@ The 80 GBd grade is the same block with clk_word at 800 ps, clk_acc at
 grid, bumps, scan chains, port budgets and everything else in this note
 are those of the 72 GBd grade; its own views come from ``make
 g80-handoff``, in ``build/g80/handoff``. The figures below are from the
-grade's sign-off run (run 017) and its project checks, beside release
-1.1's (run 016). They rest on the register files' typical-only view, so
+grade's sign-off run (run 017, repeated exactly by the clean-clone run
+018) and its project checks, beside release 1.1's (run 016). They rest on the register files' typical-only view, so
 they are estimates.
 
 The worst port slacks in func, from sign-off's timing at SS and FF:
@@ -356,26 +356,34 @@ ring_in_*           5 ns       4,651 / 4,674 ps   67.6 / 58.7 ps
 ring_out_*          5 ns       4,781 / 4,766 ps   63.2 / 63.5 ps
 ==================  =========  =================  =================
 
-The sampler inputs keep 49.6 ps at 80 GBd. A sampler whose clock-to-output
-and wire grow by more than that needs the grade's budget of 490 ps
-tightened at the top, or the strobe moved.
+The sampler inputs keep 49.6 ps at 80 GBd, so at this grade the block can
+take no part of the sampler's 490 ps budget back: the sampler's
+clock-to-output and wire must stay within it.
 
 Clock trees in func at SS with 5% OCV, and the mean clk_word arrival at the
 west port registers, which the timing models carry:
 
-==============================  ==============  ==============
-figure                          72 GBd          80 GBd
-==============================  ==============  ==============
-clk_word late, early, skew      306.4, 243.4,   304.0, 238.9,
-                                22.0 ps         20.3 ps
-clk_acc late, early, skew       308.8, 224.9,   303.0, 224.7,
-                                37.5 ps         32.0 ps
-clk_sol late, early, skew       305.0, 223.6,   306.1, 224.8,
-                                35.3 ps         34.1 ps
-clk_word at the port registers  270.3 / 199.3  271.6 / 199.5
-(SS / TT / FF)                  / 158.6 ps      / 158.3 ps
-worst crossing-pair skew (*)    24.3 ps         27.7 ps
-==============================  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 72 GBd
+     - 80 GBd
+   * - clk_word late, early, skew
+     - 306.4, 243.4, 22.0 ps
+     - 304.0, 238.9, 20.3 ps
+   * - clk_acc late, early, skew
+     - 308.8, 224.9, 37.5 ps
+     - 303.0, 224.7, 32.0 ps
+   * - clk_sol late, early, skew
+     - 305.0, 223.6, 35.3 ps
+     - 306.1, 224.8, 34.1 ps
+   * - clk_word at the port registers, SS / TT / FF
+     - 270.3 / 199.3 / 158.6 ps
+     - 271.6 / 199.5 / 158.3 ps
+   * - worst crossing-pair skew (*)
+     - 24.3 ps
+     - 27.7 ps
 
 (*) On the router's extraction. On sign-off's extraction, in the hand-off
 crossing report, release 1.1 gives 25.6 ps and the 80 GBd grade 28.6 ps.
@@ -384,14 +392,24 @@ Power and IR drop, with the register files' power scaled with their clocks
 to 3.34 mW per bank and 1.67 mW per store (30.06 mW over the ten macros,
 27 mW at 72 GBd):
 
-==============================  ==============  ==============
-figure                          72 GBd          80 GBd
-==============================  ==============  ==============
-workload at TT, Liberty views   34.4 mW         38.1 mW
-sign-off power (with macros)    61.42 mW        68.20 mW
-IR drop VDD                     1.56% (10.9 mV) 1.73% (12.1 mV)
-IR drop VSS                     2.24% (15.7 mV) 2.37% (16.6 mV)
-==============================  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 72 GBd
+     - 80 GBd
+   * - workload at TT, Liberty views
+     - 34.4 mW
+     - 38.1 mW
+   * - sign-off power (with macros)
+     - 61.42 mW
+     - 68.20 mW
+   * - IR drop VDD
+     - 1.56% (10.9 mV)
+     - 1.73% (12.1 mV)
+   * - IR drop VSS
+     - 2.24% (15.7 mV)
+     - 2.37% (16.6 mV)
 
 At 80 GBd the block leaves the chip 1.27% (8.9 mV) on VDD and 0.63%
 (4.4 mV) on VSS for the package, the bumps and any grid above the block.

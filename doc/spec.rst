@@ -476,7 +476,7 @@ Sizes and margins
   2^27, so a signed 32-bit bin never overflows.
 - Transform accumulators: a 32-bit bin times a 16-bit twiddle, summed over 512
   terms, needs 32 + 16 + 9 = 57 bits.
-- Spectrum: after the shift by 15 + DEPTH, |Y| is at most 1533 x 512, about
+- Spectrum: after the shift by 15 + DEPTH, ``|Y|`` is at most 1533 x 512, about
   2^20, well inside the stored 32 bits.
 - Normal-equation build: 64 ceil(44 / C) + C + 22 clk_sol cycles, 1,432 for
   two lanes, so the build's cycle count times the lane count is 2,864 against
