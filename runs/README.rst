@@ -241,3 +241,13 @@ typical-only timing view are estimates.
      - 0
      - 10,817.4
      - 017_grade80_layout
+   * - 018, release 1.2, clean clones of both grades
+     - GDS, SIGNOFF PASS of the 72 GBd frozen design and ECO and of the
+       80 GBd grade, hand-off views and release run of the grade
+     - 154.6 (72 GBd) / 49.6 (80 GBd)
+     - 0
+     - 8.8 / 7.0 (FF)
+     - 0
+     - 0
+     - 10,789.0 / 10,817.4
+     - 018_release_1_2
