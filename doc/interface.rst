@@ -208,7 +208,7 @@ Requests that meet
        unfinished; READ_TAG, READ_TAG_ROW and READ_DATA keep their values
    * - readback write as a run ends
      - refused with 0x02 until the shadow shows BUSY clear, at most about
-       100 ns after the run ended; the first readback write after that is
+       110 ns after the run ended; the first readback write after that is
        taken as while idle and returns the row as the run left it
    * - readback write while idle
      - the row appears in READ_DATA with READ_TAG bit 7 set, within a

@@ -172,8 +172,8 @@ readback row and estimates). It then raises
 when it sees the synchronized request, and acknowledges. The core drops the
 request on the synchronized acknowledge and loads the next snapshot once the
 acknowledge has dropped. The snapshot repeats without pause, so the shadow is
-at most about 100 ns old, and every shadow copy is one consistent set taken in
-one clk_sol cycle. The snapshot's BUSY bit is set while the sequencer is
+at most 9 ring_clk and 6 clk_sol periods old (111 ns at 72 GBd), and every
+shadow copy is one consistent set taken in one clk_sol cycle. The snapshot's BUSY bit is set while the sequencer is
 busy and also in the cycle in which the core has taken a start, so a snapshot
 that carries the start's transfer parity always shows the run. Release 1.0
 took the sequencer's flag alone, which rises one cycle after the start: a
@@ -670,8 +670,7 @@ pulse. The DAC keeps its 1.25 ns of the trim path, so the block's share
 shrinks by 356 ps. At the west ports the block's share shrinks by 89 ps, and
 the sampler inputs leave it 310 ps.
 
-The bound on the shadow's age falls by 2 ns, so the figure of about 100 ns
-in section Snapshot describes both grades.
+The bound on the shadow's age falls by 2 ns, from 111 ns to 109 ns.
 
 No synchronizer MTBF is specified for either grade. At 80 GBd the ``rst_n``
 synchronizer loses 89 ps of resolution time and the clk_sol synchronizers
