@@ -32,7 +32,7 @@ $(or $(5),$(PNR_DIR))/$(1).hash: flow/$(2).tcl $(PNR_COMMON) $(3) FORCE
 	  rm -f $$@; start=$$$$(date +%s); \
 	  $(PNR_ENV) $(4) $(PNR_PIN) $(PNR_TOOL) -exit flow/$(2).tcl > $(or $(5),$(PNR_DIR))/$(1).log 2>&1 \
 	    || { tail -20 $(or $(5),$(PNR_DIR))/$(1).log; exit 1; }; \
-	  grep -E "^(floorplan|macros|scan|ir drop|core|clock|clk_|ring_clk|placed|worst slack|repair|route|finish)" $(or $(5),$(PNR_DIR))/$(1).log; \
+	  grep -E "^(floorplan|macros|spare|scan|ir drop|core|clock|clk_|ring_clk|placed|worst slack|repair|route|finish)" $(or $(5),$(PNR_DIR))/$(1).log; \
 	  echo "$(1): $$$$(( $$$$(date +%s) - start )) s"; \
 	  echo $$$$hash > $$@; \
 	fi
@@ -44,12 +44,19 @@ $(eval $(call pnr_stage,3_macros,macros,$(PNR_DIR)/2_pins.hash))
 $(eval $(call pnr_stage,4_power_grid,power_grid,$(PNR_DIR)/3_macros.hash))
 $(eval $(call pnr_stage,5_scan_swap,scan_swap,$(PNR_DIR)/4_power_grid.hash))
 $(eval $(call pnr_stage,6_global_place,global_place,$(PNR_DIR)/5_scan_swap.hash))
-$(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_global_place.hash))
+
+# A grade whose settings plan spare cells (SPARE_CELLS = 1) places them after
+# the first global placement, and the chains are stitched from there.
+SPARE_CELLS ?= 0
+STITCH_FROM := $(if $(filter 1,$(SPARE_CELLS)),6_spare_cells,6_global_place)
+$(eval $(call pnr_stage,6_spare_cells,spare_cells,$(PNR_DIR)/6_global_place.hash))
+$(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/$(STITCH_FROM).hash,STITCH_FROM=$(STITCH_FROM)))
 $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.hash))
 $(eval $(call pnr_stage,9_reports,reports,$(PNR_DIR)/8_detail_place.hash))
 $(eval $(call pnr_stage,9_ir_drop,ir_drop,$(PNR_DIR)/8_detail_place.hash,CORNER=TT))
 
-.PHONY: floorplan global-place place place-reports layout-picture check-floorplan check-floorplan-faults signoff-early-placed FORCE
+.PHONY: floorplan global-place place place-reports layout-picture check-floorplan check-floorplan-faults check-floorplan-spare-faults \
+  signoff-early-placed FORCE
 FORCE:
 
 floorplan: $(PNR_DIR)/4_power_grid.hash
@@ -85,6 +92,16 @@ check-floorplan-faults: $(PLACED_DEF)
 	done; \
 	if [ $$code -eq 1 ]; then echo "floorplan check failed on the faults, as it must"; else exit 1; fi
 
+# A grade with spare cells: clusters removed around a register must be caught.
+check-floorplan-spare-faults: $(PLACED_DEF)
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(PLACED_DEF) BAD_DEF=$(PNR_DIR)/spare_faults.def \
+	  $(OPENROAD) -exit tests/cases/spare_faults.tcl > $(PNR_DIR)/spare_faults.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/spare_faults.log; exit 1; }
+	@DEF=$(PNR_DIR)/spare_faults.def $(FLOORPLAN_CHECK) > $(PNR_DIR)/spare_faults_check.log 2>&1; code=$$?; \
+	grep -E "^(FAIL|floorplan check)" $(PNR_DIR)/spare_faults_check.log; \
+	grep -q "from a spare cluster" $(PNR_DIR)/spare_faults_check.log || { echo "fault not caught: spare reach"; exit 1; }; \
+	if [ $$code -eq 1 ]; then echo "floorplan check failed on the spare faults, as it must"; else exit 1; fi
+
 signoff-early-placed: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF)
 
@@ -103,8 +120,11 @@ $(eval $(call pnr_stage,4_1_cts,cts,flow/settings_route.tcl $(CTS_OPTIONS) $(SDC
 # Repair at one corner and mode a session, in this order.
 repair_env = $(LAYOUT_ENV) STAGE_IN=$(1) STAGE_OUT=$(2) MODE=$(3) CORNER=$(4) SDC=$(SDC_PREFIX)$(3).sdc \
   PARASITICS=$(or $(5),placement)
-$(eval $(call pnr_stage,4_2_repair_func_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_1_cts.hash,\
-  $(call repair_env,4_1_cts,4_2_repair_func_ss,func,SS),$(LAYOUT_DIR)))
+# Spare flops join their clusters once the tree is built.
+REPAIR_FROM := $(if $(filter 1,$(SPARE_CELLS)),4_1_spare_flops,4_1_cts)
+$(eval $(call pnr_stage,4_1_spare_flops,spare_flops,$(LAYOUT_DIR)/4_1_cts.hash,$(LAYOUT_ENV),$(LAYOUT_DIR)))
+$(eval $(call pnr_stage,4_2_repair_func_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/$(REPAIR_FROM).hash,\
+  $(call repair_env,$(REPAIR_FROM),4_2_repair_func_ss,func,SS),$(LAYOUT_DIR)))
 $(eval $(call pnr_stage,4_3_repair_func_ff,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_2_repair_func_ss.hash,\
   $(call repair_env,4_2_repair_func_ss,4_3_repair_func_ff,func,FF),$(LAYOUT_DIR)))
 $(eval $(call pnr_stage,4_4_repair_shift_ss,repair,flow/settings_route.tcl $(LAYOUT_DIR)/4_3_repair_func_ff.hash,\

@@ -20,101 +20,13 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# SCAN CLOCK ROUTE ESTIMATE
-# On placement estimates the scan_clk route from its branch at the word mux
-# to the ring mux reads about a quarter slower than the routed wire, which
-# runs on M6 and M7. Shift hold repair then buffers core-to-ring pairs that
-# hold once routed. Where a grade sets scan_route_scale, that route's
-# repeaters, wires and the ring mux are scaled to the extracted delay. The
-# instance and net derates replace the constraints' OCV derate, so they
-# carry it.
-proc repeater_input {inst} {
-  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc traces_to_port {net port} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set next NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set next [repeater_input [$iterm getInst]]
-      }
-    }
-    set net $next
-  }
-  return 0
-}
-
-if {$mode eq "shift" && !$routed && [info exists scan_route_scale]} {
-  set block [ord::get_db_block]
-  set route_cells {}
-  set route_nets {}
-  set net [[$block findBTerm ring_clk] getNet]
-  while {[llength $route_cells] == 0} {
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $loads] != 1} {
-      error "scan route: [llength $loads] loads on [$net getName]"
-    }
-    set load [lindex $loads 0]
-    if {[repeater_input $load] eq "NULL"} {
-      lappend route_cells $load
-    } else {
-      foreach iterm [$load getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-  }
-  set net NULL
-  foreach iterm [[lindex $route_cells 0] getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [traces_to_port [$iterm getNet] scan_clk]} {
-      set net [$iterm getNet]
-    }
-  }
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver NULL
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads != 1 || $driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend route_nets [$net getName]
-    lappend route_cells $driver
-    set net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  set cells [get_cells [lmap inst $route_cells {$inst getName}]]
-  set nets [get_nets $route_nets]
-  set_timing_derate -early -clock [expr {0.95 * $scan_route_scale}] $cells
-  set_timing_derate -late -clock [expr {1.05 * $scan_route_scale}] $cells
-  set_timing_derate -early -clock -net_delay [expr {0.95 * $scan_route_scale}] $nets
-  set_timing_derate -late -clock -net_delay [expr {1.05 * $scan_route_scale}] $nets
-  puts "repair: scan_clk route to the ring mux scaled by $scan_route_scale, [llength $route_cells] cells and [llength $route_nets] nets"
-}
+# SHIFT HOLD ON ROUTES
+# The scan_clk route from its branch at the word mux to the ring mux is
+# routed on M6 and M7, and placement estimates read it about a quarter
+# slower than extraction, so shift hold repair there buffers core-to-ring
+# pairs that hold once routed. A grade that sets shift_hold_on_routes leaves
+# shift hold to the session on global routes, whose wires take their layers.
+set repair_hold [expr {!($mode eq "shift" && !$routed && [info exists shift_hold_on_routes])}]
 
 # SETUP AND HOLD
 # Setup is repaired in func at SS alone, and the global route stage checks
@@ -159,7 +71,9 @@ if {$mode eq "func" && $corner eq "SS" && !$routed} {
   puts "repair: [llength $static_cells] repeaters of scan_mode kept"
 }
 
-repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+if {$repair_hold} {
+  repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+}
 detailed_placement
 check_placement -verbose
 

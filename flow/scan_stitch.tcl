@@ -1,4 +1,4 @@
-set input_db $::env(PNR_DIR)/6_global_place.odb
+set input_db $::env(PNR_DIR)/$::env(STITCH_FROM).odb
 source [file join [file dirname [info script]] load.tcl]
 
 set db [ord::get_db]

@@ -4,6 +4,31 @@ set bank_macro_mw 3.34
 set store_macro_mw 1.67
 
 # TIMING REPAIR
-# Routed over estimated delay of the scan_clk route from its branch to the
-# ring mux, on the first layout of the grade: 0.73 at FF, 0.78 at SS.
-set scan_route_scale 0.75
+# Shift hold is repaired on global routes alone (repair.tcl).
+set shift_hold_on_routes 1
+
+# SPARE CELLS
+# Clusters of small gates and one flop for metal-only fixes, each on its
+# own tie cell. A grid at spare_pitch covers the core, and a grid at half
+# that pitch covers each unit of control logic (floorplan notes, Spare cells).
+set spare_prefix spare_
+set spare_pitch 20.0
+set spare_reach 20.0              ;# register to a cluster's tie cell, Manhattan
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_mix {
+  {nand2_ NAND2x1_ASAP7_75t_L 2 0}
+  {nor2_ NOR2x1_ASAP7_75t_L 2 0}
+  {inv_ INVx1_ASAP7_75t_L 1 0}
+  {buf_ BUFx2_ASAP7_75t_L 1 0}
+  {ao21_ AO21x1_ASAP7_75t_L 1 0}
+  {oa21_ OA21x2_ASAP7_75t_L 1 1}
+  {xor2_ XOR2x1_ASAP7_75t_L 1 1}
+  {ao22_ AO22x1_ASAP7_75t_L 1 1}
+  {flop_ DFFHQNx1_ASAP7_75t_L 1 1}
+}
+set spare_control_units {
+  ring {u_ring[./]*}
+  sequencer {u_sequencer[./]*}
+  code_update {u_solver[./]u_code_update[./]*}
+  trim {u_solver[./]trim_*}
+}

@@ -19,7 +19,7 @@ g80_design = $(shell python3 -c 'import json, sys; value = json.load(open(sys.ar
 
 # Every variable that points a rule of the 72 GBd grade at the grade.
 G80_VARS = SYN_DIR=$(G80_DIR)/syn RTL_FILES="$(call g80_design,files)" SDC_PREFIX=constraints/fulnek_txcal_80g_ \
-  GRADE_SETTINGS=flow/settings_80g.tcl PNR_DIR=$(G80_DIR)/pnr LAYOUT_DIR=$(G80_DIR)/layout \
+  GRADE_SETTINGS=flow/settings_80g.tcl SPARE_CELLS=1 PNR_DIR=$(G80_DIR)/pnr LAYOUT_DIR=$(G80_DIR)/layout \
   WORD_PERIOD_NS=$(G80_PERIOD_NS) LAYOUT_PICTURE=doc/img/placed_80g.png ROUTED_PICTURE=doc/img/layout_80g.png
 G80_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(G80_VARS)
 
@@ -91,18 +91,21 @@ g80-checks: $(G80_DESIGN)
 signoff-80g: $(G80_DESIGN)
 	signoff run $(G80_CONFIG) -j $(CI_THREADS) --out $(G80_SIGNOFF_DIR)
 
-# The grade from the checkout: layout, sign-off, bench runs, checks,
-# equivalence and the race proof. All must pass.
+# The grade from the checkout: the base's layout, sign-off, bench runs,
+# checks, equivalence and the race proof, then the metal-only ECO on it
+# (grade80/eco.mk). All must pass.
 signoff-grade80: g80
 	$(MAKE) signoff-80g g80-sim g80-sim-race g80-checks g80-equiv-reference proof-reset-race-80g
+	$(MAKE) signoff-grade80-eco
 
 # CI
 # Placement, the floorplan check and the early sign-off of the grade.
 ci-grade80: g80-src
-	$(G80_MAKE) place check-floorplan PNR_THREADS=$(CI_THREADS)
+	$(G80_MAKE) place check-floorplan check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
 	signoff run $(G80_CONFIG) -j $(CI_THREADS) --early $(G80_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/80g_early
 
 # HAND-OFF
-g80-handoff: g80-layout
-	$(G80_MAKE) handoff HANDOFF_DIR=$(G80_DIR)/handoff HANDOFF_LAYOUT_DIR=$(G80_DIR)/layout \
-	  HANDOFF_SIGNOFF_REPORT=$(G80_SIGNOFF_DIR)/report.json
+# The grade is handed off from the metal-only ECO's layout (grade80/eco.mk).
+g80-handoff: g80-eco-layout
+	$(G80_MAKE) handoff HANDOFF_DIR=$(G80E_DIR)/handoff HANDOFF_LAYOUT_DIR=$(G80E_LAYOUT_DIR) \
+	  HANDOFF_SIGNOFF_REPORT=$(G80E_SIGNOFF_DIR)/report.json
