@@ -333,6 +333,56 @@ proc check_design {} {
       }
     }
   }
+  # SPARE CELLS
+  # Where the grade plans spare cells, every register other than a spare lies
+  # within spare_reach of a cluster's tie cell, no spare is a scan flop, and
+  # every input of an unused spare is on its cluster's tie net. Spare flops
+  # are placed after the clock tree, so a placed database has none.
+  set spares 0
+  set clusters {}
+  if {[info exists spare_prefix]} {
+    foreach inst [$block getInsts] {
+      if {![string match ${spare_prefix}* [$inst getName]]} {
+        continue
+      }
+      incr spares
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        fail "[$inst getName] is a scan flop"
+      }
+      if {[string match *_tie [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend clusters [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $clusters] == 0} {
+      fail "no spare cluster"
+    }
+    set worst 0
+    set worst_name ""
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match ${spare_prefix}* $name]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest 1e12
+      foreach point $clusters {
+        set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_name $name
+      }
+    }
+    if {[microns $worst] > $spare_reach} {
+      fail [format "register %s is %.1f um from a spare cluster, over %.1f um" $worst_name [microns $worst] $spare_reach]
+    }
+    puts [format "checked: %d spare clusters, %d spare cells, farthest register %.1f um (%s)" \
+      [llength $clusters] $spares [microns $worst] $worst_name]
+  }
+
   if {$chains != $scan_chain_count} {
     fail "$chains scan outputs, expected $scan_chain_count"
   }

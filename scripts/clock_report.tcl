@@ -71,6 +71,9 @@ proc check {} {
         dict set sinks [get_full_name $pin] $pin
       }
     }
+    # Spare flops have their clock pins tied low, so no clock reaches them
+    # and they are no sinks.
+    note "[llength [get_cells -quiet spare_*]] spare cells on no clock, not counted as sinks"
     set members [dict create]
     dict for {name pin} $sinks {
       set found 0

@@ -145,6 +145,9 @@ proc check {} {
     }
   }
 
+  # Spare flops are on no clock, so they form no pair.
+  puts "crossing pairs: [llength [get_cells -quiet spare_*]] spare cells on no clock, left out"
+
   # EXCEPTIONS BETWEEN THE CLOCKS
   # A multicycle path needs a written reason. Every other exception that can
   # reach from one of the three clocks to another cuts or rebounds paths that

@@ -59,10 +59,17 @@ proc clock_root {inst} {
   return ""
 }
 
+# Spare flops are on no clock and drive nothing, so they are left out by
+# name.
 set ring_registers [dict create]
 set core_count 0
+set spare_count 0
 foreach inst [$block getInsts] {
   if {![is_register $inst]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
     continue
   }
   switch [clock_root $inst] {
@@ -77,7 +84,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "hold buffers: [dict size $ring_registers] registers below the ring clock mux, $core_count below the word clock mux"
+puts "hold buffers: [dict size $ring_registers] registers below the ring clock mux, $core_count below the word clock mux, $spare_count spare flops left out"
 if {[dict size $ring_registers] == 0} {
   error "no ring register found"
 }

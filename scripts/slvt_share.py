@@ -6,6 +6,7 @@ import sys
 
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(L|R|SL|SRAM)$")
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP")
+SPARE_PREFIX = "spare_"
 
 
 def masters_from_def(path):
@@ -21,7 +22,7 @@ def masters_from_def(path):
             if inside:
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
-                    masters.append(match.group(2))
+                    masters.append((match.group(1), match.group(2)))
     if not inside:
         raise ValueError(f"{path} has no COMPONENTS section")
     return masters
@@ -33,7 +34,7 @@ def masters_from_verilog(path):
         for line in handle:
             match = re.match(r"\s*([A-Za-z0-9_]+)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$.\[\]]*)\s*\(", line)
             if match and CELL.match(match.group(1)):
-                masters.append(match.group(1))
+                masters.append((match.group(2).lstrip("\\"), match.group(1)))
     return masters
 
 
@@ -54,9 +55,11 @@ def main():
         return 1
 
     # Macros and cells of other libraries are no standard cells of the kit.
+    # Spare cells count like any other cell.
     flavours = collections.Counter()
     foreign = collections.Counter()
-    for master in masters:
+    spares = 0
+    for instance, master in masters:
         match = CELL.match(master)
         if not match:
             foreign[master] += 1
@@ -64,6 +67,8 @@ def main():
         if master.startswith(PHYSICAL):
             continue
         flavours[match.group(1)] += 1
+        if instance.startswith(SPARE_PREFIX):
+            spares += 1
 
     total = sum(flavours.values())
     lines = [f"slvt share: {args.design}"]
@@ -76,6 +81,7 @@ def main():
     for flavour in ("L", "R", "SL", "SRAM"):
         lines.append(f"{flavour:<8} {flavours[flavour]:>8} {100.0 * flavours[flavour] / total:>7.1f}%")
     lines.append(f"not counted: {sum(foreign.values())} instances of {', '.join(sorted(foreign)) or 'nothing'}")
+    lines.append(f"counted: {spares} spare cells ({SPARE_PREFIX}*)")
     verdict = "passed" if share <= args.limit else "FAIL"
     lines.append(f"{verdict} SLVT {share:.1f}% of {total} cells, limit {args.limit:g}%")
     print("\n".join(lines))
