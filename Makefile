@@ -37,6 +37,7 @@ include ci.mk
 include eco/eco.mk
 include proofs/proofs.mk
 include grade80/grade80.mk
+include grade80/eco.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 
