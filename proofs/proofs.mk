@@ -95,3 +95,28 @@ proof-reset-race-80g: $(ECO_DESIGN) proof-changed-ring
 proof-changed-ring: $(ECO_DESIGN)
 	mkdir -p $(PROOF_CHANGED)
 	cp $(ECO_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_eco.v
+
+# RING RESET RACE, 80 GBD
+# The grade's ring node against ring resets at any time, at any clock ratio
+# and at the specified clocks of both grades, where one synchronizer may
+# resolve a cycle late. At any ratio the grade as built fails, and so does
+# the ECO without its holding write gate: a refused frame can rewrite the
+# holding registers after the reset while the core's synchronizer still
+# holds the cut request. That copy passes with ring_clk at most three edges
+# per clk_sol cycle, and the ECO passes at any ratio. At 10 ns a node that
+# settles on the first copy must fail, and release 1.0 must fail with the
+# late synchronizer and pass without it.
+.PHONY: proof-ring-reset-80g
+proof-ring-reset-80g: PROOF_THREADS = 4
+proof-ring-reset-80g: g80-src g80-eco-src
+	mkdir -p $(PROOF_CHANGED)
+	cp $(G80_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g.v
+	cp $(G80E_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g_eco.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_80g.v control_ring control_ring \
+	  "settle_copies <= settle_copies + 2'd1;" "settle_copies <= settle_copies + 2'd2;" \
+	  --output $(PROOF_CHANGED)/control_ring_80g_first.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_80g_eco.v control_ring control_ring \
+	  "wire holding_write = write_byte & handshake_idle & (address <= 8'h09) & (settle_copies == 2'd3);" \
+	  "wire holding_write = write_byte & handshake_idle & (address <= 8'h09);" \
+	  --output $(PROOF_CHANGED)/control_ring_80g_settle.v
+	$(call run_proof,ring_reset_80g)
