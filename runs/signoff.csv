@@ -21,20 +21,20 @@ fulnek_txcal_80g,bench_cmac_lanes,2
 fulnek_txcal_80g,bench_normal_build_cycles,1434
 fulnek_txcal_80g,bench_samples_accumulated,12288
 fulnek_txcal_80g,bench_samples_dropped,0
-fulnek_txcal_80g,cell_area_um2,8102.14
+fulnek_txcal_80g,cell_area_um2,8168.74
 fulnek_txcal_80g,core_area_um2,19541.4
 fulnek_txcal_80g,die_area_um2,20778.7
 fulnek_txcal_80g,excepted_endpoints,934
 fulnek_txcal_80g,exceptions,20
-fulnek_txcal_80g,hold_slack_ns,0.007004
+fulnek_txcal_80g,hold_slack_ns,0.009043
 fulnek_txcal_80g,max_delays_ns,19
 fulnek_txcal_80g,normal_build_lane_cycles,2868
 fulnek_txcal_80g,period_ns,0.8
-fulnek_txcal_80g,power_mw,68.1989
-fulnek_txcal_80g,setup_slack_ns,0.049626
+fulnek_txcal_80g,power_mw,68.104
+fulnek_txcal_80g,setup_slack_ns,0.07771
 fulnek_txcal_80g,synth_cells,46397
 fulnek_txcal_80g,timed_endpoints,36879
-fulnek_txcal_80g,wire_length_um,306176
+fulnek_txcal_80g,wire_length_um,309063
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
