@@ -109,3 +109,11 @@ ci-grade80: g80-src
 g80-handoff: g80-eco-layout
 	$(G80_MAKE) handoff HANDOFF_DIR=$(G80E_DIR)/handoff HANDOFF_LAYOUT_DIR=$(G80E_LAYOUT_DIR) \
 	  HANDOFF_SIGNOFF_REPORT=$(G80E_SIGNOFF_DIR)/report.json
+
+# SPARE MAP
+# The spare clusters over the registers and macros of the grade's layout.
+.PHONY: g80-spare-map
+g80-spare-map: g80-layout
+	$(PYTHON_EXE) flow/spare_map.py --def $(G80_DIR)/layout/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --out doc/img/spares_80g.png
