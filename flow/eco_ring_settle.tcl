@@ -241,9 +241,6 @@ foreach net $tie_nets {
 
 set eco_layers {M2 M3}
 set_routing_layers -signal [join $eco_layers -]
-foreach layer {M4 M5 M6 M7} {
-  set_global_routing_layer_adjustment $layer 1.0
-}
 global_route -start_incremental
 
 set loads2 [loads_of $settled2]
