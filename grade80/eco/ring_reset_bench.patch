@@ -15,7 +15,19 @@
  
      task automatic send_stream(int length);
          fork
-@@ -2482,11 +2482,306 @@
+@@ -1516,6 +1516,11 @@
+         strobes_on();
+         check_after_core_reset("first strobe");
+ 
++        // The node settles on its third shadow copy after the ring reset, one snapshot round trip
++        // after CORE_READY can return, so the cut writes below wait until it has: a write that
++        // got 0x08 would be sent again and meet the core reset at another byte.
++        ring_cycles(20);
++
+         // A core reset that starts between three ring cycles before a write's status byte and one
+         // cycle after it leaves the core no clock to take the write, and CORE_READY cannot return
+         // before that byte. The write is refused, or answered done and then withdrawn with
+@@ -2482,11 +2487,306 @@
                   race_accepted, race_accepted_in_reset, race_withdrawn, race_refused, race_open, race_failed);
      endtask
  
@@ -325,7 +337,7 @@
      localparam real RACE_RING_NS = 10.7;
  
      task automatic test_ring_races();
-@@ -2494,6 +2789,7 @@
+@@ -2494,6 +2794,7 @@
          ring_period = RACE_RING_NS;
          ring_drive = ring_period / 10.0;
          test_reset_race();
@@ -333,7 +345,7 @@
      endtask
  
      // RUN SELECTION
-@@ -2517,6 +2813,7 @@
+@@ -2517,6 +2818,7 @@
              "busy_window": test_busy_window();
              "reset_race":  test_reset_race();
              "ring_races":  test_ring_races();
