@@ -1,7 +1,8 @@
 # CI and full sign-off targets. CI stops at placement: the 72 GBd grade's
-# placed netlist and early sign-off, then the 80 GBd grade's placement, early
-# sign-off and bench runs at 0.8 ns. `make signoff` rebuilds both grades to
-# GDS.
+# placed netlist and early sign-off, then the 80 GBd grade's placement with
+# its spare cells, floorplan checks, early sign-off and bench runs at 0.8 ns.
+# `make signoff` rebuilds both grades to GDS, the 80 GBd grade's metal-only
+# ECO included.
 CI_THREADS ?= 8
 SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
 

@@ -204,6 +204,40 @@ it samples every control output (``ofs_code``, ``trim_update``,
 ``ring_out_data``) at every falling edge of both clocks for 4,096 clk_word
 cycles. One unknown bit on any of them fails the run.
 
+Spare cells
+-----------
+
+The 80 GBd grade's layout holds 72 clusters of spare cells, named
+``spare_*`` (Floorplan, Spare cells). Each check treats them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - spare cells
+   * - SLVT share
+     - counted among the cells like any other (all LVT), and their number is
+       printed
+   * - clock report
+     - spare flops have their clock pins tied low, so no clock reaches them
+       and they are no sinks; their number is printed
+   * - crossing report
+     - on no clock, so in no pair; their number is printed
+   * - scan shift
+     - not in any chain; the simulation shifts the 16 chains of the stitch
+       report, which lists only scan flops
+   * - reset check
+     - judges the block's outputs, which no spare drives
+   * - hold buffers by side (``scripts/hold_buffer_paths.tcl``)
+     - spare flops are left out by name, with their number printed, since
+       their clocks trace to neither root mux
+   * - floorplan check
+     - spare gates count toward the utilization; reach from every register,
+       and no spare a scan flop
+
+Sign-off needs no entry for them: the structure, equivalence and crossing
+checks passed on the base with its spares as they are (run 019).
+
 Hand-off check
 --------------
 

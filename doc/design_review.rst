@@ -11,7 +11,10 @@ layout. C11 to C13 came after release 1.0, from a bench run that failed on
 one simulator and from a model check of the ring node's handshakes (run 015).
 C14 came from working the specification's bounds through at the 80 GBd
 grade's 800 ps word clock (specification, Speed grades), and C15 and C16 from
-that grade's first layout (run 017). Each row gives the
+that grade's first layout (run 017). C17 to C25 came from a review of
+release 1.3's two changes to that grade, the spare cells and the ring node's
+settle rule, worked from the specification and the changes alone, and from
+the model check of ring resets at any time (runs 019 and 020). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -253,9 +256,9 @@ that covers it. A cell says so where a case is covered only in part.
        300 starts took a write on release 1.0, none on 1.1), and ``make
        proof-busy-window`` (no violation in 120 steps at any clock ratio
        from power-up; fails on release 1.0 and on a sequencer that sets busy
-       a cycle late). Partly: the check is bounded, and a ring reset with
-       ring_clk under 7.1 ns still lets a write through (testbench notes,
-       Known weaknesses)
+       a cycle late). Partly: the check is bounded, and a ring reset that
+       cuts a start can still let a write through on the 72 GBd grade and on
+       the 80 GBd base (C17, closed at 80 GBd by release 1.3)
    * - C13
      - a start accepted by the node in the two ring_clk edges after a core
        reset began could reach the core's synchronizer just as the core left
@@ -316,9 +319,119 @@ that covers it. A cell says so where a case is covered only in part.
        against 137 ps at SS), so they saw the ring tree about 30 ps late
        and buffered core-to-ring pairs that hold once routed
      - low (area and power)
-     - the grade's flow scales that route's repeaters, wires and the ring
-       mux by 0.75 in those sessions (``scan_route_scale``). The 72 GBd flow
-       is unchanged
-     - ``scripts/hold_buffer_paths.tcl`` on the grade's layout (run 017):
-       3,755 hold buffers before, 3,468 after; core-to-ring 1,016 before,
-       817 after
+     - release 1.2 scaled that route's repeaters, wires and the ring mux by
+       0.75 in those sessions. Release 1.3 repairs no shift hold on
+       placement estimates and repairs it at FF on the global routes, whose
+       wires take the layers of the route (``shift_hold_on_routes``). The
+       72 GBd flow is unchanged
+     - ``scripts/hold_buffer_paths.tcl`` on the grade's layouts: 3,755 hold
+       buffers unscaled, 3,468 scaled (run 017, core-to-ring 1,016 and
+       817); on the base with spare cells 3,506 scaled and 3,471 repaired on
+       global routes (core-to-ring 954 and 853, run 019)
+   * - C17
+     - at any ratio of ring_clk to clk_sol, a ring reset that cuts a start's
+       transfer lets the core load one snapshot in the clk_sol cycle in which
+       it takes the cut start, and the node can copy that snapshot twice
+       after the reset. It settles on the old parity with BUSY clear and
+       accepts a readback write during the run (model check, step 57: reset
+       at the start's commit, spanning about 3.5 clk_sol edges)
+     - high (80 GBd), medium (72 GBd)
+     - 80 GBd, release 1.3 ECO: the node settles on the third shadow copy,
+       whose snapshot the core loads only after it has seen an acknowledge
+       raised after the reset. The 72 GBd grade keeps release 1.1's rule,
+       since its base has no spare cells
+     - ``make proof-ring-reset-80g``: task base fails at step 57, task eco
+       shows no violation in 110 steps at any ratio with one late
+       synchronizer. Partly: bounded. The ring reset race part of
+       ``+test=ring_races`` (2 and 6 ns) passes on both base and ECO, because
+       RTL simulation with regular clocks never reaches the race; it fails
+       on a node that settles on the first copy (``make
+       g80-eco-sim-selftest``)
+   * - C18
+     - with the third-copy rule alone and ring_clk four or more edges per
+       clk_sol cycle, a frame that the node refuses after a ring reset still
+       writes the holding registers while the core's synchronizer holds the
+       cut request, and the core takes the refused frame's start bit with
+       the cut frame's mask (model check, step 81)
+     - medium (ring_clk under 0.8 ns)
+     - the holding registers take no write until the node has settled. A
+       frame refused there already reads 0x08, so nothing changes on the ring
+     - ``make proof-ring-reset-80g``: task settle (third copy alone) fails at
+       step 81 and passes with at most three ring_clk edges per clk_sol
+       cycle (110 steps); task eco passes at any ratio
+   * - C19
+     - does a synchronizer that resolves a cycle late reach the ring reset
+       race at the specified 10 ns ring_clk?
+     - none found
+     - none needed: with one late synchronizer of the five, ring resets of
+       the minimum length at any time and ring_clk at 10 ns, neither the
+       base nor the ECO fails within 164 half clk_sol steps (262 ns) at
+       80 GBd and 150 steps (267 ns) at 72 GBd, while a node that settles on
+       the first copy fails at steps 108 and 92, and release 1.0 fails at
+       step 120 with the late synchronizer only
+     - ``make proof-ring-reset-80g`` (tasks base_late, eco_late, wrong_late
+       and frozen_late at both grades). Partly: bounded
+   * - C20
+     - with ring_clk at 2 ns and a reset of four ring_clk cycles, the node's
+       first shadow copy after the reset can fall within 54 ps of the core
+       loading the next snapshot, so that copy can be torn (23 of 3,000
+       resets in a review simulation; none of 1,500 at 10 ns). The settle
+       rule does not use the first copy, but a read in that window can
+       return a mixed set
+     - medium (ring_clk faster than specified)
+     - none: at the specified 10 ns the minimum reset is 40 ns, which drains
+       every synchronizer. Listed in the testbench notes (Known weaknesses)
+     - not covered by a bench run or proof
+   * - C21
+     - a core reset of the minimum length at 10 ns, with a synchronizer that
+       resolves late, can leave the snapshot handshake one phase behind, so
+       that later copies land within a few nanoseconds of the core's loads
+       (62 stale copies and one torn copy in 1,500 core resets in a review
+       simulation, on both releases)
+     - medium
+     - none in release 1.3: the fix (the snapshot request following the
+       acknowledge during the core reset) changes the core side of the
+       snapshot handshake and needs its own model check first. Listed in
+       the testbench notes (Known weaknesses)
+     - not covered
+   * - C22
+     - the ECO script assumes that the decode of count 2 has exactly three
+       loads and that every holding register's enable passes through one
+       AND4; another decode or enable would leave the netlist unequal to the
+       RTL in the now reachable count 3
+     - medium
+     - the script stops on any other structure, and equivalence proves the
+       ECO's routed netlist equal to the patched RTL
+     - ``make g80-eco-equiv`` (run 020), sign-off's equiv, rtl and gatesim
+       checks on the ECO (the ring races run on the final netlist)
+   * - C23
+     - the control logic's clusters are placed from the first global
+       placement, which is then discarded, so nothing holds the ring node
+       and the sequencer over their finer grid
+     - low
+     - none needed: on the final layout every register of the ring node has
+       8.6 clusters within 20 um on average (sequencer 5.3, code update 5.4,
+       trim registers 4.8, the whole block 3.5), and the farthest is 14.0 um
+       from its nearest
+     - run 019 (measured on the base's final DEF)
+   * - C24
+     - spare flops are plain DFFs on no clock. An ECO that uses one must hang
+       it on a clock leaf, which adds a sink and wire to a tree held to its
+       skew and insertion caps, and it adds a register outside every scan
+       chain
+     - medium
+     - none in release 1.3, which uses no spare flop. An ECO that does lists
+       ``clock_tree`` under ``[frozen]`` except with the flop's name, and
+       measures insertion and skew again. A scan-capable spare (SDFH) would
+       keep full scan and is an open item
+     - not covered
+   * - C25
+     - the specification and interface notes still said that the node
+       settles on two snapshots, that the grade is built from release 1.1's
+       RTL, and that the ring reset case stays open at both grades; the
+       settle window after a ring reset grows by one snapshot round trip
+     - low
+     - specification (Ring reset, Speed grades) and interface notes
+       (Resets) state the rule of each grade and the window (up to about
+       270 ns at 10 ns ring_clk at 80 GBd, against 180 ns with two copies)
+     - review simulation at 2, 10 and 20 ns ring_clk

@@ -282,6 +282,82 @@ flow, section Scan chains) give the ordering rules.
      - 1
      - 536
 
+Spare cells
+-----------
+
+The 80 GBd grade keeps spare logic in its base layers, so that a fix found
+after the base is released can be made in the metal layers alone. The 72 GBd
+grade has none. The mix follows the fixes that the block has needed: release
+1.1's ECO took a NAND2, a NOR2 and an OR2 in the ring node, and the ring reset
+fix of release 1.3 takes a NOR2, an inverter and an AO21 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in one cluster
+     - count
+   * - TIELOx1 (drives every input of the cluster)
+     - 1
+   * - NAND2x1, NOR2x1
+     - 2 each
+   * - INVx1, BUFx2
+     - 1 each
+   * - AO21x1, OA21x2, XOR2x1, AO22x1
+     - 1 each
+   * - DFFHQNx1 (no scan, no reset)
+     - 1
+
+The kit has no 2:1 mux, so a mux is an AO22 with the cluster's inverter on
+the select. All spares are LVT, like most of the design's logic. A cluster
+is two abutted rows of about 2.6 um, 12 cells and 1.30 um².
+
+The clusters stand on an even grid over the core, 7 columns by 8 rows at a
+pitch of 17.5 by 20.0 um, with the two points that fall on macros left out.
+A second grid at half the pitch covers the placed extent of each unit of
+control logic (10th to 90th percentile of its cells), where fixes are most
+likely: the ring node gets 14 more clusters, the sequencer 2 and the trim
+registers 2; the code update lies within existing points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - clusters (grid, control logic)
+     - 72 (54, 18)
+   * - spare cells
+     - 864
+   * - spare cell area
+     - 93.4 um², 0.48% of the core, 1.1% of the cell area
+   * - farthest register from a cluster's tie cell
+     - 19.5 um (run 019)
+   * - reach held by the floorplan check
+     - 20.0 um
+
+.. image:: img/spares_80g.png
+   :width: 300
+   :alt: spare clusters in red over the registers in blue and the macros in grey
+
+The reach follows from what a spare may cost on the paths that it joins. A
+spare 20 um from its loads adds about 40 um of M2 and M3 (7 fF and 1.8 kΩ by
+the kit's layer values), which an x1 gate drives in about 35 ps more at SS
+than a gate beside its loads. That is within the grade's least setup margin
+(49.6 ps at the sampler inputs, run 017), and small against the control
+logic's margins on clk_sol and ring_clk. The grid pitch is the largest that
+keeps half a pitch in each direction plus half a cluster under this reach
+(8.75 + 10.0 + 1.3 um).
+
+The clusters are placed after the first global placement, where the control
+logic's extent is known, fixed, and the design's cells are then placed again
+around them. The gates and tie cells are marked dont_touch, so that repair
+leaves them alone. The flops join their clusters after the clock tree is
+built, in sites held by placement blockages until then, because with
+tied-off flops present the placement's setup repair misjudged a clock gate's
+enable against the tree to come and stopped. Every spare input is tied low and
+every output is open, the flops included, so no spare is on a clock, in a
+scan chain or in a timing path. Spares keep the prefix ``spare_`` and the
+cluster index in their names (``spare_58_nor2_0``).
+
 Checks
 ------
 
@@ -301,7 +377,16 @@ flow settings to these targets:
   of signal nets, with the flow settings' top layers equal to the
   specification's.
 
+For the 80 GBd grade the check also finds every spare cluster by its tie
+cell and fails when a register other than a spare lies farther than 20.0 um
+from one, or when a spare is a scan flop. Spare gates count toward the
+utilization like other cells. Spare flops are not in the placed database yet,
+and on the final layout the scan and clock checks leave them out by name
+(Project checks).
+
 ``make check-floorplan-faults`` runs the same check on a copy of the placed
 design with a bank turned away from the channel, a cell inside a halo, a tap
 pin on the north edge and two chains crossed, and passes only when the check
-reports each of them.
+reports each of them. ``make check-floorplan-spare-faults`` removes every
+spare cluster within 30 um of a register of the grade's placed design and
+passes only when the check reports a register beyond the reach.

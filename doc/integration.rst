@@ -112,7 +112,8 @@ each). A bring-up runs as follows:
   clk_word cycles after the synchronized reset ends.
 - A ring frame can start two ring_clk cycles after ring_rst_n rises. Writes
   get status 0x04 until CORE_READY reads 1, and 0x08 until the node has seen
-  two snapshots after a ring reset, so the host reads STATUS first.
+  two snapshots after a ring reset (three at 80 GBd from release 1.3), so the
+  host reads STATUS first.
 
 Trim outputs
 ------------

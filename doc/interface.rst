@@ -251,4 +251,5 @@ configuration and any run alone. A frame may start two ring_clk cycles after
 ``ring_rst_n`` rises (its synchronizer). A frame that was already running when
 the ring reset ended is dropped to its end, with the output idle, so the next
 node never takes one of its data bytes as a hop byte. Until the node has seen
-two snapshots after a ring reset, a write gets status 0x08.
+two snapshots after a ring reset (three at 80 GBd from release 1.3), a write
+gets status 0x08.

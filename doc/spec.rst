@@ -132,6 +132,17 @@ and the sticky ring status. It does not clear the configuration holding
 registers, so a transfer that the core is capturing at that moment sees stable
 data. The core's copies and any run in progress are not affected.
 
+A request that the reset cut off can still reach the core through its
+synchronizer, and the core may take it. The node therefore refuses every
+write (TRANSFER, 0x08) after a ring reset until it has copied a number of
+snapshots with the configuration handshake idle, and then takes the transfer
+parity of the last of them. The 72 GBd grade settles on the second copy. The
+80 GBd grade settles on the third from release 1.3, since the core can load
+the first two snapshots in the cycle in which it takes the cut request, and
+it loads the third only after an acknowledge that the node raised after the
+reset. Its holding registers also take no write until the node has settled.
+At 10 ns ring_clk the window is about 180 ns at 72 GBd and 270 ns at 80 GBd.
+
 Ring and core crossings
 -----------------------
 
@@ -520,7 +531,9 @@ targets and port budgets of the 72 GBd grade. The port delays stay in
 picoseconds, because they come from the neighbours' clock-to-output times and
 wires, and ring_clk and scan_clk stay at 10 ns. The 80 GBd grade is built from
 release 1.1's RTL, the frozen RTL with the ECO of that release, and has its
-own sign-off limits.
+own sign-off limits. From release 1.3 its ring node also settles on the third
+shadow copy after a ring reset and holds its holding registers until then
+(Ring reset), a change made in the metal layers on the grade's spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -631,10 +644,15 @@ are rounded.
      - ring_clk under two clk_sol periods
      - 7.1 ns
      - 6.4 ns
-   * - ring reset cutting a start's transfer
-     - ring_clk under two clk_sol periods
-     - 7.1 ns
-     - 6.4 ns
+   * - ring reset cutting a start's transfer (design review, C17)
+     - any ratio with irregular edges; not reached at 10 ns with one late
+       synchronizer
+     - open
+     - closed from release 1.3
+   * - settle window after a ring reset, at 10 ns ring_clk
+     - two snapshot round trips (72 GBd), three (80 GBd)
+     - about 180 ns
+     - about 270 ns
    * - core reset race of release 1.0 (design review, C13)
      - ring_clk over 12 clk_word cycles
      - 10.67 ns
@@ -658,8 +676,15 @@ write in 300 starts with ring_clk at 10 ns and 7 ns, and 2 with ring_clk at
 late lets the start's commit and the acknowledge's fall share one ring_clk
 edge, so release 1.0 can reach the busy window at 10 ns all the same, which RTL
 simulation cannot show. Release 1.1 closes it, and its model check holds at
-any clock ratio (design review, C12). The ring reset case stays a known
-weakness of the testbench at both grades.
+any clock ratio (design review, C12).
+
+A ring reset that cuts a start's transfer can let release 1.1's node settle on
+two copies of a snapshot that the core loaded as it took the start (design
+review, C17). The model check reaches it at clock ratios with irregular
+edges, but not at 10 ns with one synchronizer resolving a cycle late, at
+either grade (C19), and RTL simulation with regular clocks never reaches it.
+The 80 GBd grade closes it from release 1.3. The 72 GBd grade keeps it, because
+its base has no spare cells for a metal-only fix.
 
 LATENCY counts clk_word cycles. A lane whose delay from the tap pins to the
 sample's strobe is fixed in time needs a LATENCY about 11% larger at

@@ -63,15 +63,18 @@ Inputs with zero minimum delay
 80 GBd grade
 ------------
 
-At 800 ps the grade's layout (run 017) meets setup with 49.6 ps at SS, at
+At 800 ps the grade's first layout (run 017) met setup with 49.6 ps at SS, at
 the sampler inputs, whose 490 ps input delay leaves 310 ps of the cycle
 inside the block. The accumulate loop has 196.4 ps once its add holds a
 12-bit carry chain in place of the 32-bit ripple that synthesis built
-(design review, C15). Hold is 7.0 ps at FF with the same repair sessions
-and margins. In the shift sessions on placement estimates the grade scales
-the scan_clk route to the ring mux to its extracted delay (design review,
-C16), which took 287 hold buffers out; 3,468 remain, against 3,408 at
-72 GBd.
+(design review, C15). The base of release 1.3, placed again around its spare
+cells, meets setup with 77.7 ps at SS and hold with 9.0 ps at FF (run 019).
+Its shift sessions on placement estimates repair no hold, because those
+estimates read the scan_clk route to the ring mux, which runs on M6 and M7,
+about a quarter slow; shift hold is repaired at FF on the global routes
+(design review, C16). That leaves 3,471 hold buffers, 853 of them on
+core-to-ring pairs, against 3,408 at 72 GBd. The metal-only ECO adds four
+spare gates to ring_clk paths with nanoseconds of slack (run 020).
 
 What to watch
 -------------
