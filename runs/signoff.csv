@@ -35,6 +35,24 @@ fulnek_txcal_80g,setup_slack_ns,0.07771
 fulnek_txcal_80g,synth_cells,46397
 fulnek_txcal_80g,timed_endpoints,36879
 fulnek_txcal_80g,wire_length_um,309063
+fulnek_txcal_80g_eco,bench_cmac_lanes,2
+fulnek_txcal_80g_eco,bench_normal_build_cycles,1434
+fulnek_txcal_80g_eco,bench_samples_accumulated,12288
+fulnek_txcal_80g_eco,bench_samples_dropped,0
+fulnek_txcal_80g_eco,cell_area_um2,8168.74
+fulnek_txcal_80g_eco,core_area_um2,19541.4
+fulnek_txcal_80g_eco,die_area_um2,20778.7
+fulnek_txcal_80g_eco,excepted_endpoints,934
+fulnek_txcal_80g_eco,exceptions,20
+fulnek_txcal_80g_eco,hold_slack_ns,0.009043
+fulnek_txcal_80g_eco,max_delays_ns,19
+fulnek_txcal_80g_eco,normal_build_lane_cycles,2868
+fulnek_txcal_80g_eco,period_ns,0.8
+fulnek_txcal_80g_eco,power_mw,68.1034
+fulnek_txcal_80g_eco,setup_slack_ns,0.07771
+fulnek_txcal_80g_eco,synth_cells,46374
+fulnek_txcal_80g_eco,timed_endpoints,36879
+fulnek_txcal_80g_eco,wire_length_um,309079
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
