@@ -343,9 +343,10 @@ spare 20 um from its loads adds about 40 um of M2 and M3 (7 fF and 1.8 kΩ by
 the kit's layer values), which an x1 gate drives in about 35 ps more at SS
 than a gate beside its loads. That is within the grade's least setup margin
 (49.6 ps at the sampler inputs, run 017), and small against the control
-logic's margins on clk_sol and ring_clk. The grid pitch is the largest that
-keeps half a pitch in each direction plus half a cluster under this reach
-(8.75 + 10.0 + 1.3 um).
+logic's margins on clk_sol and ring_clk. The grid pitch is the largest at
+which half a pitch in each direction plus half a cluster comes to about this
+reach (8.75 + 10.0 + 1.3 um); the check measures the reach on the placed
+cells.
 
 The clusters are placed after the first global placement, where the control
 logic's extent is known, fixed, and the design's cells are then placed again

@@ -339,10 +339,11 @@ The 80 GBd grade is the same block with clk_word at 800 ps, clk_acc at
 1.6 ns and clk_sol at 3.2 ns. Outline, pins and their places, layers,
 grid, bumps, scan chains, port budgets and everything else in this note
 are those of the 72 GBd grade; its own views come from ``make
-g80-handoff``, in ``build/g80/handoff``. The figures below are from the
-grade's sign-off run (run 017, repeated exactly by the clean-clone run
-018) and its project checks, beside release 1.1's (run 016). They rest on the register files' typical-only view, so
-they are estimates.
+g80-handoff``, in ``build/g80eco/handoff``, from the layout of the grade's
+metal-only ECO of release 1.3. The tables below are release 1.2's figures
+(run 017, repeated exactly by the clean-clone run 018) beside release 1.1's
+(run 016); release 1.3's layout follows them. They rest on the register
+files' typical-only view, so they are estimates.
 
 The worst port slacks in func, from sign-off's timing at SS and FF:
 
@@ -412,6 +413,30 @@ to 3.34 mW per bank and 1.67 mW per store (30.06 mW over the ten macros,
      - 2.24% (15.7 mV)
      - 2.37% (16.6 mV)
 
+Release 1.3 lays the grade out again with 72 clusters of spare cells
+(*Fulnek-TXCAL floorplan notes*, section Spare cells) and changes the ring
+node in the metal layers alone. For lane integration:
+
+- Pins, pin order, outline, layers, grid and the clock tree's cells are those
+  of release 1.2. The base layers differ from release 1.2's, since the base
+  was placed and routed again; the ECO changes only M1 to M4 and V1 to V3 of
+  that base.
+- The sampler inputs keep 77.7 ps of setup slack at SS (49.6 ps in release
+  1.2) and hold is 9.0 ps at FF. Insertion delay is 288.5, 306.0 and
+  302.5 ps for clk_word, clk_acc and clk_sol, skew 20.9, 38.1 and 39.7 ps,
+  and the worst crossing pair 16.5 ps on the router's extraction (runs 019
+  and 021). Power is 68.1 mW and the IR drop 1.73% on VDD and 2.37% on VSS.
+- After a ring reset the node refuses writes with 0x08 until it has copied
+  three snapshots, not two: at 10 ns ring_clk up to about 270 ns against
+  180 ns. A host that reads STATUS before writing, as this note asks, sees no
+  other change. A write that a ring reset cut off can still act; one sent
+  after the reset while the node settles is refused and does not reach the
+  holding registers.
+- The 72 GBd grade keeps release 1.1's ring node, so a ring reset that cuts
+  a start's transfer can still let a write through during that run (design
+  review, C17). The model check does not reach it at the specified 10 ns
+  ring clock, even with a synchronizer that resolves a cycle late.
+
 At 80 GBd the block leaves the chip 1.27% (8.9 mV) on VDD and 0.63%
 (4.4 mV) on VSS for the package, the bumps and any grid above the block.
 trim_clk is high for 400 ps of its 3.2 ns period, so the DAC's trim
@@ -436,9 +461,11 @@ These items remain open:
 - The timing models have not been compared with flat timing.
 - The ring hop with its real load and the IR drop with the chip's bumps
   have not been run.
-- At 80 GBd the sampler inputs keep 49.6 ps of setup slack at SS and hold
-  is 7.0 ps at FF, the least margins of either grade; the grade's other
-  open items are those above.
+- At 80 GBd the sampler inputs keep 77.7 ps of setup slack at SS and hold
+  is 9.0 ps at FF (release 1.3). The port and clock tables of the 80 GBd
+  section are release 1.2's and were not redrawn for release 1.3's layout.
+- The 80 GBd grade's spare flops are not scan flops and are on no clock; an
+  ECO that uses one must join it to a clock leaf (design review, C24).
 - The equivalence self-test changes the gate nearest an output in each unit,
   so how a proof fares on a fault deep in a datapath is not shown (*Project
   checks*, section Known weaknesses).

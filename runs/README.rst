@@ -251,3 +251,33 @@ typical-only timing view are estimates.
      - 0
      - 10,789.0 / 10,817.4
      - 018_release_1_2
+   * - 019, 80 GBd base with spare cells, shift hold on global routes
+     - GDS, SIGNOFF PASS of the base, project checks, floorplan check with
+       the spare reach
+     - 77.7
+     - 0
+     - 9.0 (FF)
+     - 0
+     - 0
+     - 10,884.1
+     - 019_spare_base
+   * - 020, metal-only ECO of the ring reset race at 80 GBd
+     - ECO stage on the base's final database, equivalence, model checks,
+       bench at 0.8 ns; sign-off of the ECO moved to run 021
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 10,884.1
+     - 020_metal_eco
+   * - 021, release 1.3, clean clones of both grades
+     - GDS, SIGNOFF PASS of the 72 GBd frozen design and ECO, of the 80 GBd
+       base and of its metal-only ECO
+     - 154.6 (72 GBd) / 77.7 (80 GBd ECO)
+     - 0
+     - 8.8 / 9.0 (FF)
+     - 0
+     - 0
+     - 10,789.0 / 10,884.1
+     - 021_release_1_3
