@@ -426,6 +426,10 @@ node in the metal layers alone. For lane integration:
   302.5 ps for clk_word, clk_acc and clk_sol, skew 20.9, 38.1 and 39.7 ps,
   and the worst crossing pair 16.5 ps on the router's extraction (runs 019
   and 021). Power is 68.1 mW and the IR drop 1.73% on VDD and 2.37% on VSS.
+  Worst setup slack at SS by port group, from the hand-off check on
+  sign-off's extraction: tap_data 207.0 ps, smp_* 77.7 ps, ofs_code
+  198.9 ps, trim_* 1,642 ps, ring_in_* 4,685 ps and ring_out_* 4,756 ps. The
+  hand-off crossing report gives 17.8 ps as the worst pair skew.
 - After a ring reset the node refuses writes with 0x08 until it has copied
   three snapshots, not two: at 10 ns ring_clk up to about 270 ns against
   180 ns. A host that reads STATUS before writing, as this note asks, sees no
@@ -463,7 +467,8 @@ These items remain open:
   have not been run.
 - At 80 GBd the sampler inputs keep 77.7 ps of setup slack at SS and hold
   is 9.0 ps at FF (release 1.3). The port and clock tables of the 80 GBd
-  section are release 1.2's and were not redrawn for release 1.3's layout.
+  section are release 1.2's; release 1.3's figures are in the list below
+  them, and its port hold slacks were not tabulated.
 - The 80 GBd grade's spare flops are not scan flops and are on no clock; an
   ECO that uses one must join it to a clock leaf (design review, C24).
 - The equivalence self-test changes the gate nearest an output in each unit,
