@@ -38,6 +38,8 @@ include eco/eco.mk
 include proofs/proofs.mk
 include grade80/grade80.mk
 include grade80/eco.mk
+include eco/handshake.mk
+include grade80/handshake.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 
