@@ -43,3 +43,52 @@ handshake-sim: $(HANDSHAKE_DESIGN)
 	mkdir -p $(SIM_DIR)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(HANDSHAKE_DESIGN) > $(SIM_DIR)/runs.txt
 	$(run_bench)
+
+# ECO LAYOUT
+# One stage on release 1.1's final database, in place of the finish stage:
+# new cells on fill sites beside their loads, the touched nets routed again,
+# and the final views written. Only the fill under the new cells goes.
+HANDSHAKE_LAYOUT_DIR := $(HANDSHAKE_DIR)/layout
+HANDSHAKE_LAYOUT_ENV = PNR_DIR=$(HANDSHAKE_LAYOUT_DIR) BASE_DIR=$(ECO_LAYOUT_DIR)
+HANDSHAKE_CONFIG := signoff/fulnek_txcal_handshake.toml
+HANDSHAKE_SIGNOFF_DIR := $(BUILD)/signoff/handshake
+
+.PHONY: handshake handshake-layout handshake-equiv handshake-equiv-final handshake-checks handshake-handoff signoff-handshake
+
+handshake: handshake-src handshake-synth handshake-layout handshake-equiv
+
+$(eval $(call pnr_stage,6_finish,eco_handshake,flow/settings_route.tcl $(ECO_LAYOUT_DIR)/6_finish.hash,$(HANDSHAKE_LAYOUT_ENV),$(HANDSHAKE_LAYOUT_DIR)))
+
+$(HANDSHAKE_LAYOUT_DIR)/6_final.def: $(HANDSHAKE_LAYOUT_DIR)/6_finish.hash
+
+$(HANDSHAKE_LAYOUT_DIR)/6_final.gds: $(HANDSHAKE_LAYOUT_DIR)/6_finish.hash flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(HANDSHAKE_LAYOUT_DIR)/6_final.def --platform $(PLATFORM_DIR) --top $(TOP) --out $@
+
+handshake-layout: $(HANDSHAKE_LAYOUT_DIR)/6_final.gds
+
+# EQUIVALENCE
+# The patched RTL against its units netlist, then that netlist against the
+# ECO's routed one.
+handshake-equiv: handshake-equiv-synth handshake-equiv-final
+
+handshake-equiv-final: handshake-synth handshake-layout
+	$(call run_equiv_netlists,handshake_final,$(HANDSHAKE_SYN_DIR)/$(TOP)_units.v,$(HANDSHAKE_LAYOUT_DIR)/6_final.v)
+
+# PROJECT CHECKS
+# The ECO adds no flop, so the chains are those that the frozen layout
+# stitched.
+handshake-checks: $(HANDSHAKE_DESIGN) $(HANDSHAKE_LAYOUT_DIR)/6_final.def
+	$(MAKE) checks CHECK_DIR=$(HANDSHAKE_DIR)/checks CHECK_DESIGN=$(HANDSHAKE_DESIGN) \
+	  CHECK_LAYOUT=$(HANDSHAKE_LAYOUT_DIR)/6_final.def CHECK_SPEF=$(HANDSHAKE_LAYOUT_DIR)/6_final.spef \
+	  CHECK_NETLIST=$(HANDSHAKE_LAYOUT_DIR)/6_final.v CHECK_CHAINS=$(PNR_DIR)/scan_chains.tsv
+
+# SIGN-OFF
+signoff-handshake: $(HANDSHAKE_DESIGN)
+	signoff run $(HANDSHAKE_CONFIG) -j $(CI_THREADS) --out $(HANDSHAKE_SIGNOFF_DIR)
+
+# HAND-OFF
+# The views of this layout, checked against its own sign-off report, so
+# this follows signoff-handshake.
+handshake-handoff: handshake-layout
+	$(MAKE) handoff HANDOFF_DIR=$(HANDSHAKE_DIR)/handoff HANDOFF_LAYOUT_DIR=$(HANDSHAKE_LAYOUT_DIR) \
+	  HANDOFF_SIGNOFF_REPORT=$(HANDSHAKE_SIGNOFF_DIR)/report.json
