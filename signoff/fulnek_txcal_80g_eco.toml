@@ -24,8 +24,8 @@ def = "build/g80eco/layout/6_final.def"
 gds = "build/g80eco/layout/6_final.gds"
 
 # FROZEN LAYOUT
-# A metal-only change on the grade's final layout: three spare cells are
-# rewired and ten nets routed again on M1 to M4 and V1 to V3. Every cell,
+# A metal-only change on the grade's final layout: four spare cells are
+# rewired and 13 nets routed again on M1 to M4 and V1 to V3. Every cell,
 # the fill, the clock tree, the pins and the outline stay, and so does every
 # layer listed here, the other signal layers and the supply layers.
 [frozen]
