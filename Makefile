@@ -33,13 +33,14 @@ HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/eco/report.json
 include tools/tools.mk
 -include flow/layout.mk
 include checks.mk
-include ci.mk
 include eco/eco.mk
 include proofs/proofs.mk
 include grade80/grade80.mk
 include grade80/eco.mk
 include eco/handshake.mk
 include grade80/handshake.mk
+include tb/late/late.mk
+include ci.mk
 
 .PHONY: lint sim synth equiv equiv-placed equiv-selftest signoff-design signoff-bench signoff-early
 
