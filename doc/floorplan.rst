@@ -291,6 +291,55 @@ grade has none. The mix follows the fixes that the block has needed: release
 1.1's ECO took a NAND2, a NOR2 and an OR2 in the ring node, and the ring reset
 fix of release 1.3 takes a NOR2, an inverter and an AO21 there.
 
+The two metal-only ECOs use ten spares, all in clusters over the ring node
+(release 1.3: four of cluster 58; release 1.4: two NOR2, an AO21 and an
+OA21 of cluster 55, an AO22 and an OA21 of cluster 58, and a NOR2 of cluster
+34). No flop is used. ``make g80-spare-use`` lists each spare in use with the
+net that it drives and the pool that is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - in the base
+     - used
+     - left (of them over the ring node)
+   * - NAND2
+     - 144
+     - 0
+     - 144 (28)
+   * - NOR2
+     - 144
+     - 4
+     - 140 (25)
+   * - INV
+     - 72
+     - 1
+     - 71 (13)
+   * - BUF
+     - 72
+     - 0
+     - 72 (14)
+   * - AO21, OA21
+     - 72 each
+     - 2 each
+     - 70 each (12 each)
+   * - XOR2
+     - 72
+     - 0
+     - 72 (14)
+   * - AO22
+     - 72
+     - 1
+     - 71 (13)
+   * - DFF
+     - 72
+     - 0
+     - 72 (14)
+
+The clusters of the sequencer and the trim registers (two each) are unused.
+Cluster 58 has two NAND2, a BUF, an XOR2 and its flop left.
+
 .. list-table::
    :header-rows: 1
 
