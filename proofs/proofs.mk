@@ -96,22 +96,36 @@ proof-changed-ring: $(ECO_DESIGN)
 	mkdir -p $(PROOF_CHANGED)
 	cp $(ECO_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_eco.v
 
-# RING RESET RACE, 80 GBD
-# The grade's ring node against ring resets at any time, at any clock ratio
-# and at the specified clocks of both grades, where one synchronizer may
-# resolve a cycle late. At any ratio the grade as built fails, and so does
-# the ECO without its holding write gate: a refused frame can rewrite the
-# holding registers after the reset while the core's synchronizer still
-# holds the cut request. That copy passes with ring_clk at most three edges
-# per clk_sol cycle, and the ECO passes at any ratio. At 10 ns a node that
-# settles on the first copy must fail, and release 1.0 must fail with the
-# late synchronizer and pass without it.
-.PHONY: proof-ring-reset-80g
-proof-ring-reset-80g: PROOF_THREADS = 4
-proof-ring-reset-80g: g80-src g80-eco-src
+# RING RESET RACE
+# The ring node against ring resets at any time, at any clock ratio and at
+# the specified clocks of both grades, where one synchronizer may resolve a
+# cycle late. At any ratio the 80 GBd grade as built fails, and so does its
+# ECO without the holding write gate: a refused frame can rewrite the holding
+# registers after the reset while the core's synchronizer still holds the
+# cut request. That copy passes with ring_clk at most three edges per clk_sol
+# cycle, and the ECO passes at any ratio. At 10 ns a node that settles on the
+# first copy must fail, and release 1.0 must fail with the late synchronizer
+# and pass without it. The snapshot handshake node of release 1.4 runs the
+# same tasks.
+#
+# CORE RESETS
+# The node against core resets of the minimum length, in clk_word cycles,
+# with ring resets at any time and one late synchronizer. Release 1.4's node
+# must pass at 10 ns ring_clk to a bound that reaches a read after the node
+# has recovered from a core reset, which the reach task must find. Release
+# 1.3's node must fail, and with the clock and reset unit's own sequence a
+# core reset of a running node must show both of its faults: a torn copy of
+# the cleared snapshot, a read of zeros with CORE_READY set, and an
+# acknowledge of an old request taken for a new one. Release 1.4's node must
+# also fail without its core rule, its node rule or the settled CORE_READY.
+.PHONY: proof-ring-reset-72g proof-ring-reset-80g proof-ring-nodes
+proof-ring-nodes: eco-src g80-src g80-eco-src handshake-src g80-handshake-src
 	mkdir -p $(PROOF_CHANGED)
+	cp $(ECO_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_72g.v
 	cp $(G80_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g.v
 	cp $(G80E_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g_eco.v
+	cmp $(HANDSHAKE_SRC)/rtl/control_ring.v $(G80H_SRC)/rtl/control_ring.v
+	cp $(HANDSHAKE_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_handshake.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_80g.v control_ring control_ring \
 	  "settle_copies <= settle_copies + 2'd1;" "settle_copies <= settle_copies + 2'd2;" \
 	  --output $(PROOF_CHANGED)/control_ring_80g_first.v
@@ -119,4 +133,20 @@ proof-ring-reset-80g: g80-src g80-eco-src
 	  "wire holding_write = write_byte & handshake_idle & (address <= 8'h09) & (settle_copies == 2'd3);" \
 	  "wire holding_write = write_byte & handshake_idle & (address <= 8'h09);" \
 	  --output $(PROOF_CHANGED)/control_ring_80g_settle.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_handshake.v control_ring control_ring \
+	  "wire snap_load = ~snap_req & ~snap_ack_sync & core_ready;" "wire snap_load = ~snap_req & ~snap_ack_sync;" \
+	  --output $(PROOF_CHANGED)/control_ring_handshake_core.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_handshake.v control_ring control_ring \
+	  "wire snap_req_seen = snap_req_sync & core_ready_sync;" "wire snap_req_seen = snap_req_sync;" \
+	  --output $(PROOF_CHANGED)/control_ring_handshake_node.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_handshake.v control_ring control_ring \
+	  "frozen_core_ready <= core_ready_sync & (settle_copies == 2'd3);" "frozen_core_ready <= core_ready_sync;" \
+	  --output $(PROOF_CHANGED)/control_ring_handshake_ready.v
+
+proof-ring-reset-72g: PROOF_THREADS = 4
+proof-ring-reset-72g: proof-ring-nodes
+	$(call run_proof,ring_reset_72g)
+
+proof-ring-reset-80g: PROOF_THREADS = 4
+proof-ring-reset-80g: proof-ring-nodes
 	$(call run_proof,ring_reset_80g)

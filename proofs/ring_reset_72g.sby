@@ -1,0 +1,75 @@
+[tasks]
+core_72g: core late node_handshake exact
+reach_72g: core late node_handshake exact reach
+core_band_72g: core late node_handshake band
+base_late_72g: steps late node_base
+eco_late_72g: steps late node_eco
+handshake_late_72g: steps late node_handshake
+wrong_late_72g: steps late
+core_13_72g: core late node_13 exact
+order_13_72g: core late node_13 exact running unit order
+fresh_13_72g: core late node_13 exact running unit fresh
+torn_13_72g: core late node_13 exact running unit torn
+
+[options]
+mode bmc
+steps: depth 150
+wrong_late_72g: expect fail
+core_72g: depth 320
+reach_72g: depth 320
+reach_72g: expect fail
+band: depth 180
+running: depth 250
+core_13_72g: depth 250
+node_13: expect fail
+multiclock on
+aigsmt z3
+
+[engines]
+abc bmc3
+
+[script]
+read_verilog -formal sync_2ff.v
+read_verilog -formal control_ring.v
+read_verilog -formal calibration_sequencer.v
+proc
+expose control_ring/w:commit control_ring/w:wrote_config control_ring/w:wrote_start control_ring/w:cfg_ack
+expose control_ring/w:cfg_req_sync control_ring/w:hold_written control_ring/w:hold_control
+core: expose control_ring/w:core_ready_sync control_ring/w:shadow_copy control_ring/w:snap_req control_ring/w:snap_ack_sync
+core: expose control_ring/w:command_byte control_ring/w:read_byte control_ring/w:frozen_core_ready
+core: expose control_ring/w:snapshot control_ring/w:shadow
+steps: read_verilog -formal -sv ring_reset_late.sv
+steps: chparam -set RING_SHORT 5 -set RING_LONG 6 ring_reset_late
+steps: hierarchy -top ring_reset_late
+core: read_verilog -formal -sv ring_core_reset.sv
+core: chparam -set RING_SHORT 11 -set RING_LONG 12 ring_core_reset
+exact: chparam -set RING_EIGHTHS 2 ring_core_reset
+running: chparam -set IN_OPERATION 1 -set RING_RESETS 0 ring_core_reset
+unit: chparam -set SOL_RESET_EDGES 5 -set READY_FROM_WORD 1 ring_core_reset
+order: chparam -set CHECKS 4 ring_core_reset
+fresh: chparam -set CHECKS 2 ring_core_reset
+torn: chparam -set CHECKS 1 ring_core_reset
+reach: chparam -set REACH 1 -set CHECKS 0 ring_core_reset
+core: hierarchy -top ring_core_reset
+late: proc
+late: flatten
+late: connect -set u_ring.u_cfg_req_sync.late_allowed late_allowed[0]
+late: connect -set u_ring.u_cfg_ack_sync.late_allowed late_allowed[1]
+late: connect -set u_ring.u_snap_req_sync.late_allowed late_allowed[2]
+late: connect -set u_ring.u_snap_ack_sync.late_allowed late_allowed[3]
+late: connect -set u_ring.u_core_ready_sync.late_allowed late_allowed[4]
+running: setundef -zero -init
+steps: prep -top ring_reset_late
+core: prep -top ring_core_reset
+
+[files]
+../rtl/calibration_sequencer.v
+ring_core.vh
+steps: ring_reset_late.sv
+core: ring_core_reset.sv
+sync_2ff.v sync_2ff_late.v
+node_base: control_ring.v $PROOF_CHANGED/control_ring_72g.v
+node_eco: control_ring.v $PROOF_CHANGED/control_ring_80g_eco.v
+node_handshake: control_ring.v $PROOF_CHANGED/control_ring_handshake.v
+node_13: control_ring.v $PROOF_CHANGED/control_ring_72g.v
+wrong_late_72g: control_ring.v $PROOF_CHANGED/control_ring_80g_first.v
