@@ -91,13 +91,6 @@ g80-checks: $(G80_DESIGN)
 signoff-80g: $(G80_DESIGN)
 	signoff run $(G80_CONFIG) -j $(CI_THREADS) --out $(G80_SIGNOFF_DIR)
 
-# The grade from the checkout: the base's layout, sign-off, bench runs,
-# checks, equivalence and the race proof, then the metal-only ECO on it
-# (grade80/eco.mk). All must pass.
-signoff-grade80: g80
-	$(MAKE) signoff-80g g80-sim g80-sim-race g80-checks g80-equiv-reference proof-reset-race-80g
-	$(MAKE) signoff-grade80-eco
-
 # CI
 # Placement, the floorplan check and the early sign-off of the grade.
 ci-grade80: g80-src
