@@ -14,7 +14,12 @@ grade's 800 ps word clock (specification, Speed grades), and C15 and C16 from
 that grade's first layout (run 017). C17 to C25 came from a review of
 release 1.3's two changes to that grade, the spare cells and the ring node's
 settle rule, worked from the specification and the changes alone, and from
-the model check of ring resets at any time (runs 019 and 020). Each row gives the
+the model check of ring resets at any time (runs 019 and 020). C26 to C31
+came from a review of release 1.4's snapshot handshake change, worked from
+the specification and the change alone, with a simulation of its own of the
+node and the real reset sequence at both grades, every synchronizer on time
+or a cycle late, and ring_clk from 10 ns to the slowest rate that the
+specification allows (run 022). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -336,10 +341,10 @@ that covers it. A cell says so where a case is covered only in part.
        accepts a readback write during the run (model check, step 57: reset
        at the start's commit, spanning about 3.5 clk_sol edges)
      - high (80 GBd), medium (72 GBd)
-     - 80 GBd, release 1.3 ECO: the node settles on the third shadow copy,
-       whose snapshot the core loads only after it has seen an acknowledge
-       raised after the reset. The 72 GBd grade keeps release 1.1's rule,
-       since its base has no spare cells
+     - the node settles on the third shadow copy, whose snapshot the core
+       loads only after it has seen an acknowledge raised after the reset:
+       80 GBd from release 1.3 (metal-only ECO), 72 GBd from release 1.4
+       (new cells on release 1.1's layout)
      - ``make proof-ring-reset-80g``: task base fails at step 57, task eco
        shows no violation in 110 steps at any ratio with one late
        synchronizer. Partly: bounded. The ring reset race part of
@@ -389,11 +394,13 @@ that covers it. A cell says so where a case is covered only in part.
        (62 stale copies and one torn copy in 1,500 core resets in a review
        simulation, on both releases)
      - medium
-     - none in release 1.3: the fix (the snapshot request following the
-       acknowledge during the core reset) changes the core side of the
-       snapshot handshake and needs its own model check first. Listed in
-       the testbench notes (Known weaknesses)
-     - not covered
+     - release 1.4, both grades: the core raises no snapshot request before
+       core_ready, and the node takes the request as low while it sees
+       core_ready low, so it withdraws its acknowledge and copies nothing
+       until the core's first request after the reset
+     - ``make late-sim-72g late-sim-80g`` (core resets at random phases with
+       late synchronizers; copies on an older request seen on release 1.3,
+       none on 1.4), ``make late-sim-selftest``, PROOF_C21
    * - C22
      - the ECO script assumes that the decode of count 2 has exactly three
        loads and that every holding register's enable passes through one
@@ -435,3 +442,69 @@ that covers it. A cell says so where a case is covered only in part.
        (Resets) state the rule of each grade and the window (up to about
        270 ns at 10 ns ring_clk at 80 GBd, against 180 ns with two copies)
      - review simulation at 2, 10 and 20 ns ring_clk
+   * - C26
+     - in the first ring_clk cycles of a core reset the core clears the
+       snapshot while its request is still in the node's synchronizer, and
+       the node still sees core_ready high, so it copies zeros and a read
+       returns them with CORE_READY set (release 1.3, both grades, with
+       regular synchronizers too: a read whose command byte comes 16 ns
+       before to 3 ns after ``rst_n`` falls)
+     - medium
+     - release 1.4: the snapshot registers hold through a core reset, so a
+       copy in that window is the last snapshot before it, whole
+     - ``make late-sim-72g late-sim-80g`` and ``late-sim-selftest`` (3 to 9
+       all-zero reads in 400 resets on release 1.3, none on 1.4), PROOF_C26
+   * - C27
+     - a read whose command byte reaches the node before it has seen
+       core_ready fall still shows CORE_READY 1, with the last snapshot
+       before the reset (at 80 GBd and 17 ns ring_clk with the core_ready
+       synchronizer late, 42 ns into a 57.6 ns reset), while the rule as
+       first written said such a read never returns a shadow from before the
+       reset
+     - low
+     - none in the RTL: it is the synchronizer's latency. The specification
+       (Control ring) bounds the rule to reads after four ring_clk periods
+       and tells the host to wait for CORE_READY 0 or that long after it
+       resets the core
+     - ``+test=late_core_reset`` allows the old state only in that window
+       and checks it is whole
+   * - C28
+     - the settle window can exceed the stated 270 ns: a ring reset that cuts
+       a configuration handshake with every synchronizer late makes the
+       first copy not count (310 ns at 80 GBd, 320 ns at 72 GBd), and
+       addressed read frames stretch every window (800 ns with back-to-back
+       24-byte reads)
+     - low
+     - specification (Ring reset, Speed grades) gives three or four round
+       trips, up to about 320 ns at 10 ns, longer while read frames hold the
+       shadow
+     - review simulation; the bench polls CORE_READY and waits on no fixed
+       window
+   * - C29
+     - the first text of the rule claimed that the node drops its old
+       acknowledge before core_ready returns, which its own figures do not
+       give (59.6 against 51.2 ns at 80 GBd) and which fails at 17 ns ring_clk
+     - low
+     - none in the RTL: the core's first load also waits for its synchronized
+       acknowledge to fall, so an old acknowledge only delays it. The
+       specification (Snapshot) now gives that reason
+     - review simulation (no fault in 18,890 core resets), PROOF_C29
+   * - C30
+     - the node's gate of the snapshot request with core_ready is needed only
+       near the slow end of ring_clk: without it no fault in 32 runs at
+       10 ns, but at 17 ns a ring reset across a core reset lets the node
+       copy 2.2 ns after the core's first load
+     - low (the bench)
+     - the gate stays. The late runs are at 10 ns only, so a mutant of the
+       gate can survive them; listed in the testbench notes (Known
+       weaknesses)
+     - review simulation at 17 ns, PROOF_C30
+   * - C31
+     - core_ready, a clk_word register, now drives the load enable of all
+       394 snapshot flops in clk_sol, a path of one clk_word period where the
+       enable had a clk_sol period before
+     - low
+     - timed as every clk_word to clk_sol path. On the ECO layouts it leaves
+       97 ps (72 GBd) and 171 ps (80 GBd) of setup at SS
+     - sign-off's slack and the crossing report on both ECO layouts (runs
+       023 and 024)

@@ -185,7 +185,7 @@ Requests that meet
      - start is refused if busy; if idle, abort has no run to end and the
        run starts
    * - any write while the core is in reset, before the first strobe, or
-       while CORE_READY is 0 at the node
+       while the node sees core_ready low
      - refused with status 0x04; it never acts later
    * - write while the previous write's transfer to the core is unfinished
      - refused with status 0x08; the host writes again
@@ -200,6 +200,17 @@ Requests that meet
    * - ring reset during a run
      - the run goes on; the node's shadow is renewed within about 100 ns of
        the reset's end
+   * - read during a core reset, or before the node has settled after one
+     - STATUS shows CORE_READY 0 and the other registers show the last
+       shadow, which can be from before the reset; a read whose command byte
+       came before the node saw the reset (up to four ring_clk periods after
+       core_ready fell) shows the state before it, whole, with CORE_READY 1
+   * - read once STATUS shows CORE_READY after a core or ring reset
+     - every register is from after the reset: codes 128 and status clear
+       after a core reset, never zeros, a torn copy or an older shadow
+   * - core reset while a snapshot copy is in flight
+     - the node copies the last snapshot before the reset, whole; the core
+       raises no new request before core_ready
    * - read of several registers while a code update happens
      - the frame returns one snapshot, taken in one clk_sol cycle, so the
        codes are either all old or all new
@@ -251,5 +262,7 @@ configuration and any run alone. A frame may start two ring_clk cycles after
 ``ring_rst_n`` rises (its synchronizer). A frame that was already running when
 the ring reset ended is dropped to its end, with the output idle, so the next
 node never takes one of its data bytes as a hop byte. Until the node has seen
-two snapshots after a ring reset (three at 80 GBd from release 1.3), a write
-gets status 0x08.
+three snapshots after a ring reset, or after core_ready returns from a core
+reset, a write gets status 0x08 and STATUS shows CORE_READY 0 (release 1.4;
+earlier 72 GBd releases settle on two snapshots, the 80 GBd grade's release
+1.3 on three, and neither waited after a core reset).

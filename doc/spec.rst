@@ -134,14 +134,24 @@ data. The core's copies and any run in progress are not affected.
 
 A request that the reset cut off can still reach the core through its
 synchronizer, and the core may take it. The node therefore refuses every
-write (TRANSFER, 0x08) after a ring reset until it has copied a number of
+write (TRANSFER, 0x08) after a ring reset until it has copied three
 snapshots with the configuration handshake idle, and then takes the transfer
-parity of the last of them. The 72 GBd grade settles on the second copy. The
-80 GBd grade settles on the third from release 1.3, since the core can load
-the first two snapshots in the cycle in which it takes the cut request, and
-it loads the third only after an acknowledge that the node raised after the
-reset. Its holding registers also take no write until the node has settled.
-At 10 ns ring_clk the window is about 180 ns at 72 GBd and 270 ns at 80 GBd.
+parity of the last of them. The core can load the first two in the cycle in
+which it takes the cut request, and it loads the third only after an
+acknowledge that the node raised after the reset. The holding registers take
+no write until the node has settled.
+
+The settle count is also cleared while the node sees ``core_ready`` low, so
+the same window follows every core reset, counted from the return of
+``core_ready``. STATUS shows CORE_READY only once the node has settled. A copy
+taken while the configuration handshake is still busy does not count, so the
+window is three or four snapshot round trips, up to about 320 ns at 10 ns,
+and longer while addressed read frames hold the shadow.
+
+Releases 1.0 to 1.3 of the 72 GBd grade settle on the second copy (about
+180 ns), and the 80 GBd grade took the third from release 1.3. Before
+release 1.4 neither grade cleared the count on a core reset, and CORE_READY
+followed the synchronized ``core_ready`` alone.
 
 Ring and core crossings
 -----------------------
@@ -192,6 +202,30 @@ snapshot taken in that cycle let the node accept a write during the run
 (run 015). A read frame is answered from a copy of the shadow that is
 frozen at its command byte.
 
+A core reset cuts the handshake on the core side only, so both sides follow
+``core_ready`` around it:
+
+- The core loads a snapshot and raises ``snap_req`` only while
+  ``core_ready`` is high. A core reset clears ``snap_req`` but leaves the
+  snapshot registers as they were.
+- The node takes the request as low while its synchronized ``core_ready`` is
+  low. It copies nothing then and drops its acknowledge.
+
+The node copies nothing from the first edge at which it sees ``core_ready``
+low, and drops its acknowledge within three ring_clk periods of that edge
+(40 ns at 10 ns). The core loads its first snapshot after the reset only when
+``core_ready`` is high and its synchronized acknowledge is low, so an old
+acknowledge that is still high then only delays that load, and the first
+request never meets an acknowledge of the old one. A copy taken in the first
+ring_clk cycles of the reset, while the node still sees ``core_ready`` high,
+is the last snapshot from before it, whole. The rule needs the node to see
+``core_ready`` low for at least one edge, so ring_clk must stay under about a
+third of the ``core_ready`` low time (17 ns at 80 GBd, 19 ns at 72 GBd). Before
+release 1.4 the core cleared the snapshot and raised the request as soon as
+its reset ended, so that copy could read all zeros with CORE_READY set, and a
+late synchronizer could leave the handshake a phase behind, with copies torn
+by the core's next load (design review, C21 and C26).
+
 Control ring
 ------------
 
@@ -235,7 +269,13 @@ Frame status:
 A write frame is taken whole or not at all: the holding registers are
 written at the status byte, and only if the status is done. Reads are never
 refused; they return the shadow (readback and status are valid only while
-``CORE_READY`` reads 1).
+``CORE_READY`` reads 1). A read whose STATUS shows CORE_READY returns
+registers that the core loaded after the last reset of either side, unless
+its command byte reached the node before the node saw that reset: up to four
+ring_clk periods after ``core_ready`` falls, with a synchronizer that resolves
+late. Such a read returns the last snapshot before the reset, whole. A host
+that resets the core therefore waits until STATUS shows CORE_READY 0, or for
+four ring_clk periods, before it relies on a readback.
 
 Registers
 ~~~~~~~~~
@@ -320,7 +360,8 @@ Read-only registers (from the shadow):
      - STATUS
      - 0 BUSY, 1 DONE, 2 PIVOT (a pivot fell below the floor), 3 SATURATED
        (a code was clamped at 0 or 255), 4 STROBE_PHASE, 5 ABORTED,
-       6 CORE_READY (the ring's synchronized copy), 7 WRITE_LOST
+       6 CORE_READY (the ring's synchronized copy, and the node has
+       settled), 7 WRITE_LOST
    * - 0x11
      - RUNS
      - completed runs, modulo 256
@@ -647,12 +688,13 @@ are rounded.
    * - ring reset cutting a start's transfer (design review, C17)
      - any ratio with irregular edges; not reached at 10 ns with one late
        synchronizer
-     - open
+     - closed from release 1.4
      - closed from release 1.3
-   * - settle window after a ring reset, at 10 ns ring_clk
-     - two snapshot round trips (72 GBd), three (80 GBd)
-     - about 180 ns
-     - about 270 ns
+   * - settle window after a ring reset or the return of core_ready, at
+       10 ns ring_clk, without read frames
+     - three or four snapshot round trips (release 1.4)
+     - up to about 320 ns
+     - up to about 310 ns
    * - core reset race of release 1.0 (design review, C13)
      - ring_clk over 12 clk_word cycles
      - 10.67 ns
@@ -683,8 +725,8 @@ two copies of a snapshot that the core loaded as it took the start (design
 review, C17). The model check reaches it at clock ratios with irregular
 edges, but not at 10 ns with one synchronizer resolving a cycle late, at
 either grade (C19), and RTL simulation with regular clocks never reaches it.
-The 80 GBd grade closes it from release 1.3. The 72 GBd grade keeps it, because
-its base has no spare cells for a metal-only fix.
+The 80 GBd grade closes it from release 1.3 and the 72 GBd grade from release
+1.4, whose ECO on release 1.1's layout adds the settle rule in new cells.
 
 LATENCY counts clk_word cycles. A lane whose delay from the tap pins to the
 sample's strobe is fixed in time needs a LATENCY about 11% larger at
