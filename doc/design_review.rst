@@ -400,7 +400,7 @@ that covers it. A cell says so where a case is covered only in part.
        until the core's first request after the reset
      - ``make late-sim-72g late-sim-80g`` (core resets at random phases with
        late synchronizers; copies on an older request seen on release 1.3,
-       none on 1.4), ``make late-sim-selftest``, PROOF_C21
+       none on 1.4), ``make late-sim-selftest``, ``make proof-ring-reset-72g proof-ring-reset-80g``: tasks order_13 and torn_13 fail on release 1.3 at both grades, tasks core_72g and core_80g pass to their bounds (340 and 320 clk_word steps). Partly: bounded
    * - C22
      - the ECO script assumes that the decode of count 2 has exactly three
        loads and that every holding register's enable passes through one
@@ -453,7 +453,7 @@ that covers it. A cell says so where a case is covered only in part.
      - release 1.4: the snapshot registers hold through a core reset, so a
        copy in that window is the last snapshot before it, whole
      - ``make late-sim-72g late-sim-80g`` and ``late-sim-selftest`` (3 to 9
-       all-zero reads in 400 resets on release 1.3, none on 1.4), PROOF_C26
+       all-zero reads in 400 resets on release 1.3, none on 1.4), tasks fresh_13_72g and fresh_13_80g of the same model check (fail on release 1.3)
    * - C27
      - a read whose command byte reaches the node before it has seen
        core_ready fall still shows CORE_READY 1, with the last snapshot
@@ -488,7 +488,7 @@ that covers it. A cell says so where a case is covered only in part.
      - none in the RTL: the core's first load also waits for its synchronized
        acknowledge to fall, so an old acknowledge only delays it. The
        specification (Snapshot) now gives that reason
-     - review simulation (no fault in 18,890 core resets), PROOF_C29
+     - review simulation (no fault in 18,890 core resets), tasks core_72g and core_80g (no acknowledge of an old request taken for a new one, to the bound)
    * - C30
      - the node's gate of the snapshot request with core_ready is needed only
        near the slow end of ring_clk: without it no fault in 32 runs at
@@ -498,7 +498,7 @@ that covers it. A cell says so where a case is covered only in part.
      - the gate stays. The late runs are at 10 ns only, so a mutant of the
        gate can survive them; listed in the testbench notes (Known
        weaknesses)
-     - review simulation at 17 ns, PROOF_C30
+     - review simulation at 17 ns, task wrong_node_80g: the node without the gate fails the model check
    * - C31
      - core_ready, a clk_word register, now drives the load enable of all
        394 snapshot flops in clk_sol, a path of one clk_word period where the
