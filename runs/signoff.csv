@@ -53,6 +53,24 @@ fulnek_txcal_80g_eco,setup_slack_ns,0.07771
 fulnek_txcal_80g_eco,synth_cells,46374
 fulnek_txcal_80g_eco,timed_endpoints,36879
 fulnek_txcal_80g_eco,wire_length_um,309079
+fulnek_txcal_80g_handshake,bench_cmac_lanes,2
+fulnek_txcal_80g_handshake,bench_normal_build_cycles,1434
+fulnek_txcal_80g_handshake,bench_samples_accumulated,12288
+fulnek_txcal_80g_handshake,bench_samples_dropped,0
+fulnek_txcal_80g_handshake,cell_area_um2,8168.74
+fulnek_txcal_80g_handshake,core_area_um2,19541.4
+fulnek_txcal_80g_handshake,die_area_um2,20778.7
+fulnek_txcal_80g_handshake,excepted_endpoints,934
+fulnek_txcal_80g_handshake,exceptions,20
+fulnek_txcal_80g_handshake,hold_slack_ns,0.009043
+fulnek_txcal_80g_handshake,max_delays_ns,19
+fulnek_txcal_80g_handshake,normal_build_lane_cycles,2868
+fulnek_txcal_80g_handshake,period_ns,0.8
+fulnek_txcal_80g_handshake,power_mw,68.1035
+fulnek_txcal_80g_handshake,setup_slack_ns,0.07771
+fulnek_txcal_80g_handshake,synth_cells,46109
+fulnek_txcal_80g_handshake,timed_endpoints,36879
+fulnek_txcal_80g_handshake,wire_length_um,309122
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
@@ -71,3 +89,21 @@ fulnek_txcal_eco,setup_slack_ns,0.154606
 fulnek_txcal_eco,synth_cells,45880
 fulnek_txcal_eco,timed_endpoints,36883
 fulnek_txcal_eco,wire_length_um,309498
+fulnek_txcal_handshake,bench_cmac_lanes,2
+fulnek_txcal_handshake,bench_normal_build_cycles,1434
+fulnek_txcal_handshake,bench_samples_accumulated,12288
+fulnek_txcal_handshake,bench_samples_dropped,0
+fulnek_txcal_handshake,cell_area_um2,8074.4
+fulnek_txcal_handshake,core_area_um2,19541.4
+fulnek_txcal_handshake,die_area_um2,20778.7
+fulnek_txcal_handshake,excepted_endpoints,934
+fulnek_txcal_handshake,exceptions,20
+fulnek_txcal_handshake,hold_slack_ns,0.008647
+fulnek_txcal_handshake,max_delays_ns,19.4444
+fulnek_txcal_handshake,normal_build_lane_cycles,2868
+fulnek_txcal_handshake,period_ns,0.888889
+fulnek_txcal_handshake,power_mw,61.4212
+fulnek_txcal_handshake,setup_slack_ns,0.109527
+fulnek_txcal_handshake,synth_cells,45615
+fulnek_txcal_handshake,timed_endpoints,36883
+fulnek_txcal_handshake,wire_length_um,309518

@@ -1,6 +1,11 @@
 include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml"]
 design = "build/g80handshake/design.json"
 
+# Equivalence of the deconvolution's multipliers took over its time-out
+# with three sign-off runs side by side (run 023), so every time-out is
+# four times the default.
+patience = 4
+
 # MODES
 [[mode]]
 name = "func"
