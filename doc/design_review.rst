@@ -490,14 +490,19 @@ that covers it. A cell says so where a case is covered only in part.
        specification (Snapshot) now gives that reason
      - review simulation (no fault in 18,890 core resets), tasks core_72g and core_80g (no acknowledge of an old request taken for a new one, to the bound)
    * - C30
-     - the node's gate of the snapshot request with core_ready is needed only
-       near the slow end of ring_clk: without it no fault in 32 runs at
-       10 ns, but at 17 ns a ring reset across a core reset lets the node
-       copy 2.2 ns after the core's first load
+     - without the node's gate of the snapshot request with core_ready, the
+       review simulation found no fault in 32 runs at 10 ns, but at 17 ns a
+       ring reset across a core reset let the node copy 2.2 ns after the
+       core's first load. The model check fails the same mutant at 10 ns
+       where core_ready rises 64 cycles after it fell (the specification's
+       minimum), not with the unit's own sequence; it also bounds the rule
+       to ring_clk under 19 clk_word periods (15.2 ns at 80 GBd), below the
+       17 ns first written
      - low (the bench)
-     - the gate stays. The late runs are at 10 ns only, so a mutant of the
-       gate can survive them; listed in the testbench notes (Known
-       weaknesses)
+     - the gate stays. The specification (Snapshot) and integration notes
+       give the bound. The late runs use the unit's sequence at 10 ns, so a
+       mutant of the gate can survive them; listed in the testbench notes
+       (Known weaknesses)
      - review simulation at 17 ns, task wrong_node_80g: the node without the gate fails the model check
    * - C31
      - core_ready, a clk_word register, now drives the load enable of all

@@ -436,10 +436,42 @@ node in the metal layers alone. For lane integration:
   other change. A write that a ring reset cut off can still act; one sent
   after the reset while the node settles is refused and does not reach the
   holding registers.
-- The 72 GBd grade keeps release 1.1's ring node, so a ring reset that cuts
-  a start's transfer can still let a write through during that run (design
-  review, C17). The model check does not reach it at the specified 10 ns
-  ring clock, even with a synchronizer that resolves a cycle late.
+- In release 1.3 the 72 GBd grade keeps release 1.1's ring node, so a ring
+  reset that cuts a start's transfer can still let a write through during
+  that run (design review, C17); release 1.4 closes it.
+
+Release 1.4 changes the ring node at both grades by ECO on each grade's
+released layout: new cells on release 1.1's layout at 72 GBd, spare cells
+on release 1.3's at 80 GBd (runs 023 and 024). For lane integration:
+
+- Pins, pin order, outline, the clock tree, the grid and every placed cell
+  stay. At 72 GBd nine cells sit in the ring node on sites that fill gave up
+  and 28 nets are routed again on M2 to M7; at 80 GBd six spare gates are
+  wired and 20 nets routed again on M1 to M4 and V1 to V3, V4 to M9 held.
+- After a core reset, STATUS shows CORE_READY only once the node has taken
+  three snapshots after core_ready returned, and every read that shows it
+  returns the state after the reset (codes 128, status clear). A read in
+  the first four ring_clk periods after ``rst_n`` falls can still show
+  CORE_READY with the state from before the reset, whole, so a host that
+  resets a lane waits for CORE_READY to read 0, or for 40 ns, before it
+  relies on a readback, and then waits for it to read 1. Release 1.3 could
+  return all zeros with CORE_READY set there, or a copy that the core's next
+  load tore.
+- Writes get 0x08 until the node has settled after either reset: three or
+  four snapshot round trips, up to about 320 ns at 10 ns ring_clk, longer
+  while read frames hold the shadow. At 72 GBd that is one round trip more
+  than release 1.1's 180 ns after a ring reset, and new after a core reset.
+  A host that reads STATUS before writing sees no other change.
+- The 72 GBd grade now closes the ring reset race (design review, C17), as
+  the 80 GBd grade has since release 1.3.
+- ring_clk must stay under 19 clk_word periods for the rule to hold at the
+  specification's minimum core reset (15.2 ns at 80 GBd, 16.9 ns at
+  72 GBd), and under 24 with the block's own reset sequence (19.2 and
+  21.3 ns); the specified 10 ns is well inside both.
+- Timing figures at the ports, the clock figures, power and IR drop are those
+  of release 1.1 at 72 GBd and of release 1.3 at 80 GBd. The new path from
+  core_ready to the snapshot leaves 97 ps (72 GBd) and 171 ps (80 GBd) of
+  setup at SS, so the 72 GBd block's worst setup slack is now 109.5 ps.
 
 At 80 GBd the block leaves the chip 1.27% (8.9 mV) on VDD and 0.63%
 (4.4 mV) on VSS for the package, the bumps and any grid above the block.

@@ -218,9 +218,13 @@ low, and drops its acknowledge within three ring_clk periods of that edge
 acknowledge that is still high then only delays that load, and the first
 request never meets an acknowledge of the old one. A copy taken in the first
 ring_clk cycles of the reset, while the node still sees ``core_ready`` high,
-is the last snapshot from before it, whole. The rule needs the node to see
-``core_ready`` low for at least one edge, so ring_clk must stay under about a
-third of the ``core_ready`` low time (17 ns at 80 GBd, 19 ns at 72 GBd). Before
+is the last snapshot from before it, whole. The node's last copy on the old
+request comes at most three ring_clk periods after ``core_ready`` falls, and
+its acknowledge must reach the core more than two clk_sol periods before the
+core's first load, so ring_clk must stay under 19 clk_word periods (15.2 ns
+at 80 GBd, 16.9 ns at 72 GBd) when ``core_ready`` may rise 64 cycles after it
+fell. The clock and reset unit raises it 64 cycles after ``rst_word`` ends,
+which holds the rule to 24 clk_word periods (19.2 ns and 21.3 ns). Before
 release 1.4 the core cleared the snapshot and raised the request as soon as
 its reset ended, so that copy could read all zeros with CORE_READY set, and a
 late synchronizer could leave the handshake a phase behind, with copies torn

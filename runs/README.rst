@@ -281,3 +281,33 @@ typical-only timing view are estimates.
      - 0
      - 10,789.0 / 10,884.1
      - 021_release_1_3
+   * - 022, snapshot handshake: late synchronizers, review, model check
+     - RTL of both grades; late core reset run fails on release 1.3, passes
+       on 1.4
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not measured
+     - 022_snapshot_handshake
+   * - 023, 72 GBd handshake ECO (nine cells) on release 1.1's layout
+     - GDS, sign-off with --record; every check but equivalence (time-out)
+       passed
+     - 109.5
+     - 0
+     - 8.6 (FF)
+     - 0
+     - 0
+     - 10,734.6 (sign-off cell area and register files)
+     - 023_handshake_72g
+   * - 024, 80 GBd handshake ECO (six spares) on release 1.3's ECO
+     - GDS, sign-off with --record; every check but equivalence (time-out)
+       passed
+     - 77.7
+     - 0
+     - 9.0 (FF)
+     - 0
+     - 0
+     - 10,828.9 (sign-off cell area and register files)
+     - 024_handshake_80g
