@@ -8,6 +8,7 @@ module ring_core_reset #(
     parameter READY_LOW = 64,                   // steps of core_ready low at least
     parameter READY_FROM_WORD = 0,              // count them from the end of rst_word, as the unit does
     parameter SOL_RESET_EDGES = 2,              // clk_sol edges that see rst_sol at least
+    parameter LATE = 7,                         // the synchronizer that may be late, 5 for none, 7 for any
     parameter IN_OPERATION = 0,                 // core resets only while snapshots run, and checks from the first
     parameter CHECKS = 4'b1111,                 // seen, order, fresh, torn
     parameter REACH = 0                         // fail at the read described under REACH
@@ -54,9 +55,16 @@ module ring_core_reset #(
 
     // LATE SYNCHRONIZER
     // At most one of the five may resolve a cycle late. The sby script ties
-    // each one's late_allowed to a bit here once the design is flat.
+    // each one's late_allowed to a bit here once the design is flat. A task
+    // that fixes the choice with LATE is far quicker than one that leaves it
+    // free, so the deep tasks take one synchronizer each.
     (* anyconst *) reg [2:0] late_select;
     wire [4:0] late_allowed = (late_select < 3'd5) ? (5'd1 << late_select) : 5'd0;
+
+    always @(*) begin
+        if (LATE != 7)
+            assume (late_select == LATE);
+    end
 
     // RING RESET
     // rst_ring changes at ring_clk edges and is seen by three of them before

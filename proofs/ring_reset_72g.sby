@@ -1,9 +1,13 @@
 [tasks]
-core_72g: core late node_handshake exact
-reach_72g: core late node_handshake exact reach
-core_band_72g: core late node_handshake band
-base_late_72g: steps late node_base
 eco_late_72g: steps late node_eco
+core_72g_snap_req: core late node_handshake exact deep late_snap_req
+base_late_72g: steps late node_base
+core_72g_snap_ack: core late node_handshake exact deep late_snap_ack
+core_72g_core_ready: core late node_handshake exact deep late_core_ready
+core_72g_cfg_req: core late node_handshake exact deep late_cfg_req
+core_72g_cfg_ack: core late node_handshake exact deep late_cfg_ack
+core_band_72g: core late node_handshake band
+reach_72g: core late node_handshake exact reach late_none
 handshake_late_72g: steps late node_handshake
 wrong_late_72g: steps late
 core_13_72g: core late node_13 exact
@@ -15,7 +19,7 @@ torn_13_72g: core late node_13 exact running unit torn
 mode bmc
 steps: depth 150
 wrong_late_72g: expect fail
-core_72g: depth 320
+deep: depth 320
 reach_72g: depth 320
 reach_72g: expect fail
 band: depth 180
@@ -50,6 +54,12 @@ order: chparam -set CHECKS 4 ring_core_reset
 fresh: chparam -set CHECKS 2 ring_core_reset
 torn: chparam -set CHECKS 1 ring_core_reset
 reach: chparam -set REACH 1 -set CHECKS 0 ring_core_reset
+late_cfg_req: chparam -set LATE 0 ring_core_reset
+late_cfg_ack: chparam -set LATE 1 ring_core_reset
+late_snap_req: chparam -set LATE 2 ring_core_reset
+late_snap_ack: chparam -set LATE 3 ring_core_reset
+late_core_ready: chparam -set LATE 4 ring_core_reset
+late_none: chparam -set LATE 5 ring_core_reset
 core: hierarchy -top ring_core_reset
 late: proc
 late: flatten

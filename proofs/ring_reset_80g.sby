@@ -1,13 +1,17 @@
 [tasks]
-core_80g: core late node_handshake exact
-reach_80g: core late node_handshake exact reach
-core_band_80g: core late node_handshake band
+eco: ratio late node_eco
+settle_ratio: ratio late node_settle
+core_80g_snap_req: core late node_handshake exact deep late_snap_req
 base_late_80g: steps late node_base grade80
 eco_late_80g: steps late node_eco grade80
-handshake_late_80g: steps late node_handshake grade80
-settle_ratio: ratio late node_settle
-eco: ratio late node_eco
+core_80g_snap_ack: core late node_handshake exact deep late_snap_ack
+core_80g_core_ready: core late node_handshake exact deep late_core_ready
+core_80g_cfg_req: core late node_handshake exact deep late_cfg_req
+core_80g_cfg_ack: core late node_handshake exact deep late_cfg_ack
 handshake: ratio late node_handshake
+core_band_80g: core late node_handshake band
+reach_80g: core late node_handshake exact reach late_none
+handshake_late_80g: steps late node_handshake grade80
 frozen_80g: steps
 base: ratio node_base
 settle: ratio node_settle
@@ -34,7 +38,7 @@ grade80: depth 164
 frozen_80g: depth 130
 wrong_late_80g: expect fail
 frozen_late_80g: expect fail
-core_80g: depth 320
+deep: depth 320
 reach_80g: depth 320
 reach_80g: expect fail
 band: depth 180
@@ -73,6 +77,12 @@ order: chparam -set CHECKS 4 ring_core_reset
 fresh: chparam -set CHECKS 2 ring_core_reset
 torn: chparam -set CHECKS 1 ring_core_reset
 reach: chparam -set REACH 1 -set CHECKS 0 ring_core_reset
+late_cfg_req: chparam -set LATE 0 ring_core_reset
+late_cfg_ack: chparam -set LATE 1 ring_core_reset
+late_snap_req: chparam -set LATE 2 ring_core_reset
+late_snap_ack: chparam -set LATE 3 ring_core_reset
+late_core_ready: chparam -set LATE 4 ring_core_reset
+late_none: chparam -set LATE 5 ring_core_reset
 core: hierarchy -top ring_core_reset
 late: proc
 late: flatten

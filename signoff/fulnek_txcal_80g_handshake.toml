@@ -1,8 +1,7 @@
 include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml"]
 design = "build/g80handshake/design.json"
 
-# Equivalence of the deconvolution's multipliers took over its time-out
-# with three sign-off runs side by side (run 023), so every time-out is
+# Three sign-off runs go side by side in make signoff, so every time-out is
 # four times the default.
 patience = 4
 
