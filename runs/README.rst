@@ -311,3 +311,13 @@ typical-only timing view are estimates.
      - 0
      - 10,828.9 (sign-off cell area and register files)
      - 024_handshake_80g
+   * - 025, release 1.4: base sign-off, equivalence alone, clean clone
+     - SIGNOFF PASS of the 80 GBd base; equivalence of both release layouts
+       undecided (tool rows); clean clone started, not finished
+     - 77.7 (80 GBd base)
+     - 0
+     - 9.0 (FF)
+     - 0
+     - 0
+     - not measured
+     - 025_release_1_4
