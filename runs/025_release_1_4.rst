@@ -86,5 +86,6 @@ its timing and abstract checks passed::
     abstract check: passed
 
 The hand-off crossing report gives 25.6 ps as the worst pair skew, as
-release 1.1's did. ``make g80-handshake-handoff`` was still running when
-this record was written.
+release 1.1's did. ``make g80-handshake-handoff`` wrote and checked the
+80 GBd release layout's views the same way (1,313 s): hand-off timing check
+passed (limit 1 ps), abstract check passed, crossing report 17.3 ps worst pair.
