@@ -400,7 +400,7 @@ that covers it. A cell says so where a case is covered only in part.
        until the core's first request after the reset
      - ``make late-sim-72g late-sim-80g`` (core resets at random phases with
        late synchronizers; copies on an older request seen on release 1.3,
-       none on 1.4), ``make late-sim-selftest``, ``make proof-ring-reset-72g proof-ring-reset-80g``: tasks order_13 and torn_13 fail on release 1.3 at both grades, tasks core_72g and core_80g pass to their bounds (340 and 320 clk_word steps). Partly: bounded
+       none on 1.4), ``make late-sim-selftest``, ``make proof-ring-reset-72g proof-ring-reset-80g``: tasks order_13 and torn_13 fail on release 1.3 at both grades, tasks core_72g_* and core_80g_* (one for each synchronizer that may be late) pass to 320 clk_word steps (284 and 256 ns), and task reach shows that bound covers the node's recovery. Partly: bounded
    * - C22
      - the ECO script assumes that the decode of count 2 has exactly three
        loads and that every holding register's enable passes through one
@@ -488,7 +488,7 @@ that covers it. A cell says so where a case is covered only in part.
      - none in the RTL: the core's first load also waits for its synchronized
        acknowledge to fall, so an old acknowledge only delays it. The
        specification (Snapshot) now gives that reason
-     - review simulation (no fault in 18,890 core resets), tasks core_72g and core_80g (no acknowledge of an old request taken for a new one, to the bound)
+     - review simulation (no fault in 18,890 core resets), tasks core_72g_* and core_80g_* (no acknowledge of an old request taken for a new one, to the bound)
    * - C30
      - without the node's gate of the snapshot request with core_ready, the
        review simulation found no fault in 32 runs at 10 ns, but at 17 ns a

@@ -105,11 +105,11 @@ beside the ring reset tasks of run 020, which the release 1.4 node passes too.
    * - task
      - node
      - result (80 GBd; 72 GBd)
-   * - core
-     - release 1.4
-     - no violation in 320 steps (256 ns; 284 ns at 72 GBd), which covers the
-       node's recovery from the core reset (first read with CORE_READY after
-       it at step 285; 278)
+   * - core_<grade>_<synchronizer>
+     - release 1.4, one task for each synchronizer that may be late
+     - no violation in 320 steps (256 ns; 284 ns at 72 GBd), 450 to 832 s
+       each (980 to 1,830 s); task reach fails, as it must, at the first read
+       with CORE_READY after the recovery (step 285; 278), inside the bound
    * - core_band
      - release 1.4
      - no violation in 180 steps
@@ -125,7 +125,7 @@ beside the ring reset tasks of run 020, which the release 1.4 node passes too.
      - release 1.4 without one of its rules
      - fail ORDER at 102, ORDER at 147, FRESH at 188
 
-The 80 GBd target's first full run took 3,291 s. A node that does not
+With the committed files, ``make proof-ring-reset-80g`` (25 tasks) took 1,948 s and ``make proof-ring-reset-72g`` (15 tasks) 3,305 s on the loaded machine, every task ending as expected; release 1.3's existing eco_late_72g task alone takes 2,643 s, so the 72 GBd target stays over 40 minutes. A node that does not
 clear its settle count on a core reset was not caught within the bound and
 is left out. From the same model, the rule holds for ring_clk under 19
 clk_word periods where core_ready may rise 64 cycles after it fell (15.2 ns
