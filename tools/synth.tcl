@@ -1,9 +1,12 @@
-# Usage: gatesyn tools/synth.tcl OUT_DIR CMAC_COUNT|default THREADS SDC RTL_FILES..
+# Usage: gatesyn tools/synth.tcl OUT_DIR CMAC_COUNT|default THREADS SDC LIKE|none RTL_FILES..
+# LIKE is the choices file of an earlier run (choices.txt), for a small
+# change of the RTL whose netlist is compared with that run's layout.
 set out_dir [lindex $argv 0]
 set cmac_count [lindex $argv 1]
 set threads [lindex $argv 2]
 set sdc_file [lindex $argv 3]
-set rtl_files [lrange $argv 4 end]
+set like_file [lindex $argv 4]
+set rtl_files [lrange $argv 5 end]
 set top fulnek_txcal
 
 set_thread_count $threads
@@ -52,7 +55,17 @@ if {$cmac_count ne "default"} {
 read_rtl -top $top {*}$parameters -blackbox fakeregfile_128x64 -blackbox fakeregfile_64x64 $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -stages $out_dir/stages
+# An ECO's synthesis builds each operator as the run that the layout came
+# from built it, where the operator and what it feeds are unchanged, so that
+# the sign-off comparison of the ECO's routed netlist with this one meets
+# the same multiplier structure on both sides. The choices file is a report
+# and does not change the netlist of the run that writes it.
+if {$like_file eq "none"} {
+    synthesize -stages $out_dir/stages
+} else {
+    synthesize -stages $out_dir/stages -like $like_file
+}
+report_choices > $out_dir/choices.txt
 
 # REPORTS
 report_results > $out_dir/results.txt

@@ -24,10 +24,11 @@ $(SYNTH_TOOL) lint --top $(TOP) --rules chip --empty-blackboxes --ours tools/lin
 endef
 
 # SYNTHESIS
-$(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+# SYN_LIKE names the choices file of the run whose layout an ECO starts from.
+$(SYN_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SYN_LIKE)
 	mkdir -p $(SYN_DIR)
-	$(SYNTH_TOOL) --run-record $(SYN_DIR)/record.txt tools/synth.tcl $(SYN_DIR) $(or $(CMAC_COUNT),default) $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-9]|PROOF-001" $(SYN_DIR)/synth.log
+	$(SYNTH_TOOL) --run-record $(SYN_DIR)/record.txt tools/synth.tcl $(SYN_DIR) $(or $(CMAC_COUNT),default) $(THREADS) $(SDC_FUNC) $(or $(SYN_LIKE),none) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-9]|FLOW-063|PROOF-001" $(SYN_DIR)/synth.log
 
 # SIMULATION
 # Kit cells that the RTL instantiates (clock gates, clock select) simulate
