@@ -26,9 +26,12 @@ handshake-src: $(HANDSHAKE_DESIGN)
 
 # SYNTHESIS
 # The frozen design's recipe on the patched RTL. Its netlist is the reference
-# for the ECO's routed netlist; it is not laid out.
-handshake-synth: $(HANDSHAKE_DESIGN)
-	$(MAKE) synth SYN_DIR=$(HANDSHAKE_SYN_DIR) RTL_FILES="$(call handshake_design,files)"
+# for the ECO's routed netlist; it is not laid out. Each operator is built as
+# the frozen design's synthesis built it (the choices file of that run), so
+# that the unchanged datapath has the structure of the layout it is compared
+# with.
+handshake-synth: $(HANDSHAKE_DESIGN) $(SYN_NETLIST)
+	$(MAKE) synth SYN_DIR=$(HANDSHAKE_SYN_DIR) RTL_FILES="$(call handshake_design,files)" SYN_LIKE=$(SYN_DIR)/choices.txt
 
 handshake-equiv-synth: RTL_FILES = $(call handshake_design,files)
 handshake-equiv-synth: handshake-synth

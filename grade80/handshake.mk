@@ -30,8 +30,11 @@ $(G80H_DESIGN): $(G80H_SRC).hash scripts/patched_design.py constraints/fulnek_tx
 g80-handshake-src: $(G80H_DESIGN)
 
 # SYNTHESIS
-g80-handshake-synth: $(G80H_DESIGN)
-	$(G80_MAKE) synth SYN_DIR=$(G80H_DIR)/syn RTL_FILES="$(call g80h_design,files)"
+# Each operator is built as the base's synthesis built it (the choices file
+# of that run), so that the unchanged datapath has the structure of the
+# layout it is compared with.
+g80-handshake-synth: $(G80H_DESIGN) g80-synth
+	$(G80_MAKE) synth SYN_DIR=$(G80H_DIR)/syn RTL_FILES="$(call g80h_design,files)" SYN_LIKE=$(G80_DIR)/syn/choices.txt
 
 # ECO LAYOUT
 # A second metal-only stage, on the first ECO's final database: spare cells
