@@ -321,3 +321,14 @@ typical-only timing view are estimates.
      - 0
      - not measured
      - 025_release_1_4
+   * - 026, release 1.4: ECO syntheses follow the layouts' choices; clean
+       clone make signoff
+     - SIGNOFF PASS of both release layouts (30 checks each) and the 80 GBd
+       base (29) in one make signoff; record runs of both layouts pass
+     - 109.5 (72 GBd), 77.7 (80 GBd)
+     - 0
+     - 8.6, 9.0 (FF)
+     - 0
+     - 0
+     - not measured
+     - 026_release_1_4_signoff

@@ -68,7 +68,7 @@ fulnek_txcal_80g_handshake,normal_build_lane_cycles,2868
 fulnek_txcal_80g_handshake,period_ns,0.8
 fulnek_txcal_80g_handshake,power_mw,68.1035
 fulnek_txcal_80g_handshake,setup_slack_ns,0.07771
-fulnek_txcal_80g_handshake,synth_cells,46109
+fulnek_txcal_80g_handshake,synth_cells,46626
 fulnek_txcal_80g_handshake,timed_endpoints,36879
 fulnek_txcal_80g_handshake,wire_length_um,309122
 fulnek_txcal_eco,bench_cmac_lanes,2
@@ -104,6 +104,6 @@ fulnek_txcal_handshake,normal_build_lane_cycles,2868
 fulnek_txcal_handshake,period_ns,0.888889
 fulnek_txcal_handshake,power_mw,61.4212
 fulnek_txcal_handshake,setup_slack_ns,0.109527
-fulnek_txcal_handshake,synth_cells,45615
+fulnek_txcal_handshake,synth_cells,45805
 fulnek_txcal_handshake,timed_endpoints,36883
 fulnek_txcal_handshake,wire_length_um,309518
