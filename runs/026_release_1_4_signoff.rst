@@ -126,9 +126,19 @@ working tree at 07:35 and 08:07, after the record rows of both layouts were
 written or while they were being written, and were running when this
 record was committed.
 
+CI
+--
+
+``.ci/run`` with an empty HOME passed in a clean clone of commit 2824975
+(exit 0, 22 minutes, at lower priority beside the record and release
+runs)::
+
+    PASS +test=ring_races +ring_ns=2 +seed=15
+    BENCH PASS
+    ring_reset_race: 64 starts cut before their status, 1023 accepted and run, 1 accepted and lost, 0 refused with 08; 0 attempts with a write accepted or taken during the run (position:count)
+
 Not run
 -------
 
-- CI (``.ci/run``) was not run on these commits in this session.
 - The hand-off views were not written again: the layouts are those of runs
   023 and 024, whose hand-off checks passed.
