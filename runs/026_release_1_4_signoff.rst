@@ -92,8 +92,13 @@ minutes under this load.
      - 45,805
      - 46,626
 
-The ECO script at 72 GBd routes 28 nets again (run 023); sign-off's frozen
-check counts 29 rerouted nets. The extra net was not traced.
+The ECO script at 72 GBd counts 28 nets routed again (run 023): the nine
+new nets and 19 whose connections changed. Sign-off's frozen check counts
+29. A comparison of the NETS sections of its start and final DEF copies
+shows the 29th: u_ring._1280_, whose connections did not change, and whose
+M1 access to u_ring._3280_ moved by one track (y 50.301 to 50.373 um) with a
+short M3 jog beside the new wiring; the detailed router moved it while
+routing its neighbours.
 
 Record runs
 -----------
