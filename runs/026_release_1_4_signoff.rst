@@ -126,10 +126,17 @@ Failed tries:
 Release bars
 ------------
 
-Both release runs (``signoff run ... --release``, -j 3) were started in the
-working tree at 07:35 and 08:07, after the record rows of both layouts were
-written or while they were being written, and were running when this
-record was committed.
+Both release runs (``signoff run ... --release``, -j 3, the command that
+``make signoff-release`` runs) were started in the working tree at 07:35 and
+08:07, after or while the record rows of both layouts were written. The
+72 GBd release layout passed the release bars (154 minutes)::
+
+    PASS  equiv        6 of 6 items passed, 1010 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fulnek_txcal_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The 80 GBd release layout's release run had passed 27 checks and was still
+running when this record was committed.
 
 CI
 --
