@@ -135,8 +135,11 @@ Both release runs (``signoff run ... --release``, -j 3, the command that
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS fulnek_txcal_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The 80 GBd release layout's release run had passed 27 checks and was still
-running when this record was committed.
+The 80 GBd release layout passed them too (150 minutes)::
+
+    PASS  frozen       16 of 16 items passed, 196 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fulnek_txcal_80g_handshake: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI
 --

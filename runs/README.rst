@@ -324,7 +324,8 @@ typical-only timing view are estimates.
    * - 026, release 1.4: ECO syntheses follow the layouts' choices; clean
        clone make signoff
      - SIGNOFF PASS of both release layouts (30 checks each) and the 80 GBd
-       base (29) in one make signoff; record runs of both layouts pass
+       base (29) in one make signoff; record runs and --release runs of
+       both layouts pass
      - 109.5 (72 GBd), 77.7 (80 GBd)
      - 0
      - 8.6, 9.0 (FF)
