@@ -25,18 +25,24 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The bank column sets the least core height: four banks, three gaps and a
-# halo row band above and below.
+# The bank column sets the least core height: its banks, the gaps between
+# them and a halo row band above and below.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 set bank_pitch [expr {ceil(($bank_h + $bank_gap) / $macro_grid_y - 1e-6) * $macro_grid_y}]
-set column_h [expr {3 * $bank_pitch + $bank_h}]
+set column_h [expr {($bank_rows - 1) * $bank_pitch + $bank_h}]
 set min_core_h [expr {$column_h + 2 * ($macro_halo + $macro_grid_y)}]
 
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_h [expr {max(sqrt($core_area), $min_core_h)}]
 set core_h [expr {ceil($core_h / $macro_grid_y) * $macro_grid_y}]
+if {$core_height ne {}} {
+  if {$core_height < $min_core_h} {
+    error "core height $core_height um is below the bank column's $min_core_h um"
+  }
+  set core_h $core_height
+}
 set core_w [expr {$core_area / $core_h}]
 set core_w [expr {ceil($core_w / $macro_grid_x) * $macro_grid_x}]
 puts [format "floorplan: %.3f x %.3f um at %.0f%% for this netlist" $core_w $core_h [expr {100 * $target_utilization}]]

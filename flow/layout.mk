@@ -75,7 +75,8 @@ layout-picture: $(PLACED_DEF)
 	ls -l $(LAYOUT_PICTURE)
 
 # CHECKS
-FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(PNR_SDC) $(PNR_PIN) $(OPENROAD) -exit scripts/check_floorplan.tcl
+LIMITS_FILE ?= signoff/fulnek_txcal.limits.toml
+FLOORPLAN_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(PNR_SDC) LIMITS=$(LIMITS_FILE) $(PNR_PIN) $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(PLACED_DEF)
 	@DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK) 2>&1 | grep -E "^(FAIL|checked|floorplan check)"; exit $${PIPESTATUS[0]}

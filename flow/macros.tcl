@@ -32,36 +32,42 @@ foreach inst [find_insts $west_strip_patterns] {
 set west_strip [expr {max($west_strip_min, $west_area / ($core_h * $west_strip_density))}]
 
 # BANK COLUMNS
-# Banks 0 to 3 form the west column, mirrored so that their pins face the
-# channel; banks 4 to 7 form the east column in R0.
+# The banks stand in pairs of columns. The west column of a pair is mirrored
+# so that its pins face the pair's channel, and the east column is in R0.
+# Bank b of a pair of four-bank columns takes row b mod 4 of column b / 4,
+# and with more pairs the next eight indices fill the next pair.
 set banks [find_macros $bank_pattern]
-if {[llength $banks] != 8} {
-  error "expected 8 banks, found [llength $banks]"
+if {[llength $banks] != 8 || 2 * $bank_rows * $bank_pairs != 8} {
+  error "[llength $banks] banks for $bank_pairs pairs of $bank_rows-bank columns"
 }
 set bank_master [[lindex $banks 0] getMaster]
 set bank_w [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_h [expr {[$bank_master getHeight] / double($dbu)}]
 set bank_pitch [expr {ceil(($bank_h + $bank_gap) / $macro_grid_y - 1e-6) * $macro_grid_y}]
-set column_h [expr {3 * $bank_pitch + $bank_h}]
+set column_h [expr {($bank_rows - 1) * $bank_pitch + $bank_h}]
 set column_y [expr {$y_mid - $column_h / 2.0}]
 set west_x [expr {$core_x0 + $west_strip + $macro_halo}]
-set east_x [expr {[snap $west_x $macro_grid_x] + $bank_w + $bank_channel}]
+set pair_w [expr {2 * $bank_w + $bank_channel}]
+set column_xs {}
+for {set pair 0} {$pair < $bank_pairs} {incr pair} {
+  set pair_x [expr {[snap $west_x $macro_grid_x] + $pair * ($pair_w + $pair_gap)}]
+  lappend column_xs $pair_x [expr {$pair_x + $bank_w + $bank_channel}]
+}
 
 foreach inst $banks {
   regexp {u_bank_([0-7])} [$inst getName] -> index
-  set row [expr {$index % 4}]
+  set column [expr {$index / $bank_rows}]
+  set row [expr {$index % $bank_rows}]
   set y [expr {$column_y + $row * $bank_pitch}]
-  if {$index < 4} {
-    place_on_grid $inst $west_x $y MY
-  } else {
-    place_on_grid $inst $east_x $y R0
-  }
+  place_on_grid $inst [lindex $column_xs $column] $y [expr {$column % 2 ? "R0" : "MY"}]
 }
-set cluster_x1 [expr {[snap $east_x $macro_grid_x] + $bank_w}]
+set cluster_x1 [expr {[snap [lindex $column_xs end] $macro_grid_x] + $bank_w}]
 
 # STORES
 # Both stores turn their pin edge west: the spectrum store towards the
-# deconvolution, the normal store towards the equation lanes.
+# deconvolution, the normal store towards the equation lanes. In a row they
+# stand at mid-height, one after the other; in a column they stand east of
+# the banks, the spectrum store level with the upper bank row.
 set spectrum [find_macros $spectrum_pattern]
 set normal [find_macros $normal_pattern]
 if {[llength $spectrum] != 1 || [llength $normal] != 1} {
@@ -70,10 +76,17 @@ if {[llength $spectrum] != 1 || [llength $normal] != 1} {
 set store_master [$spectrum getMaster]
 set store_w [expr {[$store_master getWidth] / double($dbu)}]
 set store_h [expr {[$store_master getHeight] / double($dbu)}]
-set spectrum_x [expr {max($core_x0 + 0.5 * $core_w, $cluster_x1 + 2 * $macro_halo + 10.0)}]
-place_on_grid $spectrum $spectrum_x [expr {$y_mid - $store_h / 2.0}] R0
-set normal_x [expr {max($core_x0 + 0.75 * $core_w, $spectrum_x + $store_w + 2 * $macro_halo + 10.0)}]
-place_on_grid $normal $normal_x [expr {$y_mid - $store_h / 2.0}] R0
+if {$store_arrangement eq "row"} {
+  set spectrum_x [expr {max($core_x0 + 0.5 * $core_w, $cluster_x1 + 2 * $macro_halo + 10.0)}]
+  place_on_grid $spectrum $spectrum_x [expr {$y_mid - $store_h / 2.0}] R0
+  set normal_x [expr {max($core_x0 + 0.75 * $core_w, $spectrum_x + $store_w + 2 * $macro_halo + 10.0)}]
+  place_on_grid $normal $normal_x [expr {$y_mid - $store_h / 2.0}] R0
+} else {
+  set store_x [expr {$cluster_x1 + 2 * $macro_halo + $store_gap}]
+  set row_offset [expr {($bank_h - $store_h) / 2.0}]
+  place_on_grid $spectrum $store_x [expr {$column_y + ($bank_rows - 1) * $bank_pitch + $row_offset}] R0
+  place_on_grid $normal $store_x [expr {$column_y + $row_offset}] R0
+}
 
 set macros [concat $banks $spectrum $normal]
 foreach inst $macros {
@@ -186,7 +199,7 @@ if {[llength $word_roots] == 0 || [llength $divider_gates] != 2} {
 fix_beside_pin [concat $word_roots $divider_gates] clk_word
 fix_beside_pin [clock_root_cells ring_clk] ring_clk
 
-puts [format "macros: west strip %.2f um, bank columns at x %.3f and %.3f, column %.2f um from y %.3f" \
-  $west_strip [snap $west_x $macro_grid_x] [snap $east_x $macro_grid_x] $column_h [snap $column_y $macro_grid_y]]
+puts [format "macros: west strip %.2f um, bank columns at x %s, column %.2f um from y %.3f" \
+  $west_strip [join [lmap x $column_xs {format %.3f [snap $x $macro_grid_x]}] " and "] $column_h [snap $column_y $macro_grid_y]]
 puts "macros: clock root [join [lmap inst [concat $word_roots $divider_gates] {$inst getName}] {, }]"
 save_stage 3_macros

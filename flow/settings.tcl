@@ -5,6 +5,7 @@ set max_aspect 2.0
 # The outline was fixed at RTL freeze from that netlist at 52%, so later
 # netlists keep the same die. An empty list derives it again.
 set frozen_core {122.256 159.840}
+set core_height {}              ;# a fixed core height, or empty to derive it
 set core_margin 2.16            ;# die edge to core, one macro grid step
 set macro_halo 2.0
 set macro_grid_x 0.432          ;# site width and M5 pitch together
@@ -12,8 +13,13 @@ set macro_grid_y 2.16           ;# row height and M4 pitch together, so macro pi
 set bank_pattern {u_accumulator[./]u_bank_[0-7][./]*}
 set spectrum_pattern {u_spectrum_ram[./]*}
 set normal_pattern {u_normal_ram[./]*}
+set bank_rows 4                 ;# banks in each column
+set bank_pairs 1                ;# column pairs, each around its own channel
 set bank_channel 20.0           ;# between the two bank columns, macro edge to macro edge
 set bank_gap 4.32               ;# between banks in a column, two halos on the macro grid
+set pair_gap 3.888              ;# between two column pairs, back to back: the halos overlap, so no row is left
+set store_arrangement row       ;# row: west to east at mid-height; column: stacked east of the banks
+set store_gap 10.0              ;# bank cluster to the first store, beyond both halos
 set west_strip_patterns {u_capture[./]* u_sweep[./]* u_clock_reset[./]*}
 set west_strip_density 0.60
 set west_strip_min 14.0

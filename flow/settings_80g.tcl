@@ -15,6 +15,7 @@ set spare_prefix spare_
 set spare_pitch 20.0
 set spare_reach 20.0              ;# register to a cluster's tie cell, Manhattan
 set spare_tie TIELOx1_ASAP7_75t_L
+set spare_extent_with_tie 0       ;# as the base was placed (spare_cells.tcl)
 set spare_mix {
   {nand2_ NAND2x1_ASAP7_75t_L 2 0}
   {nor2_ NOR2x1_ASAP7_75t_L 2 0}

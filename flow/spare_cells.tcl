@@ -50,6 +50,31 @@ proc overlaps {x0 y0 x1 y1} {
   return 0
 }
 
+# Rows are cut around the macros wider than the halo where banks stand
+# close, so a cluster must also lie on rows.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax]]
+}
+
+proc on_rows {x0 y0 x1 y1} {
+  for {set y $y0} {$y < $y1} {incr y $::row_height} {
+    set found 0
+    foreach box $::row_boxes {
+      lassign $box row_x0 row_y row_x1
+      if {$row_y == $y && $row_x0 <= $x0 && $row_x1 >= $x1} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc inside_macro {x y} {
   foreach inst [find_macros {*}] {
     set box [$inst getBBox]
@@ -77,6 +102,13 @@ foreach entry $spare_mix {
 }
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
 
+# Both rows start after the tie cell, so the search must clear its width as
+# well. The 80 GBd base was placed with the tie cell left out of the search,
+# and its settings keep that so that the base rebuilds as released.
+if {$spare_extent_with_tie} {
+  set cluster_width [expr {$cluster_width + [[$db findMaster $spare_tie] getWidth]}]
+}
+
 # SITES
 # A cluster starts on the row nearest its point and at the site nearest its
 # left edge, and moves row by row, then site by site, until both of its rows
@@ -94,7 +126,8 @@ proc cluster_origin {x y} {
         if {$left < $::core_x0 || $bottom < $::core_y0 || $left + $width > $::core_x1 || $bottom + $height > $::core_y1} {
           continue
         }
-        if {![overlaps $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]} {
+        if {![overlaps $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+            && [on_rows $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]} {
           return [list $left $bottom]
         }
       }
@@ -224,7 +257,8 @@ foreach point $points {
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   $tie_net setDoNotTouch 1
-  lappend blocked [list $left $bottom [expr {$left + $cluster_width + [$tie_master getWidth]}] [expr {$bottom + 2 * $row_height}]]
+  lappend blocked [list $left $bottom [expr {$left + $cluster_width + ($spare_extent_with_tie ? 0 : [$tie_master getWidth])}] \
+    [expr {$bottom + 2 * $row_height}]]
   puts $report [format "%s\t%.3f\t%.3f\t%s" $prefix [um $left] [um $bottom] $reason]
   incr index
 }

@@ -90,35 +90,40 @@ proc check_design {} {
   }
 
   # BANK COLUMNS
+  # Pairs of columns, each of bank_rows banks: the west column of a pair
+  # mirrored and the east one in R0, so that both face the pair's channel.
+  # Stores in a column stand east of every bank.
   set banks {}
   foreach inst $macros {
     if {[string match $bank_pattern [$inst getName]]} {
       lappend banks $inst
     }
   }
-  set west {}
-  set east {}
   if {[llength $banks] == 8} {
     set xs [lsort -integer -unique [lmap inst $banks {[$inst getBBox] xMin}]]
-    if {[llength $xs] != 2} {
-      fail "banks stand in [llength $xs] columns, expected 2"
+    if {[llength $xs] != 2 * $bank_pairs} {
+      fail "banks stand in [llength $xs] columns, expected [expr {2 * $bank_pairs}]"
     } else {
       foreach inst $banks {
-        if {[[$inst getBBox] xMin] == [lindex $xs 0]} {
-          lappend west $inst
-          if {[$inst getOrient] ne "MY"} {
-            fail "[$inst getName] in the west column is [$inst getOrient], its pins must face the channel (MY)"
-          }
-        } else {
-          lappend east $inst
-          if {[$inst getOrient] ne "R0"} {
-            fail "[$inst getName] in the east column is [$inst getOrient], its pins must face the channel (R0)"
-          }
+        set column [lsearch $xs [[$inst getBBox] xMin]]
+        set side [expr {$column % 2 ? "east" : "west"}]
+        set orient [expr {$column % 2 ? "R0" : "MY"}]
+        if {[$inst getOrient] ne $orient} {
+          fail "[$inst getName] in a $side column is [$inst getOrient], its pins must face the channel ($orient)"
         }
       }
-      set channel [microns [expr {[lindex $xs 1] - [[[lindex $west 0] getBBox] xMax]}]]
-      if {[llength $west] != 4 || abs($channel - $bank_channel) > $macro_grid_x} {
-        fail [format "bank columns hold %d and %d banks with a %.2f um channel" [llength $west] [llength $east] $channel]
+      for {set column 0} {$column < [llength $xs]} {incr column} {
+        set members [lmap inst $banks {expr {[[$inst getBBox] xMin] == [lindex $xs $column] ? $inst : [continue]}}]
+        if {[llength $members] != $bank_rows} {
+          fail "bank column $column holds [llength $members] banks, expected $bank_rows"
+        }
+        if {$column % 2} {
+          set west_edge [expr {[lindex $xs [expr {$column - 1}]] + [[[lindex $banks 0] getMaster] getWidth]}]
+          set channel [microns [expr {[lindex $xs $column] - $west_edge}]]
+          if {abs($channel - $bank_channel) > $macro_grid_x} {
+            fail [format "bank channel %d is %.2f um wide, planned %.2f um" [expr {$column / 2}] $channel $bank_channel]
+          }
+        }
       }
     }
   } else {
@@ -128,6 +133,17 @@ proc check_design {} {
     if {[lsearch $banks $inst] < 0 && [$inst getOrient] ne "R0"} {
       fail "[$inst getName] is [$inst getOrient], its pins must face west (R0)"
     }
+    if {[lsearch $banks $inst] < 0 && $store_arrangement eq "column"} {
+      foreach bank $banks {
+        if {[[$inst getBBox] xMin] < [[$bank getBBox] xMax]} {
+          fail "[$inst getName] stands west of [$bank getName]"
+          break
+        }
+      }
+    }
+  }
+  if {$core_height ne {} && abs($core_h - $core_height) > 1e-3} {
+    fail [format "core is %.3f um tall, planned %.3f um" $core_h $core_height]
   }
 
   # KEEP-OUTS
@@ -175,7 +191,7 @@ proc check_design {} {
   }
 
   # ROUTING LAYERS
-  set limits [open $root/signoff/fulnek_txcal.limits.toml]
+  set limits [open $root/$::env(LIMITS)]
   set text [read $limits]
   close $limits
   regexp {top_layer\s*=\s*"(M[0-9])"} $text -> limit_signal
@@ -335,9 +351,9 @@ proc check_design {} {
   }
   # SPARE CELLS
   # Where the grade plans spare cells, every register other than a spare lies
-  # within spare_reach of a cluster's tie cell, no spare is a scan flop, and
-  # every input of an unused spare is on its cluster's tie net. Spare flops
-  # are placed after the clock tree, so a placed database has none.
+  # within spare_reach of a cluster's tie cell and no spare is a scan flop.
+  # Spare flops are placed after the clock tree, so a placed database has
+  # none; a spare scan flop here would be on no chain.
   set spares 0
   set clusters {}
   if {[info exists spare_prefix]} {

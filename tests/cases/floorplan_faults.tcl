@@ -32,7 +32,7 @@ $bpin setPlacementStatus PLACED
 # CELL IN A HALO
 set box [$bank getBBox]
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setLocation [expr {[$box xMax] + $dbu / 2}] [$box yMin]
     break
   }
