@@ -39,6 +39,7 @@ include grade80/grade80.mk
 include grade80/eco.mk
 include eco/handshake.mk
 include grade80/handshake.mk
+include compact/compact.mk
 include tb/late/late.mk
 include ci.mk
 

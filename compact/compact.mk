@@ -1,0 +1,67 @@
+# COMPACT DERIVATIVE
+# Release 1.4's 72 GBd function (the handshake ECO's patched sources) in an
+# outline at most 120 um tall. It is synthesized afresh for a base of its
+# own, with spare cells from the start, and laid out by the block's flow
+# with flow/settings_compact.tcl. The rules below call this Makefile again
+# with the derivative's variables, as the 80 GBd grade does.
+COMPACT_DIR := $(BUILD)/compact
+COMPACT_CONFIG := signoff/fulnek_txcal_compact.toml
+COMPACT_SIGNOFF_DIR := $(BUILD)/signoff/compact
+
+COMPACT_VARS = SYN_DIR=$(COMPACT_DIR)/syn RTL_FILES="$(call handshake_design,files)" SYN_LIKE= \
+  GRADE_SETTINGS=flow/settings_compact.tcl SPARE_CELLS=1 PNR_DIR=$(COMPACT_DIR)/pnr LAYOUT_DIR=$(COMPACT_DIR)/layout \
+  LIMITS_FILE=signoff/fulnek_txcal_compact.limits.toml LAYOUT_PICTURE=doc/img/placed_compact.png ROUTED_PICTURE=doc/img/layout_compact.png
+COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
+
+.PHONY: compact compact-synth ci-compact compact-place compact-layout compact-equiv compact-equiv-synth compact-equiv-final \
+  compact-checks compact-handoff signoff-compact
+
+compact: compact-synth compact-layout compact-equiv
+
+# SYNTHESIS AND LAYOUT
+compact-synth: $(HANDSHAKE_DESIGN)
+	$(COMPACT_MAKE) synth
+
+compact-place: compact-synth
+	$(COMPACT_MAKE) place place-reports
+
+compact-layout: compact-synth
+	$(COMPACT_MAKE) layout layout-reports
+
+# EQUIVALENCE
+compact-equiv: compact-equiv-synth compact-equiv-final
+
+compact-equiv-synth: RTL_FILES = $(call handshake_design,files)
+compact-equiv-synth: compact-synth
+	$(call run_equiv,compact_synth,$(COMPACT_DIR)/syn/$(TOP)_units.v)
+
+compact-equiv-final: compact-layout
+	$(call run_equiv_netlists,compact_final,$(COMPACT_DIR)/syn/$(TOP)_units.v,$(COMPACT_DIR)/layout/6_final.v)
+
+# PROJECT CHECKS
+compact-checks: $(HANDSHAKE_DESIGN)
+	$(COMPACT_MAKE) checks CHECK_DIR=$(COMPACT_DIR)/checks CHECK_DESIGN=$(HANDSHAKE_DESIGN) \
+	  CHECK_LAYOUT=$(COMPACT_DIR)/layout/6_final.def CHECK_SPEF=$(COMPACT_DIR)/layout/6_final.spef \
+	  CHECK_NETLIST=$(COMPACT_DIR)/layout/6_final.v CHECK_CHAINS=$(COMPACT_DIR)/pnr/scan_chains.tsv
+
+# SIGN-OFF
+signoff-compact: $(HANDSHAKE_DESIGN)
+	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --out $(COMPACT_SIGNOFF_DIR)
+
+# HAND-OFF
+compact-handoff: compact-layout
+	$(COMPACT_MAKE) handoff HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_LAYOUT_DIR=$(COMPACT_DIR)/layout \
+	  HANDOFF_SIGNOFF_REPORT=$(COMPACT_SIGNOFF_DIR)/report.json
+
+# FLOORPLAN CHECK
+# The derivative's placed design against its own plan, and the faults that
+# the check must catch on it.
+.PHONY: compact-check-floorplan
+compact-check-floorplan: compact-synth
+	$(COMPACT_MAKE) place check-floorplan check-floorplan-faults check-floorplan-spare-faults
+
+# CI
+# Placement, the floorplan checks and the early sign-off of the derivative.
+ci-compact: compact-synth
+	$(COMPACT_MAKE) place check-floorplan check-floorplan-faults check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
+	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --early $(COMPACT_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/compact_early
