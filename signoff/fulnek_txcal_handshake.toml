@@ -1,7 +1,7 @@
 include = ["signoff/fulnek_txcal.limits.toml", "signoff/fulnek_txcal.common.toml"]
 design = "build/handshake/design.json"
 
-# Three sign-off runs go side by side in make signoff, so every time-out is
+# Four sign-off runs go side by side in make signoff, so every time-out is
 # four times the default.
 patience = 4
 
