@@ -13,7 +13,7 @@ COMPACT_VARS = SYN_DIR=$(COMPACT_DIR)/syn RTL_FILES="$(call handshake_design,fil
   LIMITS_FILE=signoff/fulnek_txcal_compact.limits.toml LAYOUT_PICTURE=doc/img/placed_compact.png ROUTED_PICTURE=doc/img/layout_compact.png
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
 
-.PHONY: compact compact-synth ci-compact compact-place compact-layout compact-equiv compact-equiv-synth compact-equiv-final \
+.PHONY: compact compact-synth ci-compact compact-pictures compact-place compact-layout compact-equiv compact-equiv-synth compact-equiv-final \
   compact-checks compact-handoff signoff-compact
 
 compact: compact-synth compact-layout compact-equiv
@@ -65,3 +65,8 @@ compact-check-floorplan: compact-synth
 ci-compact: compact-synth
 	$(COMPACT_MAKE) place check-floorplan check-floorplan-faults check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
 	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --early $(COMPACT_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/compact_early
+
+# PICTURES
+.PHONY: compact-pictures
+compact-pictures: compact-layout
+	$(COMPACT_MAKE) layout-picture routed-picture
