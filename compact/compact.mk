@@ -60,10 +60,23 @@ compact-handoff: compact-layout
 compact-check-floorplan: compact-synth
 	$(COMPACT_MAKE) place check-floorplan check-floorplan-faults check-floorplan-spare-faults
 
+# BUMP MODEL
+# Sign-off's feed points for the derivative must be those that the layout
+# flow writes for its placed design.
+COMPACT_BUMPS ?= signoff/fulnek_txcal_compact.bumps.toml
+.PHONY: compact-bumps-check
+compact-bumps-check: compact-synth
+	$(COMPACT_MAKE) place-reports
+	@sed -n '/^sources/,$$p' $(COMPACT_BUMPS) | diff -q - $(COMPACT_DIR)/pnr/reports/feed_points.toml > /dev/null \
+	  || { echo "$(COMPACT_BUMPS) differs from the feed points of the placed design"; exit 1; }
+	@echo "bump model: $(COMPACT_BUMPS) matches the placed design"
+
 # CI
-# Placement, the floorplan checks and the early sign-off of the derivative.
+# Placement, the floorplan checks, the bump model and the early sign-off of
+# the derivative.
 ci-compact: compact-synth
 	$(COMPACT_MAKE) place check-floorplan check-floorplan-faults check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
+	$(MAKE) compact-bumps-check PNR_THREADS=$(CI_THREADS)
 	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --early $(COMPACT_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/compact_early
 
 # PICTURES

@@ -1,4 +1,4 @@
-include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml"]
+include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml", "signoff/fulnek_txcal.bumps.toml"]
 design = "build/g80eco/design.json"
 
 # MODES

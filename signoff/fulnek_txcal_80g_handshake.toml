@@ -1,4 +1,4 @@
-include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml"]
+include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml", "signoff/fulnek_txcal.bumps.toml"]
 design = "build/g80handshake/design.json"
 
 # Four sign-off runs go side by side in make signoff, so every time-out is
