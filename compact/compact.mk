@@ -13,7 +13,7 @@ COMPACT_VARS = SYN_DIR=$(COMPACT_DIR)/syn RTL_FILES="$(call handshake_design,fil
   LIMITS_FILE=signoff/fulnek_txcal_compact.limits.toml LAYOUT_PICTURE=doc/img/placed_compact.png ROUTED_PICTURE=doc/img/layout_compact.png
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
 
-.PHONY: compact compact-synth ci-compact compact-pictures compact-place compact-layout compact-equiv compact-equiv-synth compact-equiv-final \
+.PHONY: compact compact-synth ci-compact compact-place compact-layout compact-equiv compact-equiv-synth compact-equiv-final \
   compact-checks compact-handoff signoff-compact
 
 compact: compact-synth compact-layout compact-equiv
@@ -83,3 +83,10 @@ ci-compact: compact-synth
 .PHONY: compact-pictures
 compact-pictures: compact-layout
 	$(COMPACT_MAKE) layout-picture routed-picture
+
+# SPARE MAP
+.PHONY: compact-spare-map
+compact-spare-map: compact-layout
+	$(PYTHON_EXE) flow/spare_map.py --def $(COMPACT_DIR)/layout/6_final.def \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --out doc/img/spares_compact.png

@@ -208,7 +208,11 @@ Spare cells
 -----------
 
 The 80 GBd grade's layout holds 72 clusters of spare cells, named
-``spare_*`` (Floorplan, Spare cells). Each check treats them as follows.
+``spare_*`` (Floorplan, Spare cells), and the compact derivative's 71
+(Floorplan, Compact derivative). The derivative's spare flop is an SDFHx1
+scan flop with every input tied low, the clock and scan enable included, so
+the checks treat it as the grade's plain spare flop. Each check treats them
+as follows.
 
 .. list-table::
    :header-rows: 1
@@ -236,7 +240,10 @@ The 80 GBd grade's layout holds 72 clusters of spare cells, named
        and no spare a scan flop
 
 Sign-off needs no entry for them: the structure, equivalence and crossing
-checks passed on the base with its spares as they are (run 019).
+checks passed on the base with its spares as they are (run 019), and on the
+compact derivative (run 027). With the derivative's spare flops clocked from
+the start, sign-off's equivalence check left 54 of the 71 undecided (run
+027, attempt a); they are not clocked in the layout that is signed off.
 
 Hand-off check
 --------------

@@ -19,7 +19,11 @@ came from a review of release 1.4's snapshot handshake change, worked from
 the specification and the change alone, with a simulation of its own of the
 node and the real reset sequence at both grades, every synchronizer on time
 or a cycle late, and ring_clk from 10 ns to the slowest rate that the
-specification allows (run 022). Each row gives the
+specification allows (run 022). C32 to C37 came from a review of the
+compact derivative's plan (Floorplan, Compact derivative), worked from the
+specification and the plan alone; the plan's text was corrected where its
+sums were wrong (channel and band areas, the pin pitch, the reason for the
+starting utilization) (run 027). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -429,9 +433,13 @@ that covers it. A cell says so where a case is covered only in part.
      - medium
      - none in release 1.3, which uses no spare flop. An ECO that does lists
        ``clock_tree`` under ``[frozen]`` except with the flop's name, and
-       measures insertion and skew again. A scan-capable spare (SDFH) would
-       keep full scan and is an open item
-     - not covered
+       measures insertion and skew again. The compact derivative's spare flop
+       is an SDFHx1 on no clock, so an ECO can splice it into a chain of its
+       domain in metal. Clocking the spares from the start was tried there
+       and dropped: it doubled the skew of clk_acc and clk_sol and failed
+       sign-off's equivalence check (run 027)
+     - not covered for the 80 GBd grade; the compact derivative's choice by
+       run 027 (attempts a and b)
    * - C25
      - the specification and interface notes still said that the node
        settles on two snapshots, that the grade is built from release 1.1's
@@ -513,3 +521,66 @@ that covers it. A cell says so where a case is covered only in part.
        97 ps (72 GBd) and 171 ps (80 GBd) of setup at SS
      - sign-off's slack and the crossing report on both ECO layouts (runs
        023 and 024)
+   * - C32
+     - the plan put the equation lanes in the rows above and below the banks
+       and around the stores. At the planned 70% placed utilization the rows
+       average 75%, and one lane (about 1,900 um² with its share of repair)
+       is larger than either band (1,540 and 1,439 um² of rows), so the
+       regions named cannot hold the lanes
+     - high
+     - no unit is fenced. The placer spreads the units over every region
+       at 71% to 79% of the rows, the lanes over the east half and the
+       deconvolution and solver west and south of them; the plan now says
+       so. CMAC_COUNT stays 2, as the derivative's function requires
+     - run 027: per-region use of the final layout (Floorplan, Compact
+       derivative), global route with 3 tracks of overflow on M6 over bank
+       3, detailed route with no violation, setup and hold met
+   * - C33
+     - the floorplan check held the block's targets: 51% to 58% placed
+       utilization, two columns of four banks, so the derivative would fail
+       it, and a check that passed would not hold the derivative's plan
+     - medium
+     - the check takes the bank rows, column pairs, store arrangement, core
+       height and utilization band from the derivative's settings and reads
+       its limits file
+     - ``make compact-check-floorplan`` (passes on run 027's placement,
+       fails on both fault sets), CI
+   * - C34
+     - the plan gave bank 7 as the farthest macro, about 80 um from
+       clk_word. Its pin edge is 90 to 124 um away, and the spectrum store's
+       clk_acc write clock, now east of the banks, is about 145 um away
+       against 61 um in the block
+     - low
+     - text corrected. The tree reaches the spectrum store's write clock at
+       257.2 ps and bank 7 at 256.7 ps, against 249.1 ps at bank 0 (SS,
+       early derate), and clk_acc's insertion is 306.8 ps of its 420 ps cap
+     - run 027 (project clock report; capture latency at the macro pins)
+   * - C35
+     - the ring pins do not stand above the sequencer, and the ring ports'
+       5 ns on each side use the whole ring_clk period. A hop to the next
+       lane is 141 um or more, about 25 fF, against the 10 fF that
+       ring_out is timed with
+     - low
+     - text corrected. The ring pins stay where the block's pin rule puts
+       them, since the hop's length follows the lanes' pitch. The
+       integration note gives the hop, the block's real use of the port
+       budgets and a buffer near ring_out, as for the block
+     - integration notes (Compact derivative); the hop with its real load is
+       not run (open, as for the block)
+   * - C36
+     - the spare grid is 19.6 x 19.1 um, not the 80 GBd grade's 17.5 x 20.0
+       um, and half a pitch each way plus half a cluster is 20.65 um, over
+       the 20 um reach; four grid points fall in the stores' halos
+     - low
+     - text corrected. The reach is measured on the placed cells, not taken
+       from the grid (19.7 um), and every cluster moves to free rows
+       outside the halos
+     - ``make compact-check-floorplan`` and its spare fault set
+   * - C37
+     - spare flops clocked from the start put tied-off flops back into
+       placement, which had stopped the 80 GBd grade's setup repair
+     - low
+     - with the flops clocked, placement and its repair completed (run 027,
+       attempt a); the flops are no longer clocked (C24) and join after the
+       tree, as in the 80 GBd grade
+     - run 027

@@ -440,3 +440,252 @@ pin on the north edge and two chains crossed, and passes only when the check
 reports each of them. ``make check-floorplan-spare-faults`` removes every
 spare cluster within 30 um of a register of the grade's placed design and
 passes only when the check reports a register beyond the reach.
+
+For the compact derivative the check reads ``flow/settings_compact.tcl`` and
+the derivative's limits file, and so holds its own plan: placed utilization
+between 64% and 72% (66.7% in run 027), four columns of two banks in two
+pairs, each pair's west column MY around a 20 um channel, the stores east of
+every bank, a core 114.48 um tall, and the spare rules above.
+``make compact-check-floorplan`` runs it with both fault sets on the
+derivative's placed design, and CI runs the same.
+
+Compact derivative
+------------------
+
+The compact derivative is the 72 GBd block in a die at most 120 um tall and
+at most 17,000 um², for a lane with less room beside its DAC. Function,
+ports, clocks, modes and targets are the block's. The netlist is release
+1.4's 72 GBd RTL synthesized again, and the base carries spare cells from
+the start. It is built by the block's flow with ``flow/settings_compact.tcl``
+(``make compact``). Figures below are from run 027 unless noted.
+
+.. image:: img/layout_compact.png
+   :width: 320
+   :alt: routed compact layout, four bank columns in two pairs and the store column east of them
+
+Outline
+~~~~~~~
+
+The die height sets the core height. 120 um less the 2.16 um margin on both
+sides leaves 115.68 um, and the largest multiple of the 2.16 um macro grid
+below that is 114.48 um (die 118.80 um). Four banks in a column need 158.56
+um and three need 2 x 38.88 + 33.6 + 2 x 4.16 = 119.68 um, so the banks
+stand two to a column, 72.48 um tall. The width follows from the
+synthesized netlist at 64.5% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, synthesized (45,615 cells, 8,499 flops)
+     - 6,752 um²
+   * - after the scan swap
+     - 7,371 um²
+   * - macros
+     - 2,715 um²
+   * - core area at 64.5%
+     - 15,638 um²
+   * - core
+     - 136.944 x 114.480 um (aspect 1.20)
+   * - die
+     - 141.264 x 118.800 um, 16,782 um² (19.2% less than the block)
+
+In the block the placed design came to about 1.08 times the starting
+figure (taps, scan buffers, the clock trees, hold buffers), so 64.5% plans
+for about 70% placed, as the architecture asks. The die stays 218 um² under
+the cap; the cap would allow four more width steps of 0.432 um (core
+138.672 um), which we keep in hand. Against the block's 56% this is a dense
+design, so congestion and hold repair are judged at placement and global
+route.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - place (x, y of the lower left corner, um)
+     - orientation
+     - pins face
+   * - u_accumulator.u_bank_0, 1
+     - pair 0 west column, x 18.144, y 23.760 and 62.640
+     - MY
+     - east, into channel 0
+   * - u_accumulator.u_bank_2, 3
+     - pair 0 east column, x 46.656
+     - R0
+     - west, into channel 0
+   * - u_accumulator.u_bank_4, 5
+     - pair 1 west column, x 58.752
+     - MY
+     - east, into channel 1
+   * - u_accumulator.u_bank_6, 7
+     - pair 1 east column, x 87.264
+     - R0
+     - west, into channel 1
+   * - u_normal_ram
+     - store column, x 111.456, y 25.920
+     - R0
+     - west, towards the equation lanes
+   * - u_spectrum_ram
+     - store column, x 111.456, y 64.800
+     - R0
+     - west, towards the deconvolution
+
+Bank b stands in column b / 2 and row b mod 2, counted from the south; the
+rows are 38.88 um apart, as in the block's columns. Each channel is 20.15
+um wide, as in the block, which leaves 16.15 um of rows once the halos are
+out: 1,171 um² for the adders, forward multiplexers and macro hold buffers
+of four banks, against 2,426 um² for eight in the block. The two pairs
+stand back to back 3.74 um apart, so their halos overlap and no rows are
+left between them. Rows run 18.96 um below the banks and 17.76 um above
+them, where the rows are cut 2.64 um from the macros. The stores stand in
+one column 15.83 um east of the banks, each level with a bank row, and
+17.29 um of rows remain east of them.
+
+Only the macros, the pins, the clock root and the spare clusters are
+placed by script. Everything else is placed by the timing-driven placer,
+which spreads the units over every region at 71% to 79% of the rows (run
+027, final layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - rows (um²)
+     - cells (um²)
+     - share
+     - largest units
+   * - west strip, 14 um
+     - 1,597
+     - 1,164
+     - 73%
+     - capture, deconvolution
+   * - channel 0
+     - 1,251
+     - 971
+     - 78%
+     - accumulator, deconvolution, correlator
+   * - channel 1
+     - 1,251
+     - 985
+     - 79%
+     - ring node, accumulator, solver, sequencer
+   * - rows south of the banks
+     - 1,540
+     - 1,099
+     - 71%
+     - solver
+   * - rows north of the banks
+     - 1,439
+     - 1,042
+     - 72%
+     - normal equation, ring node
+   * - between banks and stores
+     - 1,350
+     - 1,013
+     - 75%
+     - normal equation
+   * - store column
+     - 587
+     - 434
+     - 74%
+     - normal equation
+   * - east of the stores
+     - 1,979
+     - 1,441
+     - 73%
+     - normal equation
+
+The equation lanes alone (about 3,300 um² of cells) are larger than either
+band above or below the banks, so they take the east half, and the
+deconvolution and the solver move west and south of them. No unit is fenced.
+Global routing ended with 3 tracks of overflow on M6 over bank 3, where the
+deconvolution's bank read data cross pair 0 to reach the deconvolution, and
+detailed routing finished with no violation.
+
+Pins
+~~~~
+
+The pin script is the block's, so the order on every edge and the layers
+are as in the table above. Only the positions follow the shorter west and
+east edges and the wider north and south edges (final DEF, die origin):
+
+- West: clk_word at y 59.388 um, rst_n 1.2 um below, the sampler and offset
+  code from y 60.588 to 85.548 um at 0.96 um, tap_data[0] to [63] from y
+  3.180 to 56.412 um (0.845 um apart) and tap_data[64] to [127] from y
+  88.332 to 115.644 um (0.432 um apart, nine M4 tracks).
+- East: trim_update and trim_clk at y 58.428 and 59.388 um, trim_delay[0]
+  to [31] from y 61.404 to 114.636 um, trim_gain[31] down to [0] from y
+  4.140 to 56.412 um.
+- North: the ring pins from x 95.868 to 113.868 um, centred at three
+  quarters of the core width. That is over the east end of the space
+  between the banks and the stores, not over the sequencer, which the
+  placer put in channel 1 and north of the banks.
+- South: the scan controls at x 3.180 to 5.148 um, the 16 chain pairs from
+  x 11.772 to 135.516 um in slots of 8.2 um.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's: followpins on M1 and M2, straps on M5 and M6, a
+mesh on M7 to M9, and the bank grid (M5 at 1.08 um, M6 and M7 at 2.16 um)
+over every bank and its halo. The bump model keeps a 50 um lattice per rail
+and one extra VDD/VSS pair over the bank cluster, over the two columns of
+pair 0; pair 1 has lattice bumps only. The banks draw 24 mW in about 77 x
+72 um, close to the block's density over its 37 x 150 um columns. At
+placement, with the specification's macro powers and every net toggling
+once in ten cycles, the worst static drop was 5.2 mV on VDD (0.74%) and 8.6
+mV on VSS (1.23%), against a goal of 2.5% and the 3% limit (estimates).
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters are the 80 GBd grade's mix and 20 um reach, with an SDFHx1
+scan flop in place of the plain flop. The grid divides the core evenly at
+no more than 20 um, 7 columns by 6 rows at 19.6 x 19.1 um (the block's
+grade had 17.5 x 20.0 um). Half a pitch each way plus half a cluster is
+20.65 um, over the reach, so the grid alone does not guarantee it; the
+floorplan check measures it on the placed cells. Grid points on macros are
+dropped and each cluster goes to the nearest free rows, outside every halo.
+The control units add 37 clusters, 30 of them over the ring node, whose
+registers spread over about 63 x 68 um. In all 71 clusters and 852 cells
+(97.3 um², 0.62% of the core); the farthest register is 19.7 um from a
+cluster's tie cell on the placed design. The ring node's clusters stand in
+channel 1, where the placer put most of the node (``make
+compact-spare-map``).
+
+.. image:: img/spares_compact.png
+   :width: 300
+   :alt: compact derivative's spare clusters in red over the registers in blue and the macros in grey
+
+The spare flop is a scan flop on no clock. Every input is tied low, and it
+joins its cluster after the clock tree is built, in a site held by a
+blockage, as in the 80 GBd grade. An ECO that uses it connects its clock
+pin to a leaf of its domain's tree and its D to the new logic, and can
+splice it into a chain of that domain (SI from one chain flop, QN to the
+next, SE to the scan enable tree), all in metal. This answers the scan half
+of the design review's C24: a used spare need not stand outside every chain.
+The clock stays off until it is used, for two reasons seen in run 027. With
+the 71 flops clocked from the start, on their domains' root nets, the trees
+came out with 19.2, 41.4 and 33.0 ps of skew against 13.5, 17.1 and 16.3 ps
+without them, and sign-off's equivalence check left the next state of 54 of
+the 71 flops undecided (they have no counterpart in the RTL), which fails
+it. A clocked spare would also draw clock power at every edge for a cell
+that may never be used.
+
+Clock trees and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The clock plan is the block's (specification, section Clock trees): the
+root mux and the divider gates fixed beside clk_word, the bank clock pins
+hung on the register tree after it is built, and repair in one session per
+corner and mode. The farthest macros from clk_word are bank 7 (pin edge at x
+87.264 um, 90 to 124 um away) and the spectrum store, whose clk_acc write
+clock is about 145 um away against 61 um in the block. On the final layout
+the clk_acc tree reaches the spectrum store's write clock at 257.2 ps and
+bank 7 at 256.7 ps, against 249.1 ps at bank 0 (capture latency at SS with
+the early derate). Shift hold is repaired on global routes, as in the 80
+GBd grade.

@@ -480,6 +480,93 @@ registers must accept that pulse width. A lane whose tap-to-strobe delay is
 fixed in time needs a LATENCY about 11% larger at 80 GBd (*Fulnek-TXCAL
 specification*, section Speed grades).
 
+Compact derivative
+------------------
+
+Release 1.5 adds a compact derivative of the 72 GBd block for lanes with
+less room beside the DAC. Its function, ports, port budgets, clocks, modes,
+resets, scan ports and register map are release 1.4's 72 GBd block, so
+everything in this note holds for it except what this section lists. Its
+views come from ``make compact-handoff``, in ``build/compact/handoff``.
+Figures are from run 027 (sign-off and project checks of the derivative's
+layout); they rest on the register files' typical-only view and are
+estimates.
+
+Outline. The die is 141.264 x 118.800 um (16,782 um²) and the core 136.944
+x 114.480 um, 2.16 um in from every edge, against the block's 126.576 x
+164.160 um. The die is 45.36 um shorter from north to south and 14.69 um
+wider. The abstract covers M1 to M9 with one obstruction, as for the block.
+
+Pins. Every pin keeps its edge, layer and order; only the positions move.
+
+=====  ==============================================  ====================
+edge   pins, south to north or west to east            position (um)
+=====  ==============================================  ====================
+west   tap_data[0] to [63]                             y 3.180 to 56.412
+west   rst_n, clk_word                                 y 58.188, 59.388
+west   smp_strobe, smp_tag, smp_data, ofs_code         y 60.588 to 85.548
+west   tap_data[64] to [127]                           y 88.332 to 115.644
+east   trim_gain[31] down to [0]                       y 4.140 to 56.412
+east   trim_update, trim_clk                           y 58.428, 59.388
+east   trim_delay[0] to [31]                           y 61.404 to 114.636
+north  ring_in_frame, ring_in_data[0] to [7]           x 95.868 to 103.452
+north  ring_rst_n, ring_clk                            x 104.412, 105.324
+north  ring_out_data[0] to [7], ring_out_frame         x 106.284 to 113.868
+south  scan_clk, scan_mode, scan_en                    x 3.180 to 5.148
+south  scan_in[i] and scan_out[i] side by side         x 11.772 to 135.516
+=====  ==============================================  ====================
+
+The upper half of the tap bus stands 0.432 um apart (nine M4 tracks),
+against 0.79 um on the block, so the lane's tap wires reach that stretch
+at twice the block's density.
+
+Ring hop. The ring pins sit 95.9 to 113.9 um from the west edge, on the
+north edge as before. With the copies side by side along the lane's row, a
+hop from one copy's ring_out pins to the next copy's ring_in pins is about
+the die width less the 10 um between the two pin groups, some 130 um plus
+the gap between the copies (the block: about 115 um). With the copies stacked
+from south to north, the wire leaves the north edge, passes the next copy's
+east edge (27.4 um east of ring_out) and returns to its north edge, some
+190 um (the block: about 230 um). Either way the wire is 20 to 35 fF against
+the 10 fF with which ring_out is timed, so a buffer near ring_out is needed,
+as for the block. The derivative's sign-off times the ring ports against their 5 ns budgets
+and finds setup and hold met at SS and FF; the hop with its real load has
+not been run.
+
+Clocks. Insertion delays and skews (project clock report, func at SS) are
+305.6 ps for clk_word, 306.8 ps for clk_acc and 304.7 ps for clk_sol, with
+13.5, 17.1 and 16.3 ps of skew, and 13.6 ps at the worst crossing pair. The
+port registers' clock spread is within 3.3 ps of the mean in every domain
+at SS (sign-off's port skew), so the port budgets of the block hold as they
+are. The worst port slacks are 4.3 ps of hold at FF in shift mode
+(tap_data[123]) and 262.9 ps of output setup at SS (ofs_code[8]).
+
+Power and IR. The sustained workload draws 61.6 mW at TT, 56.3 mW of it in
+the register files at the figures that the IR analysis takes (3 mW per bank,
+1.5 mW per store), against 61.4 mW for the block: the logic is the same and
+the shorter wires gain little against the macros. The bump model keeps a
+16 um bump every 50 um for each rail, VSS offset by half a pitch, and one
+more pair over pair 0 of the bank columns:
+
+====  ==========================  ==================  ===========
+rail  x (um)                      y (um)              feed points
+====  ==========================  ==================  ===========
+VDD   20.632                      9.400, 109.400      12 each
+VDD   70.632, 120.632             9.400, 109.400      12 each
+VDD   70.632, 120.632             59.400              15 each
+VDD   22.324                      59.400, bank pair 0 10
+VSS   45.632, 95.632              34.400, 84.400      10 each
+VSS   50.836                      59.400, bank pair 0 10
+====  ==========================  ==================  ===========
+
+The worst static drop is 1.51% on VDD (10.5 mV, at bank 2) and 2.10% on VSS
+(14.7 mV, at a clk_word leaf buffer in the west strip), against 1.56% and
+2.24% for the block. The derivative therefore leaves the chip 1.49%
+(10.5 mV) on VDD and 0.90% (6.3 mV) on VSS for the package, the bumps and
+any grid above it. The chip's own bumps land elsewhere over a die of this
+size, so the analysis is run again with those points before tape-out, as for
+the block.
+
 Open items
 ----------
 
@@ -502,7 +589,9 @@ These items remain open:
   section are release 1.2's; release 1.3's figures are in the list below
   them, and its port hold slacks were not tabulated.
 - The 80 GBd grade's spare flops are not scan flops and are on no clock; an
-  ECO that uses one must join it to a clock leaf (design review, C24).
+  ECO that uses one must join it to a clock leaf (design review, C24). The
+  compact derivative's spare flops are scan flops on no clock, so such an
+  ECO can also put the flop on a chain; it still joins it to a clock leaf.
 - The equivalence self-test changes the gate nearest an output in each unit,
   so how a proof fares on a fault deep in a datapath is not shown (*Project
   checks*, section Known weaknesses).
