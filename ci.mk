@@ -120,10 +120,11 @@ checks-80g:
 	$(MAKE) g80-handshake-sim g80-handshake-checks g80-spare-use
 	$(MAKE) late-sim-80g late-sim-selftest-80g late-races-80g late-verilator-80g
 
-# The compact derivative runs release 1.4's 72 GBd RTL, whose bench runs,
-# late synchronizer runs and proofs are those of checks-72g and proofs-72g.
+# The compact derivative runs release 1.4's 72 GBd RTL, whose RTL bench
+# runs, late synchronizer runs and proofs are those of checks-72g and
+# proofs-72g. Its own netlist gets every bench run.
 checks-compact:
-	$(MAKE) compact-checks compact-check-floorplan
+	$(MAKE) compact-checks compact-check-floorplan compact-netlist-sim
 
 proofs-72g:
 	$(MAKE) proof-ring-reset-72g PROOF_DIR=$(BUILD)/proofs72

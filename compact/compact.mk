@@ -44,6 +44,30 @@ compact-checks: $(HANDSHAKE_DESIGN)
 	  CHECK_LAYOUT=$(COMPACT_DIR)/layout/6_final.def CHECK_SPEF=$(COMPACT_DIR)/layout/6_final.spef \
 	  CHECK_NETLIST=$(COMPACT_DIR)/layout/6_final.v CHECK_CHAINS=$(COMPACT_DIR)/pnr/scan_chains.tsv
 
+# NETLIST BENCH
+# Every bench run of the design on the derivative's final netlist, in the
+# simulator, with the kit's cell models (LVT and SLVT cells mapped onto the
+# RVT models, as the reset check does).
+COMPACT_SIM_DIR ?= $(COMPACT_DIR)/netlist_sim
+COMPACT_SIM_NETLIST ?= $(COMPACT_DIR)/layout/6_final.v
+COMPACT_CELL_MODELS = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import sim_cells; print(" ".join(sim_cells.kit_files()))')
+
+.PHONY: compact-netlist-sim
+compact-netlist-sim: BENCH_TOP = $(call handshake_design,bench top)
+compact-netlist-sim: BENCH_FILES = $(call handshake_design,bench files)
+compact-netlist-sim: KIT_SIM_MODELS = $(COMPACT_CELL_MODELS) $(COMPACT_SIM_DIR)/cells.v
+compact-netlist-sim: compact-layout
+	mkdir -p $(COMPACT_SIM_DIR)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import sim_cells; sim_cells.write_models(sys.argv[1], sys.argv[2])' \
+	  $(COMPACT_SIM_NETLIST) $(COMPACT_SIM_DIR)/cells.v
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(HANDSHAKE_DESIGN) > $(COMPACT_SIM_DIR)/runs.txt
+	@status=0; index=0; \
+	while IFS= read -r plusargs; do \
+	  index=$$((index + 1)); echo "netlist run $$index: $$plusargs"; \
+	  ( $(call run_bench_case,$(COMPACT_SIM_DIR)/run_$$index.log,$$plusargs,$$index,$(COMPACT_SIM_NETLIST)) ) || status=1; \
+	done < $(COMPACT_SIM_DIR)/runs.txt; \
+	test $$index -gt 0 && exit $$status
+
 # SIGN-OFF
 signoff-compact: $(HANDSHAKE_DESIGN)
 	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --out $(COMPACT_SIGNOFF_DIR)
