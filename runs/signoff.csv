@@ -71,6 +71,24 @@ fulnek_txcal_80g_handshake,setup_slack_ns,0.07771
 fulnek_txcal_80g_handshake,synth_cells,46626
 fulnek_txcal_80g_handshake,timed_endpoints,36879
 fulnek_txcal_80g_handshake,wire_length_um,309122
+fulnek_txcal_compact,bench_cmac_lanes,2
+fulnek_txcal_compact,bench_normal_build_cycles,1434
+fulnek_txcal_compact,bench_samples_accumulated,12288
+fulnek_txcal_compact,bench_samples_dropped,0
+fulnek_txcal_compact,cell_area_um2,8150.5
+fulnek_txcal_compact,core_area_um2,15677.3
+fulnek_txcal_compact,die_area_um2,16782.2
+fulnek_txcal_compact,excepted_endpoints,934
+fulnek_txcal_compact,exceptions,20
+fulnek_txcal_compact,hold_slack_ns,0.00426
+fulnek_txcal_compact,max_delays_ns,19.4444
+fulnek_txcal_compact,normal_build_lane_cycles,2868
+fulnek_txcal_compact,period_ns,0.888889
+fulnek_txcal_compact,power_mw,61.6333
+fulnek_txcal_compact,setup_slack_ns,0.05604
+fulnek_txcal_compact,synth_cells,45615
+fulnek_txcal_compact,timed_endpoints,36879
+fulnek_txcal_compact,wire_length_um,308383
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
