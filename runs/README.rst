@@ -333,3 +333,23 @@ typical-only timing view are estimates.
      - 0
      - not measured
      - 026_release_1_4_signoff
+   * - 027a, compact derivative, spare flops clocked from the start
+     - GDS; project checks passed; sign-off stopped after its equivalence
+       check failed on 54 spare flops
+     - 93.5 (router's extraction)
+     - 0
+     - 4.2 (shift, FF)
+     - 0
+     - 0
+     - 11,021.9 (router's cell area with taps, and register files)
+     - 027_compact_derivative
+   * - 027b, compact derivative, spare flops on no clock
+     - GDS, SIGNOFF PASS with --record (28 checks), project checks,
+       netlist bench runs, hand-off views
+     - 56.0
+     - 0
+     - 4.3 (shift, FF)
+     - 3 tracks (M6, global route)
+     - 0
+     - 10,865.8 (sign-off cell area and register files)
+     - 027_compact_derivative
