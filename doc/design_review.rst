@@ -563,8 +563,8 @@ that covers it. A cell says so where a case is covered only in part.
      - low
      - text corrected. The ring pins stay where the block's pin rule puts
        them, since the hop's length follows the lanes' pitch. The
-       integration note gives the hop, the block's real use of the port
-       budgets and a buffer near ring_out, as for the block
+       integration note gives the hop for lanes side by side and stacked,
+       and asks for a buffer near ring_out, as for the block
      - integration notes (Compact derivative); the hop with its real load is
        not run (open, as for the block)
    * - C36

@@ -749,6 +749,18 @@ synchronizer loses 89 ps of resolution time and the clk_sol synchronizers
 synchronizers do not change. We have no resolution time constant for the
 kit's flops, so this is not turned into an MTBF.
 
+Compact derivative
+------------------
+
+The compact derivative is the 72 GBd grade in a die at most 120 um from
+north to south and at most 17,000 um², with its own sign-off limits
+(``fulnek_txcal_compact``; the top module stays ``fulnek_txcal``). Its
+function, ports, port budgets, clocks, modes, resets and every rule of this
+specification are those of release 1.4's 72 GBd grade, and its netlist is
+synthesized from that grade's sources. Only the outline, the macro places,
+the pin positions and the spare cells differ (*Floorplan*, section Compact
+derivative).
+
 Run sequence
 ------------
 
