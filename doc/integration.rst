@@ -548,16 +548,16 @@ the shorter wires gain little against the macros. The bump model keeps a
 16 um bump every 50 um for each rail, VSS offset by half a pitch, and one
 more pair over pair 0 of the bank columns:
 
-====  ==========================  ==================  ===========
-rail  x (um)                      y (um)              feed points
-====  ==========================  ==================  ===========
-VDD   20.632                      9.400, 109.400      12 each
-VDD   70.632, 120.632             9.400, 109.400      12 each
-VDD   70.632, 120.632             59.400              15 each
-VDD   22.324                      59.400, bank pair 0 10
-VSS   45.632, 95.632              34.400, 84.400      10 each
-VSS   50.836                      59.400, bank pair 0 10
-====  ==========================  ==================  ===========
+====  ==========================  =====================  ===========
+rail  x (um)                      y (um)                 feed points
+====  ==========================  =====================  ===========
+VDD   20.632                      9.400, 109.400         12 each
+VDD   70.632, 120.632             9.400, 109.400         12 each
+VDD   70.632, 120.632             59.400                 15 each
+VDD   22.324                      59.400, bank pair 0    10
+VSS   45.632, 95.632              34.400, 84.400         10 each
+VSS   50.836                      59.400, bank pair 0    10
+====  ==========================  =====================  ===========
 
 The worst static drop is 1.51% on VDD (10.5 mV, at bank 2) and 2.10% on VSS
 (14.7 mV, at a clk_word leaf buffer in the west strip), against 1.56% and
