@@ -173,9 +173,19 @@ routed netlist in the simulator, all passing; on a copy with trim_update's
 inverter turned into a buffer the workload and common runs failed, as they
 must.
 
-The run with the release bars (``--release``) and ``make signoff`` in a
-clean clone of commit 92579f3 were started after the record rows were
-committed; they had not finished when this record was written.
+After the record rows were committed, ``signoff run
+signoff/fulnek_txcal_compact.toml -j 3 --release`` in the working tree (125
+minutes, beside the clean clone below)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fulnek_txcal_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` in a clean clone of commit 92579f3 built the 72 GBd chain,
+the 80 GBd chain and the derivative side by side, and its three release
+layouts came out byte for byte equal to those of the working tree that were
+signed off (``cmp`` of the final DEFs). The derivative's project checks,
+floorplan checks and 12 netlist bench runs passed there. Its four sign-off
+runs had not finished when this record was written.
 
 .. list-table:: The derivative beside the 72 GBd release layout (release 1.4: sign-off and project checks of run 026)
    :header-rows: 1

@@ -344,8 +344,8 @@ typical-only timing view are estimates.
      - 11,021.9 (router's cell area with taps, and register files)
      - 027_compact_derivative
    * - 027b, compact derivative, spare flops on no clock
-     - GDS, SIGNOFF PASS with --record (28 checks), project checks,
-       netlist bench runs, hand-off views
+     - GDS, SIGNOFF PASS with --record (28 checks) and with --release
+       (29), project checks, netlist bench runs, hand-off views
      - 56.0
      - 0
      - 4.3 (shift, FF)
