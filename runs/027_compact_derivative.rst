@@ -174,7 +174,7 @@ inverter turned into a buffer the workload and common runs failed, as they
 must.
 
 After the record rows were committed, ``signoff run
-signoff/fulnek_txcal_compact.toml -j 3 --release`` in the working tree (125
+signoff/fulnek_txcal_compact.toml -j 3 --release`` in the working tree (121
 minutes, beside the clean clone below)::
 
     PASS  record       20 of 20 items passed, 0 s
