@@ -184,8 +184,22 @@ minutes, beside the clean clone below)::
 the 80 GBd chain and the derivative side by side, and its three release
 layouts came out byte for byte equal to those of the working tree that were
 signed off (``cmp`` of the final DEFs). The derivative's project checks,
-floorplan checks and 12 netlist bench runs passed there. Its four sign-off
-runs had not finished when this record was written.
+floorplan checks and 12 netlist bench runs passed there, and the whole
+command passed (148 minutes, exit 0)::
+
+    PASS signoff-handshake-release
+    PASS signoff-80g
+    PASS signoff-80g-handshake-release
+    PASS signoff-compact
+    PASS checks-72g
+    PASS checks-80g
+    PASS checks-compact
+    PASS proofs-72g
+    PASS proofs-80g
+
+with SIGNOFF PASS for the derivative (29 checks, record 20 of 20), the 72
+GBd release layout (30), the 80 GBd base (29) and the 80 GBd release layout
+(30).
 
 .. list-table:: The derivative beside the 72 GBd release layout (release 1.4: sign-off and project checks of run 026)
    :header-rows: 1

@@ -345,7 +345,8 @@ typical-only timing view are estimates.
      - 027_compact_derivative
    * - 027b, compact derivative, spare flops on no clock
      - GDS, SIGNOFF PASS with --record (28 checks) and with --release
-       (29), project checks, netlist bench runs, hand-off views
+       (29), project checks, netlist bench runs, hand-off views; clean
+       clone make signoff passed with all four levels
      - 56.0
      - 0
      - 4.3 (shift, FF)
