@@ -14,6 +14,9 @@ ir_drop_pct = 3                         # static drop per rail
 top_layer = "M7"                        # signals on M1 to M7
 top_supply_layer = "M9"                 # M8 and M9 carry power alone
 
+[power]
+corner = "SS"                           # IR drop at the targets' condition: SS, 0.63 V, 100 C
+
 [power.macro_mw]
 fakeregfile_128x64 = 3.34               # IR analysis: 3 mW per 128x64 bank at 1.125 GHz, scaled to 1.25 GHz
 fakeregfile_64x64 = 1.67                # and 1.5 mW per 64x64 store, scaled the same way
