@@ -95,6 +95,10 @@ BENCH_SELFTEST_SEED = $(shell python3 -c 'import json, sys; print(json.load(open
 BENCH_DOUBLE_HOLD_FILES = $(patsubst rtl/clock_reset.v,tests/cases/clock_reset_double_hold.v,$(RTL_FILES))
 BENCH_DOUBLE_HOLD = $(call expect_failure,bench_double_hold,$(call run_bench_case,$(SELFTEST_DIR)/bench_double_hold/run.log,$(BENCH_SELFTEST_RUN),$(BENCH_SELFTEST_SEED),$(BENCH_DOUBLE_HOLD_FILES)),the divider held more than once after a reset)
 
+# The reset check on release 1.5's sources, whose trim port still holds its
+# power-up values at the first trim_clk edge after the core reset.
+RESET_TRIM_EDGE = $(call expect_failure,reset_trim_edge,$(CHECKS_MAKE) handshake-src && $(CHECKS_MAKE) reset-xcheck-rtl CHECK_DESIGN=$(HANDSHAKE_DESIGN) CHECK_DIR=$(SELFTEST_DIR)/reset_trim_edge,trim_update is unknown at trim_clk edge 1)
+
 bench-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	@status=0; $(BENCH_DOUBLE_HOLD) exit $$status
@@ -113,4 +117,6 @@ checks-selftest:
 	$(call expect_failure,scan_length,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR) CHECK_NETLIST=tests/cases/scan_two_flops.v CHECK_CHAINS=tests/cases/scan_two_flops_wrong.tsv,chain 5: length 3) \
 	$(call expect_failure,scan_clock,$(CHECKS_MAKE) scan-shift-sim CHECK_DIR=$(SELFTEST_DIR)/scan_clock CHECK_NETLIST=tests/cases/scan_clock_unknown.v CHECK_CHAINS=tests/cases/scan_two_flops.tsv,chain 3 position 0 .*clock pin unknown \(x\)) \
 	$(call expect_failure,reset_unknown,python3 scripts/reset_xcheck.py --design tests/cases/reset_unknown.json --bench tests/reset/reset_xcheck_tb.sv --out $(SELFTEST_DIR)/reset && $(call run_check_sim,$(SELFTEST_DIR)/reset,reset_xcheck_tb,rtl,XCHECK),trim_gain: [1-9]) \
+	$(RESET_TRIM_EDGE) \
+	$(call expect_failure,reset_trim_load,python3 scripts/reset_xcheck.py --design tests/cases/reset_trim_load.json --bench tests/reset/reset_xcheck_tb.sv --out $(SELFTEST_DIR)/reset_trim_load && $(call run_check_sim,$(SELFTEST_DIR)/reset_trim_load,reset_xcheck_tb,rtl,XCHECK),trim_update is high at trim_clk edge 1 with unknown codes) \
 	exit $$status

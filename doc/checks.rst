@@ -195,14 +195,25 @@ those RVT models at run time.
 Reset check
 -----------
 
-The bench starts from an unknown state with both resets asserted for exactly
-their minimum lengths from the specification's *Resets* section. It then runs
-clk_word, ring_clk at a random phase, random tap words and samples, and a
-strobe every other word cycle. From 128 clk_word cycles after the resets end
-it samples every control output (``ofs_code``, ``trim_update``,
-``trim_delay``, ``trim_gain``, ``trim_clk``, ``ring_out_frame`` and
-``ring_out_data``) at every falling edge of both clocks for 4,096 clk_word
-cycles. One unknown bit on any of them fails the run.
+The bench starts from an unknown state with both resets asserted at time 0
+for exactly their minimum lengths from the specification's *Resets* section.
+It then runs clk_word, ring_clk at a random phase, random tap words and
+samples, and a strobe every other word cycle.
+
+The core's outputs (``ofs_code``, ``trim_update``, ``trim_delay``,
+``trim_gain`` and ``trim_clk``) are judged from the clock edge at which
+``rst_n`` rises, and the ring outputs (``ring_out_frame`` and
+``ring_out_data``) from the edge at which ``ring_rst_n`` rises, so the core's
+outputs are judged while the ring reset still lasts. The bench samples them
+at every falling edge of both clocks until 4,096 clk_word cycles after both
+resets have ended. It also reads ``trim_update``, ``trim_delay`` and
+``trim_gain`` at every rising ``trim_clk`` edge, before the trim registers
+take their next values, so it sees what the DAC latches.
+
+The run fails on one unknown bit in any sample, on ``trim_update`` high at a
+``trim_clk`` edge while any code bit is unknown, and when no ``trim_clk``
+edge follows the core reset. The report gives, for each output, the number
+of unknown samples and the times of the first and last.
 
 Spare cells
 -----------
@@ -374,6 +385,14 @@ every one fails with the expected message.
    * - unreset output
      - ``tests/cases/reset_unknown.v``, whose gain register has no reset
      - ``trim_gain`` unknown after reset
+   * - trim port of release 1.5
+     - release 1.5's 72 GBd sources, built from the committed patches, whose
+       trim registers take their reset only at the first trim_clk edge
+     - ``trim_update`` unknown at ``trim_clk`` edge 1
+   * - load of unknown codes
+     - ``tests/cases/reset_trim_load.v``, which raises ``trim_update`` at the
+       first ``trim_clk`` edge while its codes have no reset
+     - ``trim_update`` high at ``trim_clk`` edge 1 with unknown codes
    * - divider held twice
      - ``tests/cases/clock_reset_double_hold.v`` in place of the clock and
        reset unit, in the testbench's core reset run

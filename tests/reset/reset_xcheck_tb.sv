@@ -7,8 +7,7 @@ module reset_xcheck_tb;
     localparam real RING_PERIOD = 10.0;
     localparam int  CORE_RESET_CYCLES = 8;      // shortest rst_n, clk_word cycles
     localparam int  RING_RESET_CYCLES = 4;      // shortest ring_rst_n, ring_clk cycles
-    localparam int  SETTLE_CYCLES = 128;        // clk_word cycles from rst_n release to the first check
-    localparam int  RUN_CYCLES = 4096;
+    localparam int  RUN_CYCLES = 4096;          // clk_word cycles after both resets end
 
     reg         clk_word = 1'b0;
     reg         ring_clk = 1'b0;
@@ -80,69 +79,156 @@ module reset_xcheck_tb;
 
     // RESETS
     // Both resets are asserted from time 0, while every register is still
-    // unknown, for exactly their minimum lengths.
+    // unknown, for exactly their minimum lengths. Each output is judged from
+    // the edge at which its own reset pin rises, so the core's outputs are
+    // judged while the ring reset still lasts.
+    bit  core_judged = 1'b0;
+    bit  ring_judged = 1'b0;
+    real core_release;
+    real ring_release;
+
     initial begin
         repeat (CORE_RESET_CYCLES) @(posedge clk_word);
         rst_n <= 1'b1;
+        core_judged <= 1'b1;
+        core_release = $realtime;
     end
 
     initial begin
         repeat (RING_RESET_CYCLES) @(posedge ring_clk);
         ring_rst_n <= 1'b1;
+        ring_judged <= 1'b1;
+        ring_release = $realtime;
     end
 
-    // CHECK
-    string names [7] = '{"ofs_code", "trim_update", "trim_delay", "trim_gain", "trim_clk", "ring_out_frame", "ring_out_data"};
-    int unknown [7];
-    bit checking = 1'b0;
+    // OUTPUTS AT THE FALLING EDGES
+    localparam int OUTPUTS = 7;
+    localparam int CORE_OUTPUTS = 5;            // the first five follow rst_n, the rest ring_rst_n
 
-    function automatic logic [6:0] unknown_outputs();
+    string names [OUTPUTS] = '{"ofs_code", "trim_update", "trim_delay", "trim_gain", "trim_clk", "ring_out_frame", "ring_out_data"};
+    int    unknown [OUTPUTS];
+    real   first_unknown [OUTPUTS];
+    real   last_unknown [OUTPUTS];
+    int    samples [OUTPUTS];
+
+    function automatic logic [OUTPUTS - 1:0] unknown_outputs();
         return {^ofs_code === 1'bx, ^trim_update === 1'bx, ^trim_delay === 1'bx, ^trim_gain === 1'bx,
                 ^trim_clk === 1'bx, ^ring_out_frame === 1'bx, ^ring_out_data === 1'bx};
     endfunction
 
     task automatic sample(string clock);
-        logic [6:0] flags = unknown_outputs();
-        for (int index = 0; index < 7; index++) begin
-            if (flags[6 - index]) begin
-                if (unknown[index] == 0)
-                    $display("%t: %s is unknown at a %s edge", $realtime, names[index], clock);
+        logic [OUTPUTS - 1:0] flags = unknown_outputs();
+        for (int index = 0; index < OUTPUTS; index++) begin
+            if (!(index < CORE_OUTPUTS ? core_judged : ring_judged))
+                continue;
+            samples[index]++;
+            if (flags[OUTPUTS - 1 - index]) begin
+                if (unknown[index] == 0) begin
+                    $display("%0.3f ns: %s is unknown at a %s edge", $realtime, names[index], clock);
+                    first_unknown[index] = $realtime;
+                end
+                last_unknown[index] = $realtime;
                 unknown[index]++;
             end
         end
     endtask
 
     always @(negedge clk_word)
-        if (checking)
+        if (core_judged || ring_judged)
             sample("clk_word");
 
     always @(negedge ring_clk)
-        if (checking)
+        if (core_judged || ring_judged)
             sample("ring_clk");
 
+    // TRIM PORT AT THE DAC
+    // The port is read in the active region of the trim_clk edge, before the
+    // trim registers take their next values, which is what the DAC latches.
+    // A rise from or to an unknown level counts as an edge.
+    localparam int TRIM_OUTPUTS = 3;
+
+    string trim_names [TRIM_OUTPUTS] = '{"trim_update", "trim_delay", "trim_gain"};
+    int    trim_edges = 0;
+    int    edge_unknown [TRIM_OUTPUTS];
+    int    unknown_loads = 0;
+    bit    loaded = 1'b0;
+    real   first_edge;
+
+    always @(posedge trim_clk)
+        if (core_judged)
+            trim_edge();
+
+    task automatic trim_edge();
+        logic [TRIM_OUTPUTS - 1:0] flags = {^trim_update === 1'bx, ^trim_delay === 1'bx, ^trim_gain === 1'bx};
+        if (trim_edges == 0)
+            first_edge = $realtime;
+        trim_edges++;
+
+        for (int index = 0; index < TRIM_OUTPUTS; index++) begin
+            if (flags[TRIM_OUTPUTS - 1 - index]) begin
+                if (edge_unknown[index] == 0)
+                    $display("%0.3f ns: %s is unknown at trim_clk edge %0d", $realtime, trim_names[index], trim_edges);
+                edge_unknown[index]++;
+            end
+        end
+
+        if (trim_update === 1'b1 && (flags[1] || flags[0])) begin
+            if (unknown_loads == 0)
+                $display("%0.3f ns: trim_update is high at trim_clk edge %0d with unknown codes (trim_delay %h, trim_gain %h)",
+                         $realtime, trim_edges, trim_delay, trim_gain);
+            unknown_loads++;
+        end else if (trim_update === 1'b1 && !loaded) begin
+            $display("%0.3f ns: first load at trim_clk edge %0d, trim_delay %h, trim_gain %h",
+                     $realtime, trim_edges, trim_delay, trim_gain);
+            loaded = 1'b1;
+        end
+    endtask
+
+    // RUN
     initial begin
-        wait (rst_n && ring_rst_n);
-        repeat (SETTLE_CYCLES) @(posedge clk_word);
-        checking = 1'b1;
+        wait (core_judged && ring_judged);
         repeat (RUN_CYCLES) @(posedge clk_word);
-        checking = 1'b0;
         report();
         $finish;
     end
 
     task automatic report();
         int failures = 0;
-        for (int index = 0; index < 7; index++) begin
-            $display("%s: %0d unknown samples", names[index], unknown[index]);
-            if (unknown[index] > 0)
+        $display("rst_n rises at %0.3f ns, ring_rst_n at %0.3f ns", core_release, ring_release);
+        if (trim_edges > 0)
+            $display("first trim_clk edge after rst_n at %0.3f ns", first_edge);
+
+        for (int index = 0; index < OUTPUTS; index++) begin
+            if (unknown[index] > 0) begin
+                $display("%s: %0d unknown samples of %0d, from %0.3f to %0.3f ns", names[index], unknown[index], samples[index],
+                         first_unknown[index], last_unknown[index]);
+                failures++;
+            end else begin
+                $display("%s: 0 unknown samples of %0d", names[index], samples[index]);
+            end
+        end
+
+        for (int index = 0; index < TRIM_OUTPUTS; index++) begin
+            $display("%s: unknown at %0d of %0d trim_clk edges", trim_names[index], edge_unknown[index], trim_edges);
+            if (edge_unknown[index] > 0)
                 failures++;
         end
+        $display("trim_update high with unknown codes: %0d trim_clk edges", unknown_loads);
+        if (unknown_loads > 0)
+            failures++;
+
+        // A port with no trim_clk edge gives the DAC check nothing to judge.
+        if (trim_edges == 0) begin
+            $display("no trim_clk edge after the core reset");
+            failures++;
+        end
+
         if (failures > 0) begin
-            $error("%0d control outputs unknown after reset", failures);
+            $error("%0d faults at the control outputs after reset", failures);
             $display("XCHECK FAIL");
         end else begin
-            $display("at %t: ofs_code %h, trim_delay %h, trim_gain %h", $realtime, ofs_code, trim_delay, trim_gain);
-            $display("XCHECK PASS %0d clk_word cycles from %0d after the resets", RUN_CYCLES, SETTLE_CYCLES);
+            $display("at %0.3f ns: ofs_code %h, trim_delay %h, trim_gain %h", $realtime, ofs_code, trim_delay, trim_gain);
+            $display("XCHECK PASS %0d clk_word cycles after the resets, %0d trim_clk edges", RUN_CYCLES, trim_edges);
         end
     endtask
 
