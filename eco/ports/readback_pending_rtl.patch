@@ -67,7 +67,7 @@
                      end
 --- a/rtl/control_ring.v
 +++ b/rtl/control_ring.v
-@@ -217,6 +217,14 @@
+@@ -217,6 +217,16 @@
  
      wire [7:0] status_value = {frozen_write_lost, frozen_core_ready, shadow_status};
  
@@ -75,14 +75,16 @@
 +    // A readback is pending from the status byte that accepts its write
 +    // until the shadow shows that write's transfer parity, and READ_TAG bit 7
 +    // reads 0 meanwhile. Every later snapshot has bit 7 clear until the new
-+    // row is in it.
-+    wire readback_pending = (hold_written[8] | hold_written[9]) & (shadow_parity != commit_parity);
++    // row is in it. While the node is not settled with the core ready, the
++    // commit parity is not the core's, and READ_TAG shows the shadow as is.
++    wire readback_pending = (hold_written[8] | hold_written[9]) & core_ready_sync & (settle_copies == 2'd3)
++                          & (shadow_parity != commit_parity);
 +    wire [7:0] read_tag_value = {shadow_read_tag[7] & ~readback_pending, shadow_read_tag[6:0]};
 +
      // TRANSFER STATE
      wire handshake_idle = ~cfg_req & ~cfg_ack_sync;
      wire transfer_busy = ~handshake_idle | (settle_copies != 2'd3) | (shadow_parity != commit_parity);
-@@ -251,7 +259,7 @@
+@@ -251,7 +261,7 @@
                  case (address[3:0])
                      4'h0: read_value = status_value;
                      4'h1: read_value = shadow_runs;
