@@ -78,17 +78,24 @@ insert_buffer -buffer_cell $word_root_buffer -load_pins [get_pins $word_loads] \
 puts "clock tree: root [$word_mux getName], divider gates [join [lmap gate $divider_gates {$gate getName}] {, }], [llength $word_loads] word clock loads behind $word_root_buffer"
 
 # FORWARDED CLOCK
-# trim_clk leaves on the east edge, some 120 um from the sol gate, and that
-# wire on the gate would give the whole clk_sol tree a slew of about 200 ps.
-# The port gets a buffer of its own here, which is moved onto the clk_sol
-# tree beside the port once the tree stands.
+# trim_clk leaves on the east edge, some 120 um from the sol gate, through
+# the trim clock gate on clk_sol. The gate goes beside the port with a buffer
+# of its own for the pin, and it is moved onto the clk_sol leaf nearest to it
+# once the tree stands.
 set trim_term [$block findBTerm trim_clk]
-set sol_gate [driver_of [$trim_term getNet]]
+set trim_gate [driver_of [$trim_term getNet]]
+set sol_gate [driver_of [[$trim_gate findITerm CLK] getNet]]
+if {![regexp {^ICG} [[$trim_gate getMaster] getName]] || ![regexp {^ICG} [[$sol_gate getMaster] getName]]} {
+  error "forwarded clock: trim_clk is not driven by a clock gate on the sol gate"
+}
 set port_box [[lindex [$trim_term getBPins] 0] getBBox]
+set forward_x [expr {[$port_box xMin] - 2000}]
+set forward_y [$port_box yMin]
 insert_buffer -buffer_cell $forward_buffer -load_pins [get_ports trim_clk] \
-  -location [list [microns [expr {[$port_box xMin] - 2000}]] [microns [$port_box yMin]]] \
-  -buffer_name trim_clk_buffer -net_name sol_root
+  -location [list [microns $forward_x] [microns $forward_y]] \
+  -buffer_name trim_clk_buffer -net_name trim_gate_out
 set forward [driver_of [$trim_term getNet]]
+$trim_gate setLocation [expr {$forward_x - 2000}] $forward_y
 
 # MUX INPUTS HELD IN FUNC MODE
 # scan_clk runs from the south pin up the west edge to the word mux and on
@@ -301,8 +308,8 @@ foreach cell $scan_delay_cells {
 puts "clock tree: [llength $scan_delay_cells] delay cells at $scan_pin"
 
 # FORWARDED CLOCK ON THE TREE
-# The trim_clk buffer hangs on the clk_sol leaf nearest to it, never behind
-# a clock gate. The walk passes only the tree's buffers and inverters.
+# The trim clock gate hangs on the clk_sol leaf nearest to it, never behind
+# another clock gate. The walk passes only the tree's buffers and inverters.
 proc tree_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -343,17 +350,18 @@ proc nearest_leaf {root x y} {
   return [list $best $best_distance]
 }
 
-lassign [$forward getLocation] x y
+lassign [$trim_gate getLocation] x y
 lassign [nearest_leaf [output_net $sol_gate] $x $y] leaf_driver distance
 set leaf [output_net $leaf_driver]
-set forward_input [$forward findITerm A]
-$forward_input disconnect
-$forward_input connect $leaf
+set trim_gate_clock [$trim_gate findITerm CLK]
+$trim_gate_clock disconnect
+$trim_gate_clock connect $leaf
 
 # Shift mode times trim_clk as data against the mean arrival of the scan
-# clock at the registers, which lies a clock gate below the leaves. Small
-# buffers ahead of the trim_clk buffer put trim_clk that much later. The trim
-# data outputs get the hold buffers that this costs in func mode.
+# clock at the registers, which lies a clock gate below the leaves, as the
+# trim clock gate does. Small buffers ahead of the trim_clk buffer can put
+# trim_clk later still. The trim data outputs get the hold buffers that this
+# costs in func mode.
 foreach cell $forward_delay_buffers {
   insert_buffer -buffer_cell $cell -load_pins [get_pins [$forward getName]/A] \
     -location [list [microns $x] [microns $y]] -buffer_name trim_clk_delay -net_name trim_clk_delay

@@ -140,7 +140,7 @@ foreach bump $bumps {
 }
 
 # ANALYSIS
-set supply [expr {[info exists ::env(SUPPLY_VOLTS)] ? $::env(SUPPLY_VOLTS) : 0.70}]
+set supply [dict get {SS 0.63 TT 0.70 FF 0.77} $corner]   ;# the corner's own supply
 set feed_file [open $pnr_dir/reports/feed_points.toml w]
 set worst_pct 0.0
 foreach net {VDD VSS} {

@@ -53,7 +53,7 @@ $(eval $(call pnr_stage,6_spare_cells,spare_cells,$(PNR_DIR)/6_global_place.hash
 $(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/$(STITCH_FROM).hash,STITCH_FROM=$(STITCH_FROM)))
 $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.hash))
 $(eval $(call pnr_stage,9_reports,reports,$(PNR_DIR)/8_detail_place.hash))
-$(eval $(call pnr_stage,9_ir_drop,ir_drop,$(PNR_DIR)/8_detail_place.hash,CORNER=TT))
+$(eval $(call pnr_stage,9_ir_drop,ir_drop,$(PNR_DIR)/8_detail_place.hash,CORNER=SS))
 
 .PHONY: floorplan global-place place place-reports layout-picture check-floorplan check-floorplan-faults check-floorplan-spare-faults \
   signoff-early-placed FORCE

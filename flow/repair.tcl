@@ -72,7 +72,8 @@ if {$mode eq "func" && $corner eq "SS" && !$routed} {
 }
 
 if {$repair_hold} {
-  repair_timing -hold -hold_margin [expr {$routed ? $routed_hold_margin : $hold_margin}]
+  set margin [expr {$routed ? ($mode eq "shift" ? $routed_shift_hold_margin : $routed_hold_margin) : $hold_margin}]
+  repair_timing -hold -hold_margin $margin
 }
 detailed_placement
 check_placement -verbose

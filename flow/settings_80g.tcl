@@ -14,8 +14,8 @@ set shift_hold_on_routes 1
 set spare_prefix spare_
 set spare_pitch 20.0
 set spare_reach 20.0              ;# register to a cluster's tie cell, Manhattan
+set spare_cover 17.0              ;# a register beyond this gets a cluster, for the reach after placement
 set spare_tie TIELOx1_ASAP7_75t_L
-set spare_extent_with_tie 0       ;# as the base was placed (spare_cells.tcl)
 set spare_mix {
   {nand2_ NAND2x1_ASAP7_75t_L 2 0}
   {nor2_ NOR2x1_ASAP7_75t_L 2 0}

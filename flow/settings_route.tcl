@@ -14,13 +14,17 @@ set mux_input_buffer BUFx12_ASAP7_75t_L
 set mux_input_inverter INVx4_ASAP7_75t_L
 set mux_input_span 80           ;# longest net into the clock muxes, in um
 set mux_input_fanout 4          ;# a net with more loads is a source of its own
-set forward_delay_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set forward_delay_buffers {BUFx2_ASAP7_75t_L}
 set scan_delay_cells [lrepeat 3 BUFx4_ASAP7_75t_L]
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 10              ;# on placement estimates, at each corner and mode
 set routed_hold_margin 10       ;# on global routes, at FF
+# Sign-off times the input ports' launch at the mean register arrival with
+# the early derate, some 4 ps ahead of this timer's, and the shift mode's
+# input and scan paths are the ones left closest to it.
+set routed_shift_hold_margin 15 ;# on global routes, at FF, in shift mode
 set static_slew_margin 30       ;# percent, on nets that every mode holds constant
 
 # ROUTING

@@ -103,11 +103,8 @@ foreach entry $spare_mix {
 set cluster_width [tcl::mathfunc::max {*}$row_widths]
 
 # Both rows start after the tie cell, so the search must clear its width as
-# well. The 80 GBd base was placed with the tie cell left out of the search,
-# and its settings keep that so that the base rebuilds as released.
-if {$spare_extent_with_tie} {
-  set cluster_width [expr {$cluster_width + [[$db findMaster $spare_tie] getWidth]}]
-}
+# well.
+set cluster_width [expr {$cluster_width + [[$db findMaster $spare_tie] getWidth]}]
 
 # SITES
 # A cluster starts on the row nearest its point and at the site nearest its
@@ -197,6 +194,64 @@ foreach {unit patterns} $spare_control_units {
   puts [format "spare: %s spans %.1f by %.1f um, %d clusters added" $unit [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] $added]
 }
 
+# REGISTERS
+proc registers {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match SDF* $name] && ![string match DFF* $name] || [string match $::spare_prefix* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend found [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $found
+}
+
+# Distance from each register to its nearest point, farthest first.
+proc distances {points} {
+  set result {}
+  foreach register [registers] {
+    lassign $register name x y
+    set nearest 1e12
+    foreach point $points {
+      set nearest [expr {min($nearest, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+    }
+    lappend result [list $nearest $name $x $y]
+  }
+  return [lsort -real -decreasing -index 0 $result]
+}
+
+# COVER POINTS
+# Grid points on a macro are left out, so a register beside a macro can lie
+# beyond the reach of every point. Each register farther than spare_cover
+# from every point, farthest first, gets a point of its own. spare_cover is
+# below the reach, since placement moves the registers again.
+proc cover_points {points} {
+  set added {}
+  foreach entry [distances $points] {
+    lassign $entry nearest name x y
+    if {$nearest <= [dbu $::spare_cover]} {
+      break
+    }
+    set near 0
+    foreach point [concat $points $added] {
+      if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= [dbu $::spare_cover]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend added [list $x $y cover]
+    }
+  }
+  return $added
+}
+
+set cover [cover_points $points]
+puts [format "spare: %d clusters added for registers beyond %.1f um" [llength $cover] $spare_cover]
+set points [concat $points $cover]
+
 # CLUSTERS
 # Every input is tied low, outputs stay open. The cells are fixed and marked
 # dont_touch, so that legalisation, the clock tree and repair leave them.
@@ -206,99 +261,98 @@ set cells 0
 set area 0.0
 set report [open $pnr_dir/reports/spare_cells.txt w]
 puts $report "cluster\tx_um\ty_um\tplaced_for"
-foreach point $points {
-  lassign $point x y reason
-  lassign [cluster_origin $x $y] left bottom
-  set prefix [format "%s%02d" $spare_prefix $index]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
-  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  [$tie findITerm L] connect $tie_net
-  set cursor [list $left [expr {$left + [$tie_master getWidth]}]]
-  set placed [list [list $tie 0 [lindex $cursor 0]]]
-  lset cursor 0 [expr {[lindex $cursor 0] + [$tie_master getWidth]}]
-  foreach entry $masters {
-    lassign $entry name master row
-    if {[$master isSequential]} {
-      # The flop's site is held by a blockage until the clock tree is built
-      # (spare_flops.tcl). With tied-off flops in place, the placement's
-      # setup repair saw the divider gate's test enable 22 to 41 ps late
-      # against its estimate of the tree to come, and stopped.
-      set x_left [lindex $cursor $row]
+set ties {}
+set pending $points
+for {set round 0} {$round < 3 && [llength $pending] > 0} {incr round} {
+  foreach point $pending {
+    lassign $point x y reason
+    lassign [cluster_origin $x $y] left bottom
+    set prefix [format "%s%02d" $spare_prefix $index]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+    [$tie findITerm L] connect $tie_net
+    set cursor [list $left [expr {$left + [$tie_master getWidth]}]]
+    set placed [list [list $tie 0 [lindex $cursor 0]]]
+    lset cursor 0 [expr {[lindex $cursor 0] + [$tie_master getWidth]}]
+    foreach entry $masters {
+      lassign $entry name master row
+      if {[$master isSequential]} {
+        # The flop's site is held by a blockage until the clock tree is built
+        # (spare_flops.tcl). With tied-off flops in place, the placement's
+        # setup repair saw the divider gate's test enable 22 to 41 ps late
+        # against its estimate of the tree to come, and stopped.
+        set x_left [lindex $cursor $row]
+        set y_row [expr {$bottom + $row * $row_height}]
+        odb::dbBlockage_create $block $x_left $y_row [expr {$x_left + [$master getWidth]}] [expr {$y_row + $row_height}]
+        lset cursor $row [expr {$x_left + [$master getWidth]}]
+        incr cells
+        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        continue
+      }
+      set inst [odb::dbInst_create $block $master ${prefix}_$name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $tie_net
+        }
+      }
+      lappend placed [list $inst $row [lindex $cursor $row]]
+      lset cursor $row [expr {[lindex $cursor $row] + [$master getWidth]}]
+    }
+    foreach entry $placed {
+      lassign $entry inst row x_left
       set y_row [expr {$bottom + $row * $row_height}]
-      odb::dbBlockage_create $block $x_left $y_row [expr {$x_left + [$master getWidth]}] [expr {$y_row + $row_height}]
-      lset cursor $row [expr {$x_left + [$master getWidth]}]
+      if {![dict exists $row_orient $y_row]} {
+        error "spare: no row at [um $y_row] um"
+      }
+      $inst setOrient [dict get $row_orient $y_row]
+      $inst setLocation $x_left $y_row
+      $inst setPlacementStatus FIRM
+      if {![[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+      }
+      set master [$inst getMaster]
       incr cells
       set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      continue
     }
-    set inst [odb::dbInst_create $block $master ${prefix}_$name]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm connect $tie_net
-      }
-    }
-    lappend placed [list $inst $row [lindex $cursor $row]]
-    lset cursor $row [expr {[lindex $cursor $row] + [$master getWidth]}]
+    $tie_net setDoNotTouch 1
+    lappend blocked [list $left $bottom [expr {$left + $cluster_width}] [expr {$bottom + 2 * $row_height}]]
+    puts $report [format "%s\t%.3f\t%.3f\t%s" $prefix [um $left] [um $bottom] $reason]
+    set tie_box [$tie getBBox]
+    lappend ties [list [expr {([$tie_box xMin] + [$tie_box xMax]) / 2}] [expr {([$tie_box yMin] + [$tie_box yMax]) / 2}]]
+    incr index
   }
-  foreach entry $placed {
-    lassign $entry inst row x_left
-    set y_row [expr {$bottom + $row * $row_height}]
-    if {![dict exists $row_orient $y_row]} {
-      error "spare: no row at [um $y_row] um"
-    }
-    $inst setOrient [dict get $row_orient $y_row]
-    $inst setLocation $x_left $y_row
-    $inst setPlacementStatus FIRM
-    if {![[$inst getMaster] isSequential]} {
-      $inst setDoNotTouch 1
-    }
-    set master [$inst getMaster]
-    incr cells
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  global_connect
+
+  # PLACEMENT AGAIN
+  # The design's cells are placed again from scratch around the fixed
+  # clusters, so that no cell is pushed off a cluster by legalisation alone.
+  # A register that still lies beyond spare_cover of every tie cell then gets
+  # a cluster of its own, and legalisation makes room for it.
+  if {$round == 0} {
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+    global_placement -timing_driven -routability_driven -density $place_density
+  } else {
+    detailed_placement
   }
-  $tie_net setDoNotTouch 1
-  lappend blocked [list $left $bottom [expr {$left + $cluster_width + ($spare_extent_with_tie ? 0 : [$tie_master getWidth])}] \
-    [expr {$bottom + 2 * $row_height}]]
-  puts $report [format "%s\t%.3f\t%.3f\t%s" $prefix [um $left] [um $bottom] $reason]
-  incr index
+  set pending [lmap point [cover_points $ties] {lset point 2 cover_placed}]
+  if {[llength $pending] > 0} {
+    puts [format "spare: %d clusters added after placement round %d" [llength $pending] [expr {$round + 1}]]
+  }
 }
 close $report
-global_connect
-
-# PLACEMENT AGAIN
-# The design's cells are placed again from scratch around the fixed
-# clusters, so that no cell is pushed off a cluster by legalisation alone.
-set_dont_use $dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max
 
 # REACH
-# Distance from each register to the nearest cluster, on the placement that
+# Distance from each register to the nearest tie cell, on the placement that
 # the clusters were made for.
-set worst 0
-set worst_name ""
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {![string match SDF* $name] && ![string match DFF* $name] || [string match $spare_prefix* [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest 1e12
-  foreach point $points {
-    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-    set nearest [expr {min($nearest, $distance)}]
-  }
-  if {$nearest > $worst} {
-    set worst $nearest
-    set worst_name [$inst getName]
-  }
-}
+lassign [lindex [distances $ties] 0] worst worst_name
 set core_area [expr {[um [expr {$core_x1 - $core_x0}]] * [um [expr {$core_y1 - $core_y0}]]}]
 puts [format "spare: %d clusters, %d cells, %.1f um2 (%.2f%% of the core), pitch %.1f by %.1f um" \
   $index $cells $area [expr {100.0 * $area / $core_area}] [um $pitch_x] [um $pitch_y]]
-puts [format "spare: farthest register %s, %.1f um from a cluster point" $worst_name [um $worst]]
+puts [format "spare: farthest register %s, %.1f um from a cluster's tie cell" $worst_name [um $worst]]
+if {[um $worst] > $spare_reach} {
+  error "spare: register $worst_name is [format %.1f [um $worst]] um from a cluster, over $spare_reach um"
+}
 save_stage 6_spare_cells
