@@ -25,10 +25,11 @@ BENCH_FILES = $(call design,bench files)
 WORD_PERIOD_NS := 0.888889
 
 # RELEASE
-# Release 1.1 is release 1.0's layout with the ECO in eco/. The hand-off
-# views are written from the ECO's layout and checked against its sign-off.
-HANDOFF_LAYOUT_DIR ?= $(BUILD)/eco/layout
-HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/eco/report.json
+# Each grade's hand-off views are written from its release layout
+# (eco/ports.mk, release72-handoff and release80-handoff) and checked against
+# its sign-off.
+HANDOFF_LAYOUT_DIR ?= $(BUILD)/ports/layout
+HANDOFF_SIGNOFF_REPORT ?= $(BUILD)/signoff/release72/report.json
 
 include tools/tools.mk
 -include flow/layout.mk
@@ -39,6 +40,7 @@ include grade80/grade80.mk
 include grade80/eco.mk
 include eco/handshake.mk
 include grade80/handshake.mk
+include eco/ports.mk
 include compact/compact.mk
 include tb/late/late.mk
 include ci.mk

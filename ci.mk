@@ -1,16 +1,20 @@
 # CI and full sign-off targets. CI stops at placement: the 72 GBd grade's
-# placed netlist and early sign-off, then the 80 GBd grade's placement with
-# its spare cells, floorplan checks, early sign-off and bench runs at 0.8 ns,
-# the compact derivative's placement, floorplan checks and early sign-off,
-# and one short run of each kind with late synchronizers. `make signoff`
-# rebuilds both grades and the compact derivative to GDS, every ECO
-# included.
+# bench runs, placed netlist and early sign-off, then the 80 GBd grade's
+# placement with its spare cells, floorplan checks, early sign-off and bench
+# runs at 0.8 ns, the compact derivative's placement, floorplan checks and
+# early sign-off, and one short run of each kind with late synchronizers.
+# `make signoff` rebuilds both grades and the compact derivative to GDS.
 CI_THREADS ?= 8
 SIGNOFF_FULL_DIR := $(BUILD)/signoff/full
 
-.PHONY: ci ci-function ci-layout model-test cases-check signoff signoff-72g signoff-compact-all signoff-full
+.PHONY: ci ci-lint ci-function ci-layout model-test cases-check signoff signoff-72g signoff-compact-all signoff-full
 
-ci: check-tools lint model-test cases-check checks-selftest sim ci-function ci-layout ci-grade80 ci-compact g80-sim late-ci
+ci: check-tools ci-lint model-test cases-check checks-selftest ports-sim ci-function ci-layout ci-grade80 ci-compact release80-sim late-ci
+
+# RTL
+ci-lint: $(PORTS_DESIGN) $(PORTS80_DESIGN)
+	$(MAKE) lint RTL_FILES="$(call ports_design,files)"
+	$(MAKE) lint RTL_FILES="$(call ports80_design,files)"
 
 # MODEL
 model-test:
@@ -25,27 +29,25 @@ cases-check:
 	done; exit $$status
 
 # FUNCTION
-ci-function:
+ci-function: $(PORTS_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 
 # LAYOUT THROUGH PLACEMENT
-ci-layout:
-	$(MAKE) place check-floorplan check-floorplan-faults PNR_THREADS=$(CI_THREADS)
-	$(MAKE) equiv-placed
-	$(MAKE) signoff-early-placed THREADS=$(CI_THREADS)
+ci-layout: release72-synth
+	$(R72_MAKE) place check-floorplan check-floorplan-faults PNR_THREADS=$(CI_THREADS)
+	$(R72_MAKE) equiv-placed
+	$(R72_MAKE) signoff-early-placed THREADS=$(CI_THREADS)
 
 # FULL SIGN-OFF
-# Both speed grades and the compact derivative from the checkout: each
-# grade's release layout, the 80 GBd base and the compact layout. Their
+# Both speed grades and the compact derivative from the checkout. Their
 # sources, layouts and equivalence proofs are built first, side by side. The
-# four sign-off runs then go side by side with the bench runs, project checks
+# three sign-off runs then go side by side with the bench runs, project checks
 # and proofs, at pinned thread counts. A run's log is in build/logs; all must
 # pass, and a sign-off run passes with SIGNOFF PASS or OPEN. make
-# signoff-release applies the release bars to the three release layouts,
-# which fail while signoff/pending has a row. Earlier releases keep their own
-# targets (signoff-full, signoff-eco, signoff-80g-eco).
+# signoff-release applies the release bars to the three layouts, which fail
+# while signoff/pending has a row.
 GRADE_THREADS ?= 4
-SIGNOFF_THREADS ?= 3
+SIGNOFF_THREADS ?= 4
 SIDE_LOG_DIR := $(BUILD)/logs
 
 # $(1) targets, each in a make of its own with its log in build/logs
@@ -62,49 +64,36 @@ status=0; for entry in $$pids; do \
 done; exit $$status
 endef
 
-.PHONY: signoff-build-72g signoff-build-80g signoff-build-compact signoff-handshake-release signoff-80g-handshake-release \
+.PHONY: signoff-build-72g signoff-build-80g signoff-build-compact \
   checks-72g checks-80g checks-compact proofs-72g proofs-80g
 
 signoff:
-	$(MAKE) eco-src g80-src g80-eco-src handshake-src g80-handshake-src late-bench
+	$(MAKE) ports-src ports80-src late-bench
 	@$(call side_by_side,signoff-build-72g signoff-build-80g signoff-build-compact)
-	@$(call side_by_side,signoff-handshake-release signoff-80g signoff-80g-handshake-release signoff-compact \
+	@$(call side_by_side,signoff-release72 signoff-release80 signoff-compact \
 	  checks-72g checks-80g checks-compact proofs-72g proofs-80g)
 
 # Either grade alone, one step after the other.
 signoff-72g: signoff-build-72g
-	$(MAKE) signoff-handshake-release checks-72g proofs-72g
+	$(MAKE) signoff-release72 checks-72g proofs-72g
 
 signoff-grade80: signoff-build-80g
-	$(MAKE) signoff-80g signoff-80g-handshake-release checks-80g proofs-80g
+	$(MAKE) signoff-release80 checks-80g proofs-80g
 
 signoff-compact-all: signoff-build-compact
 	$(MAKE) signoff-compact checks-compact
 
 # LAYOUTS
-# 72 GBd: the frozen layout, release 1.1's ECO on it and release 1.4's ECO on
-# that. 80 GBd: the base, release 1.3's metal-only ECO and release 1.4's.
-signoff-build-72g: layout
-	$(MAKE) eco-layout
-	$(MAKE) handshake
+signoff-build-72g: release72
 
-signoff-build-80g: g80
-	$(MAKE) g80-eco-layout
-	$(MAKE) g80-handshake
+signoff-build-80g: release80
 
 signoff-build-compact: compact
 
-# RELEASE LAYOUTS
-signoff-handshake-release: $(HANDSHAKE_DESIGN)
-	signoff run $(HANDSHAKE_CONFIG) -j $(CI_THREADS) --out $(HANDSHAKE_SIGNOFF_DIR)
-
-signoff-80g-handshake-release: $(G80H_DESIGN)
-	signoff run $(G80H_CONFIG) -j $(CI_THREADS) --out $(G80H_SIGNOFF_DIR)
-
 .PHONY: signoff-release
-signoff-release: $(HANDSHAKE_DESIGN) $(G80H_DESIGN)
-	signoff run $(HANDSHAKE_CONFIG) -j $(CI_THREADS) --release --out $(BUILD)/signoff/handshake_release
-	signoff run $(G80H_CONFIG) -j $(CI_THREADS) --release --out $(BUILD)/signoff/80g_handshake_release
+signoff-release: $(PORTS_DESIGN) $(PORTS80_DESIGN)
+	signoff run $(R72_CONFIG) -j $(CI_THREADS) --release --out $(BUILD)/signoff/release72_release
+	signoff run $(R80_CONFIG) -j $(CI_THREADS) --release --out $(BUILD)/signoff/release80_release
 	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --release --out $(BUILD)/signoff/compact_release
 
 # BENCH RUNS, CHECKS AND PROOFS
@@ -112,17 +101,16 @@ signoff-release: $(HANDSHAKE_DESIGN) $(G80H_DESIGN)
 # beside the bench runs. Each make that writes copies of the changed units
 # has a proof folder of its own.
 checks-72g:
-	$(MAKE) handshake-sim handshake-checks proofs
+	$(MAKE) ports-sim release72-checks proofs
 	$(MAKE) late-sim-72g late-sim-selftest-72g late-races-72g late-verilator-72g
 
 checks-80g:
-	$(MAKE) g80-sim g80-sim-race g80-checks g80-equiv-reference PROOF_DIR=$(BUILD)/proofs80
-	$(MAKE) g80-handshake-sim g80-handshake-checks g80-spare-use
+	$(MAKE) release80-sim release80-sim-race release80-checks PROOF_DIR=$(BUILD)/proofs80
 	$(MAKE) late-sim-80g late-sim-selftest-80g late-races-80g late-verilator-80g
 
-# The compact derivative runs release 1.4's 72 GBd RTL, whose RTL bench
-# runs, late synchronizer runs and proofs are those of checks-72g and
-# proofs-72g. Its own netlist gets every bench run.
+# The compact derivative runs the 72 GBd RTL, whose RTL bench runs, late
+# synchronizer runs and proofs are those of checks-72g and proofs-72g. Its
+# own netlist gets every bench run.
 checks-compact:
 	$(MAKE) compact-checks compact-check-floorplan compact-netlist-sim
 

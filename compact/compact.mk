@@ -8,7 +8,7 @@ COMPACT_DIR := $(BUILD)/compact
 COMPACT_CONFIG := signoff/fulnek_txcal_compact.toml
 COMPACT_SIGNOFF_DIR := $(BUILD)/signoff/compact
 
-COMPACT_VARS = SYN_DIR=$(COMPACT_DIR)/syn RTL_FILES="$(call handshake_design,files)" SYN_LIKE= \
+COMPACT_VARS = SYN_DIR=$(COMPACT_DIR)/syn RTL_FILES="$(call ports_design,files)" SYN_LIKE= \
   GRADE_SETTINGS=flow/settings_compact.tcl SPARE_CELLS=1 PNR_DIR=$(COMPACT_DIR)/pnr LAYOUT_DIR=$(COMPACT_DIR)/layout \
   LIMITS_FILE=signoff/fulnek_txcal_compact.limits.toml LAYOUT_PICTURE=doc/img/placed_compact.png ROUTED_PICTURE=doc/img/layout_compact.png
 COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
@@ -19,7 +19,7 @@ COMPACT_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(COMPACT_VARS)
 compact: compact-synth compact-layout compact-equiv
 
 # SYNTHESIS AND LAYOUT
-compact-synth: $(HANDSHAKE_DESIGN)
+compact-synth: $(PORTS_DESIGN)
 	$(COMPACT_MAKE) synth
 
 compact-place: compact-synth
@@ -31,7 +31,7 @@ compact-layout: compact-synth
 # EQUIVALENCE
 compact-equiv: compact-equiv-synth compact-equiv-final
 
-compact-equiv-synth: RTL_FILES = $(call handshake_design,files)
+compact-equiv-synth: RTL_FILES = $(call ports_design,files)
 compact-equiv-synth: compact-synth
 	$(call run_equiv,compact_synth,$(COMPACT_DIR)/syn/$(TOP)_units.v)
 
@@ -39,8 +39,8 @@ compact-equiv-final: compact-layout
 	$(call run_equiv_netlists,compact_final,$(COMPACT_DIR)/syn/$(TOP)_units.v,$(COMPACT_DIR)/layout/6_final.v)
 
 # PROJECT CHECKS
-compact-checks: $(HANDSHAKE_DESIGN)
-	$(COMPACT_MAKE) checks CHECK_DIR=$(COMPACT_DIR)/checks CHECK_DESIGN=$(HANDSHAKE_DESIGN) \
+compact-checks: $(PORTS_DESIGN)
+	$(COMPACT_MAKE) checks CHECK_DIR=$(COMPACT_DIR)/checks CHECK_DESIGN=$(PORTS_DESIGN) \
 	  CHECK_LAYOUT=$(COMPACT_DIR)/layout/6_final.def CHECK_SPEF=$(COMPACT_DIR)/layout/6_final.spef \
 	  CHECK_NETLIST=$(COMPACT_DIR)/layout/6_final.v CHECK_CHAINS=$(COMPACT_DIR)/pnr/scan_chains.tsv
 
@@ -53,14 +53,14 @@ COMPACT_SIM_NETLIST ?= $(COMPACT_DIR)/layout/6_final.v
 COMPACT_CELL_MODELS = $(shell python3 -c 'import sys; sys.path.insert(0, "scripts"); import sim_cells; print(" ".join(sim_cells.kit_files()))')
 
 .PHONY: compact-netlist-sim
-compact-netlist-sim: BENCH_TOP = $(call handshake_design,bench top)
-compact-netlist-sim: BENCH_FILES = $(call handshake_design,bench files)
+compact-netlist-sim: BENCH_TOP = $(call ports_design,bench top)
+compact-netlist-sim: BENCH_FILES = $(call ports_design,bench files)
 compact-netlist-sim: KIT_SIM_MODELS = $(COMPACT_CELL_MODELS) $(COMPACT_SIM_DIR)/cells.v
 compact-netlist-sim: compact-layout
 	mkdir -p $(COMPACT_SIM_DIR)
 	python3 -c 'import sys; sys.path.insert(0, "scripts"); import sim_cells; sim_cells.write_models(sys.argv[1], sys.argv[2])' \
 	  $(COMPACT_SIM_NETLIST) $(COMPACT_SIM_DIR)/cells.v
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(HANDSHAKE_DESIGN) > $(COMPACT_SIM_DIR)/runs.txt
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(PORTS_DESIGN) > $(COMPACT_SIM_DIR)/runs.txt
 	@status=0; index=0; \
 	while IFS= read -r plusargs; do \
 	  index=$$((index + 1)); echo "netlist run $$index: $$plusargs"; \
@@ -69,7 +69,7 @@ compact-netlist-sim: compact-layout
 	test $$index -gt 0 && exit $$status
 
 # SIGN-OFF
-signoff-compact: $(HANDSHAKE_DESIGN)
+signoff-compact: $(PORTS_DESIGN)
 	signoff run $(COMPACT_CONFIG) -j $(CI_THREADS) --out $(COMPACT_SIGNOFF_DIR)
 
 # HAND-OFF

@@ -93,9 +93,9 @@ signoff-80g: $(G80_DESIGN)
 
 # CI
 # Placement, the floorplan check and the early sign-off of the grade.
-ci-grade80: g80-src
-	$(G80_MAKE) place check-floorplan check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
-	signoff run $(G80_CONFIG) -j $(CI_THREADS) --early $(G80_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/80g_early
+ci-grade80: release80-synth
+	$(R80_MAKE) place check-floorplan check-floorplan-spare-faults PNR_THREADS=$(CI_THREADS)
+	signoff run $(G80_CONFIG) -j $(CI_THREADS) --early $(PORTS80_DIR)/pnr/fulnek_txcal_placed.def --out $(BUILD)/signoff/80g_early
 
 # HAND-OFF
 # The grade is handed off from the metal-only ECO's layout (grade80/eco.mk).

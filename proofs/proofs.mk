@@ -105,27 +105,32 @@ proof-changed-ring: $(ECO_DESIGN)
 # cut request. That copy passes with ring_clk at most three edges per clk_sol
 # cycle, and the ECO passes at any ratio. At 10 ns a node that settles on the
 # first copy must fail, and release 1.0 must fail with the late synchronizer
-# and pass without it. The snapshot handshake node of release 1.4 runs the
-# same tasks.
+# and pass without it. The shipped node runs the same tasks. Its core side
+# holds while rst_word lasts, where the model gives clk_sol no edge, so its
+# rst_word input is tied low here.
 #
 # CORE RESETS
 # The node against core resets of the minimum length, in clk_word cycles,
-# with ring resets at any time and one late synchronizer. Release 1.4's node
+# with ring resets at any time and one late synchronizer. The shipped node
 # must pass at 10 ns ring_clk to a bound that reaches a read after the node
 # has recovered from a core reset, which the reach task must find. Release
 # 1.3's node must fail, and with the clock and reset unit's own sequence a
 # core reset of a running node must show both of its faults: a torn copy of
 # the cleared snapshot, a read of zeros with CORE_READY set, and an
-# acknowledge of an old request taken for a new one. Release 1.4's node must
+# acknowledge of an old request taken for a new one. The shipped node must
 # also fail without its core rule, its node rule or the settled CORE_READY.
 .PHONY: proof-ring-reset-72g proof-ring-reset-80g proof-ring-nodes
-proof-ring-nodes: eco-src g80-src g80-eco-src handshake-src g80-handshake-src
+proof-ring-nodes: eco-src g80-src g80-eco-src ports-src ports80-src
 	mkdir -p $(PROOF_CHANGED)
 	cp $(ECO_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_72g.v
 	cp $(G80_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g.v
 	cp $(G80E_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_80g_eco.v
-	cmp $(HANDSHAKE_SRC)/rtl/control_ring.v $(G80H_SRC)/rtl/control_ring.v
-	cp $(HANDSHAKE_SRC)/rtl/control_ring.v $(PROOF_CHANGED)/control_ring_handshake.v
+	cmp $(PORTS_SRC)/rtl/control_ring.v $(PORTS80_SRC)/rtl/control_ring.v
+	$(MUTATE) $(PORTS_SRC)/rtl/control_ring.v control_ring control_ring \
+	  "    input             rst_word,\n" "" --output $(PROOF_CHANGED)/control_ring_word.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_word.v control_ring control_ring \
+	  "    wire core_reset = rst_sol & ~rst_word;" "    wire rst_word = 1'b0;\n    wire core_reset = rst_sol & ~rst_word;" \
+	  --output $(PROOF_CHANGED)/control_ring_handshake.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_80g.v control_ring control_ring \
 	  "settle_copies <= settle_copies + 2'd1;" "settle_copies <= settle_copies + 2'd2;" \
 	  --output $(PROOF_CHANGED)/control_ring_80g_first.v

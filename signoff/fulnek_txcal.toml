@@ -1,5 +1,9 @@
 include = ["signoff/fulnek_txcal.limits.toml", "signoff/fulnek_txcal.common.toml", "signoff/fulnek_txcal.bumps.toml"]
-design = "design.json"
+design = "build/ports/design.json"
+
+# Three sign-off runs go side by side in make signoff, so every time-out is
+# four times the default.
+patience = 4
 
 # MODES
 [[mode]]
@@ -11,7 +15,8 @@ name = "shift"
 sdc = ["constraints/fulnek_txcal_shift.sdc"]
 
 # FORWARDED CLOCK
-# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
+# trim_clk is clk_sol forwarded to its port through the trim clock gate, so
+# it keeps clk_sol's figures.
 [[timing.clock]]
 name = ["trim_clk"]
 modes = ["func"]
@@ -19,9 +24,9 @@ period_ns = 3.55556
 uncertainty_ns = [0.008, 0.027]
 
 [files]
-synth = "build/syn/fulnek_txcal.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "build/ports/syn/fulnek_txcal.v"
+def = "build/ports/layout/6_final.def"
+gds = "build/ports/layout/6_final.gds"
 
 # DEEP RUN
 # One pass at DEPTH 16 is 2^21 samples, some 4 million clk_word cycles. It
@@ -29,6 +34,6 @@ gds = "build/layout/6_final.gds"
 # simulations, where it took over 20 minutes a start.
 [[extra_bench]]
 top = "fulnek_txcal_tb"
-files = ["tb/lane_model.sv", "tb/port_monitor.sv", "tb/fulnek_txcal_tb.sv"]
+files = ["build/ports/src/tb/lane_model.sv", "build/ports/src/tb/port_monitor.sv", "build/ports/src/tb/fulnek_txcal_tb.sv"]
 plusargs = ["+test=deep"]
 timescale = "1ns/1ps"

@@ -1,7 +1,7 @@
 include = ["signoff/fulnek_txcal_80g.limits.toml", "signoff/fulnek_txcal.common.toml", "signoff/fulnek_txcal.bumps.toml"]
-design = "build/g80/design.json"
+design = "build/ports80/design.json"
 
-# Four sign-off runs go side by side in make signoff, so every time-out is
+# Three sign-off runs go side by side in make signoff, so every time-out is
 # four times the default.
 patience = 4
 
@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/fulnek_txcal_80g_shift.sdc"]
 
 # FORWARDED CLOCK
-# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
+# trim_clk is clk_sol forwarded to its port through the trim clock gate, so
+# it keeps clk_sol's figures.
 [[timing.clock]]
 name = ["trim_clk"]
 modes = ["func"]
@@ -23,14 +24,14 @@ period_ns = 3.2
 uncertainty_ns = [0.008, 0.027]
 
 [files]
-synth = "build/g80/syn/fulnek_txcal.v"
-def = "build/g80/layout/6_final.def"
-gds = "build/g80/layout/6_final.gds"
+synth = "build/ports80/syn/fulnek_txcal.v"
+def = "build/ports80/layout/6_final.def"
+gds = "build/ports80/layout/6_final.gds"
 
 # DEEP RUN
 # The deep run of the grade's design, on its copy of the bench.
 [[extra_bench]]
 top = "fulnek_txcal_tb"
-files = ["build/g80/src/tb/lane_model.sv", "build/g80/src/tb/port_monitor.sv", "build/g80/src/tb/fulnek_txcal_tb.sv"]
+files = ["build/ports80/src/tb/lane_model.sv", "build/ports80/src/tb/port_monitor.sv", "build/ports80/src/tb/fulnek_txcal_tb.sv"]
 plusargs = ["+test=deep"]
 timescale = "1ns/1ps"

@@ -1,7 +1,7 @@
 include = ["signoff/fulnek_txcal_compact.limits.toml", "signoff/fulnek_txcal.common.toml", "signoff/fulnek_txcal_compact.bumps.toml"]
-design = "build/handshake/design.json"
+design = "build/ports/design.json"
 
-# Four sign-off runs go side by side in make signoff, so every time-out is
+# Three sign-off runs go side by side in make signoff, so every time-out is
 # four times the default.
 patience = 4
 
@@ -15,7 +15,8 @@ name = "shift"
 sdc = ["constraints/fulnek_txcal_shift.sdc"]
 
 # FORWARDED CLOCK
-# trim_clk is clk_sol forwarded to its port, so it keeps clk_sol's figures.
+# trim_clk is clk_sol forwarded to its port through the trim clock gate, so
+# it keeps clk_sol's figures.
 [[timing.clock]]
 name = ["trim_clk"]
 modes = ["func"]
@@ -28,9 +29,9 @@ def = "build/compact/layout/6_final.def"
 gds = "build/compact/layout/6_final.gds"
 
 # DEEP RUN
-# The deep run of release 1.4's 72 GBd design, on its copy of the bench.
+# The deep run of the 72 GBd design, on its copy of the bench.
 [[extra_bench]]
 top = "fulnek_txcal_tb"
-files = ["build/handshake/src/tb/lane_model.sv", "build/handshake/src/tb/port_monitor.sv", "build/handshake/src/tb/fulnek_txcal_tb.sv"]
+files = ["build/ports/src/tb/lane_model.sv", "build/ports/src/tb/port_monitor.sv", "build/ports/src/tb/fulnek_txcal_tb.sv"]
 plusargs = ["+test=deep"]
 timescale = "1ns/1ps"

@@ -49,14 +49,14 @@ endef
 
 late-sim-72g: BENCH_FILES = $(LATE_BENCH_FILES)
 late-sim-72g: THREADS = $(LATE_THREADS)
-late-sim-72g: $(LATE_BENCH) $(HANDSHAKE_DESIGN)
-	@$(call late_core_reset_runs,$(LATE_DIR)/handshake,$(call late_files,$(call handshake_design,files)),$(LATE_SETTINGS),$(LATE_RESETS))
+late-sim-72g: $(LATE_BENCH) $(PORTS_DESIGN)
+	@$(call late_core_reset_runs,$(LATE_DIR)/ports,$(call late_files,$(call ports_design,files)),$(LATE_SETTINGS),$(LATE_RESETS))
 
 late-sim-80g: BENCH_FILES = $(LATE_BENCH_FILES)
 late-sim-80g: THREADS = $(LATE_THREADS)
 late-sim-80g: WORD_PERIOD_NS = $(G80_PERIOD_NS)
-late-sim-80g: $(LATE_BENCH) $(G80H_DESIGN)
-	@$(call late_core_reset_runs,$(LATE_DIR)/g80handshake,$(call late_files,$(call g80h_design,files)),$(LATE_SETTINGS),$(LATE_RESETS))
+late-sim-80g: $(LATE_BENCH) $(PORTS80_DESIGN)
+	@$(call late_core_reset_runs,$(LATE_DIR)/ports80,$(call late_files,$(call ports80_design,files)),$(LATE_SETTINGS),$(LATE_RESETS))
 
 # SELF-TEST
 # Release 1.3's RTL of both grades must fail the core reset run with both
@@ -118,14 +118,14 @@ late-races-72g late-races-80g: BENCH_FILES = $(LATE_BENCH_FILES)
 late-races-72g late-races-80g: THREADS = $(LATE_THREADS)
 late-races-80g: WORD_PERIOD_NS = $(G80_PERIOD_NS)
 
-late-races-72g: $(LATE_BENCH) $(ECO_DESIGN) $(HANDSHAKE_DESIGN)
+late-races-72g: $(LATE_BENCH) $(ECO_DESIGN) $(PORTS_DESIGN)
 	@$(call late_race_runs,$(LATE_DIR)/races/eco,$(call late_files,$(call eco_design,files)),0)
-	@$(call late_race_runs,$(LATE_DIR)/races/handshake,$(call late_files,$(call handshake_design,files)),1)
+	@$(call late_race_runs,$(LATE_DIR)/races/ports,$(call late_files,$(call ports_design,files)),1)
 
-late-races-80g: $(LATE_BENCH) $(G80_DESIGN) $(G80E_DESIGN) $(G80H_DESIGN)
+late-races-80g: $(LATE_BENCH) $(G80_DESIGN) $(G80E_DESIGN) $(PORTS80_DESIGN)
 	@$(call late_race_runs,$(LATE_DIR)/races/g80,$(call late_files,$(call g80_design,files)),0)
 	@$(call late_race_runs,$(LATE_DIR)/races/g80eco,$(call late_files,$(call g80e_design,files)),1)
-	@$(call late_race_runs,$(LATE_DIR)/races/g80handshake,$(call late_files,$(call g80h_design,files)),1)
+	@$(call late_race_runs,$(LATE_DIR)/races/ports80,$(call late_files,$(call ports80_design,files)),1)
 
 # VERILATOR
 # Sign-off runs benches in Verilator, so the late runs are built there too,
@@ -181,11 +181,11 @@ late-verilator-72g late-verilator-80g: BENCH_FILES = $(LATE_BENCH_FILES)
 late-verilator-72g late-verilator-80g: SELFTEST_DIR = $(LATE_SELFTEST_DIR)
 late-verilator-80g: WORD_PERIOD_NS = $(G80_PERIOD_NS)
 
-late-verilator-72g: $(LATE_BENCH) $(ECO_DESIGN) $(HANDSHAKE_DESIGN)
-	@$(call late_verilator_grade,72g,$(call late_files,$(call handshake_design,files)),$(call late_files,$(call eco_design,files)))
+late-verilator-72g: $(LATE_BENCH) $(ECO_DESIGN) $(PORTS_DESIGN)
+	@$(call late_verilator_grade,72g,$(call late_files,$(call ports_design,files)),$(call late_files,$(call eco_design,files)))
 
-late-verilator-80g: $(LATE_BENCH) $(G80E_DESIGN) $(G80H_DESIGN)
-	@$(call late_verilator_grade,80g,$(call late_files,$(call g80h_design,files)),$(call late_files,$(call g80e_design,files)))
+late-verilator-80g: $(LATE_BENCH) $(G80E_DESIGN) $(PORTS80_DESIGN)
+	@$(call late_verilator_grade,80g,$(call late_files,$(call ports80_design,files)),$(call late_files,$(call g80e_design,files)))
 
 # CI
 # One short run of each kind on the simulator: the core reset run on the
@@ -201,5 +201,5 @@ late-ci:
 late-races-80g-patched: BENCH_FILES = $(LATE_BENCH_FILES)
 late-races-80g-patched: THREADS = $(LATE_THREADS)
 late-races-80g-patched: WORD_PERIOD_NS = $(G80_PERIOD_NS)
-late-races-80g-patched: $(LATE_BENCH) $(G80H_DESIGN)
-	@$(call late_race_runs,$(LATE_DIR)/races/g80handshake,$(call late_files,$(call g80h_design,files)),1)
+late-races-80g-patched: $(LATE_BENCH) $(PORTS80_DESIGN)
+	@$(call late_race_runs,$(LATE_DIR)/races/ports80,$(call late_files,$(call ports80_design,files)),1)
