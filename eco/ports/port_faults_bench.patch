@@ -1,17 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -81,7 +81,10 @@
-       "+test=ring",
-       "+test=crossing +ring_ns=2 +seed=14",
-       "+test=capture",
--      "+test=ring_races +ring_ns=2 +seed=15"
-+      "+test=ring_races +ring_ns=2 +seed=15",
-+      "+test=abort_stall +seed=16",
-+      "+test=readback_pending +seed=17",
-+      "+test=trim_power_up +seed=18"
-     ]
-   },
-   "spec": "doc/spec.rst",
 --- a/tb/fulnek_txcal_tb.sv
 +++ b/tb/fulnek_txcal_tb.sv
 @@ -2797,6 +2797,479 @@
@@ -121,7 +107,7 @@
 +        logic [63:0] codes;
 +        logic [7:0]  runs;
 +        int          updates;
-+        watchdog_ns = 600000.0;
++        watchdog_ns = $realtime + 600000.0;
 +        power_up_with(10, 5);
 +
 +        // Strobes move to the other parity 60 cycles into pass 0
@@ -321,7 +307,7 @@
 +        int          shown_pending;
 +        realtime     time_mark;
 +        realtime     deadline;
-+        watchdog_ns = 2000000.0;
++        watchdog_ns = $realtime + 2000000.0;
 +        power_up();
 +        @(posedge clk_word);
 +        time_mark = $realtime;
@@ -467,7 +453,7 @@
 +    endtask
 +
 +    task automatic test_trim_power_up();
-+        watchdog_ns = 600000.0;
++        watchdog_ns = $realtime + 600000.0;
 +
 +        // rst_n low for 12 clk_word cycles from before the first edge, ring_rst_n for 4 ring_clk cycles.
 +        // Four-state simulation starts trim_update unknown, which this part catches. A two-state start
@@ -494,13 +480,31 @@
      // RUN SELECTION
      initial begin
          if (!$value$plusargs("test=%s", test_name))
-@@ -2819,6 +3292,9 @@
-             "reset_race":  test_reset_race();
-             "ring_races":  test_ring_races();
-             "ring_reset_race": test_ring_reset_race();
-+            "abort_stall": test_abort_stall();
-+            "readback_pending": test_readback_pending();
-+            "trim_power_up": test_trim_power_up();
-             default:       fail({"unknown run ", test_name});
-         endcase
-         finish_run();
+@@ -2806,13 +3279,24 @@
+             "workload":    test_workload();
+             "common":      test_common();
+             "latency":     test_latency();
+-            "rows":        test_rows();
++            "rows":        begin
++                test_abort_stall();
++                test_rows();
++            end
+             "deep":        test_deep();
+             "saturate":    test_saturate();
+-            "core_reset":  test_core_reset();
++            "core_reset":  begin
++                // The trim port from power-up comes first, while every register still
++                // holds its start value.
++                test_trim_power_up();
++                test_core_reset();
++            end
+             "ring_reset":  test_ring_reset();
+             "both_resets": test_both_resets();
+-            "ring":        test_ring();
++            "ring":        begin
++                test_ring();
++                test_readback_pending();
++            end
+             "crossing":    test_crossing();
+             "capture":     test_capture();
+             "busy_window": test_busy_window();
