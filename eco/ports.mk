@@ -148,3 +148,11 @@ release72-handoff: release72-layout
 release80-handoff: release80-layout
 	$(R80_MAKE) handoff HANDOFF_DIR=$(PORTS80_DIR)/handoff HANDOFF_LAYOUT_DIR=$(PORTS80_DIR)/layout \
 	  HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/release80/report.json
+
+# PICTURES
+.PHONY: release72-pictures release80-pictures
+release72-pictures: release72-layout
+	$(R72_MAKE) layout-picture routed-picture
+
+release80-pictures: release80-layout
+	$(R80_MAKE) layout-picture routed-picture

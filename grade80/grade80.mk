@@ -106,7 +106,7 @@ g80-handoff: g80-eco-layout
 # SPARE MAP
 # The spare clusters over the registers and macros of the grade's layout.
 .PHONY: g80-spare-map
-g80-spare-map: g80-layout
-	$(PYTHON_EXE) flow/spare_map.py --def $(G80_DIR)/layout/6_final.def \
+g80-spare-map: release80-layout
+	$(PYTHON_EXE) flow/spare_map.py --def $(PORTS80_DIR)/layout/6_final.def \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  --out doc/img/spares_80g.png
