@@ -3,38 +3,38 @@ fulnek_txcal,bench_cmac_lanes,2
 fulnek_txcal,bench_normal_build_cycles,1434
 fulnek_txcal,bench_samples_accumulated,12288
 fulnek_txcal,bench_samples_dropped,0
-fulnek_txcal,cell_area_um2,8073.46
+fulnek_txcal,cell_area_um2,8021.39
 fulnek_txcal,core_area_um2,19541.4
 fulnek_txcal,die_area_um2,20778.7
 fulnek_txcal,excepted_endpoints,934
 fulnek_txcal,exceptions,20
-fulnek_txcal,hold_slack_ns,0.008811
+fulnek_txcal,hold_slack_ns,0.011732
 fulnek_txcal,max_delays_ns,19.4444
 fulnek_txcal,normal_build_lane_cycles,2868
 fulnek_txcal,period_ns,0.888889
-fulnek_txcal,power_mw,61.4217
-fulnek_txcal,setup_slack_ns,0.154606
-fulnek_txcal,synth_cells,46135
-fulnek_txcal,timed_endpoints,36883
-fulnek_txcal,wire_length_um,309462
+fulnek_txcal,power_mw,60.6492
+fulnek_txcal,setup_slack_ns,0.120451
+fulnek_txcal,synth_cells,45777
+fulnek_txcal,timed_endpoints,36909
+fulnek_txcal,wire_length_um,306732
 fulnek_txcal_80g,bench_cmac_lanes,2
 fulnek_txcal_80g,bench_normal_build_cycles,1434
 fulnek_txcal_80g,bench_samples_accumulated,12288
 fulnek_txcal_80g,bench_samples_dropped,0
-fulnek_txcal_80g,cell_area_um2,8168.74
+fulnek_txcal_80g,cell_area_um2,8167.76
 fulnek_txcal_80g,core_area_um2,19541.4
 fulnek_txcal_80g,die_area_um2,20778.7
 fulnek_txcal_80g,excepted_endpoints,934
 fulnek_txcal_80g,exceptions,20
-fulnek_txcal_80g,hold_slack_ns,0.009043
+fulnek_txcal_80g,hold_slack_ns,0.010682
 fulnek_txcal_80g,max_delays_ns,19
 fulnek_txcal_80g,normal_build_lane_cycles,2868
 fulnek_txcal_80g,period_ns,0.8
-fulnek_txcal_80g,power_mw,68.104
-fulnek_txcal_80g,setup_slack_ns,0.07771
-fulnek_txcal_80g,synth_cells,46397
-fulnek_txcal_80g,timed_endpoints,36879
-fulnek_txcal_80g,wire_length_um,309063
+fulnek_txcal_80g,power_mw,67.2078
+fulnek_txcal_80g,setup_slack_ns,0.081243
+fulnek_txcal_80g,synth_cells,46203
+fulnek_txcal_80g,timed_endpoints,36909
+fulnek_txcal_80g,wire_length_um,310994
 fulnek_txcal_80g_eco,bench_cmac_lanes,2
 fulnek_txcal_80g_eco,bench_normal_build_cycles,1434
 fulnek_txcal_80g_eco,bench_samples_accumulated,12288
@@ -75,20 +75,20 @@ fulnek_txcal_compact,bench_cmac_lanes,2
 fulnek_txcal_compact,bench_normal_build_cycles,1434
 fulnek_txcal_compact,bench_samples_accumulated,12288
 fulnek_txcal_compact,bench_samples_dropped,0
-fulnek_txcal_compact,cell_area_um2,8150.5
+fulnek_txcal_compact,cell_area_um2,8179.88
 fulnek_txcal_compact,core_area_um2,15677.3
 fulnek_txcal_compact,die_area_um2,16782.2
 fulnek_txcal_compact,excepted_endpoints,934
 fulnek_txcal_compact,exceptions,20
-fulnek_txcal_compact,hold_slack_ns,0.00426
+fulnek_txcal_compact,hold_slack_ns,0.011584
 fulnek_txcal_compact,max_delays_ns,19.4444
 fulnek_txcal_compact,normal_build_lane_cycles,2868
 fulnek_txcal_compact,period_ns,0.888889
-fulnek_txcal_compact,power_mw,61.6333
-fulnek_txcal_compact,setup_slack_ns,0.05604
-fulnek_txcal_compact,synth_cells,45615
-fulnek_txcal_compact,timed_endpoints,36879
-fulnek_txcal_compact,wire_length_um,308383
+fulnek_txcal_compact,power_mw,60.6046
+fulnek_txcal_compact,setup_slack_ns,0.129619
+fulnek_txcal_compact,synth_cells,45777
+fulnek_txcal_compact,timed_endpoints,36909
+fulnek_txcal_compact,wire_length_um,298384
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
