@@ -218,8 +218,8 @@ of unknown samples and the times of the first and last.
 Spare cells
 -----------
 
-The 80 GBd grade's layout holds 72 clusters of spare cells, named
-``spare_*`` (Floorplan, Spare cells), and the compact derivative's 71
+The 80 GBd grade's layout holds 101 clusters of spare cells, named
+``spare_*`` (Floorplan, Spare cells), and the compact derivative's 95
 (Floorplan, Compact derivative). The derivative's spare flop is an SDFHx1
 scan flop with every input tied low, the clock and scan enable included, so
 the checks treat it as the grade's plain spare flop. Each check treats them

@@ -23,7 +23,11 @@ specification allows (run 022). C32 to C37 came from a review of the
 compact derivative's plan (Floorplan, Compact derivative), worked from the
 specification and the plan alone; the plan's text was corrected where its
 sums were wrong (channel and band areas, the pin pitch, the reason for the
-starting utilization) (run 027). Each row gives the
+starting utilization) (run 027). C38 to C41 came from a review of release
+1.6's three port mends, worked from the specification and the patches alone,
+with simulations of its own of aborts, readbacks and core resets in every
+divider phase, with the core_ready synchronizer on time and a cycle late
+(run 028). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -584,3 +588,45 @@ that covers it. A cell says so where a case is covered only in part.
        attempt a); the flops are no longer clocked (C24) and join after the
        tree, as in the 80 GBd grade
      - run 027
+   * - C38
+     - with clk_sol at the word rate during a core reset, the ring node's
+       core side took its reset 3 clk_word cycles after core_ready fell,
+       where it had taken 12. At 10 ns ring_clk with the core_ready
+       synchronizer a cycle late, the node took the acknowledge for a
+       write's transfer as the core's, so a write accepted with 0x01 just
+       before the reset was lost without WRITE_LOST (40 of 40 attempts)
+     - medium
+     - the core side holds its state while rst_word lasts, and the fast
+       clk_sol edges end the cycle before rst_word does, so the core side's
+       reset and the first divided edge come as they did before
+     - review simulation (0 of 40 lost silently after the fix); the ring
+       reset model check runs the node with rst_word tied low, which its
+       clocking makes equal
+   * - C39
+     - READ_TAG bit 7 read 0 during a core reset after a finished readback:
+       the node forces its commit parity to 0 while it sees core_ready low,
+       so the pending rule saw a parity that no longer matched, where the
+       interface says a read then shows the last shadow
+     - low
+     - the pending rule applies only while the node is settled with the
+       core ready
+     - review simulation (READ_TAG 81 during the reset, as the shadow)
+   * - C40
+     - the interface said trim_clk is low from the start of a core reset;
+       with rst_n falling 0 to 7 cycles after a trim_clk rise, one more
+       rise can come up to 2.9 clk_word cycles after the fall (release 1.5
+       too, and the port monitor allows 3)
+     - low
+     - text corrected (interface, Sampler and DAC and Resets)
+     - port monitor rule on trim_clk rises during a core reset
+   * - C41
+     - the divider's text said every clk_sol edge is also a clk_acc edge and
+       no pulse is short, which the fast clk_sol of a core reset breaks, and
+       the generated clocks do not describe those edges
+     - low
+     - the specification (Divider) gives the exception and why no path needs
+       timing there: every clk_sol register with a reset holds it, the ring
+       node's core side holds, the store enables are reset registers, and
+       the last fast edge comes two clk_word cycles or more before the first
+       clk_acc edge
+     - review simulation of the edges at the minimum reset; no timed check

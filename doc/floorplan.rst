@@ -291,54 +291,9 @@ grade has none. The mix follows the fixes that the block has needed: release
 1.1's ECO took a NAND2, a NOR2 and an OR2 in the ring node, and the ring reset
 fix of release 1.3 takes a NOR2, an inverter and an AO21 there.
 
-The two metal-only ECOs use ten spares, all in clusters over the ring node
-(release 1.3: four of cluster 58; release 1.4: two NOR2, an AO21 and an
-OA21 of cluster 55, an AO22 and an OA21 of cluster 58, and a NOR2 of cluster
-34). No flop is used. ``make g80-spare-use`` lists each spare in use with the
-net that it drives and the pool that is left:
-
-.. list-table::
-   :header-rows: 1
-
-   * - kind
-     - in the base
-     - used
-     - left (of them over the ring node)
-   * - NAND2
-     - 144
-     - 0
-     - 144 (28)
-   * - NOR2
-     - 144
-     - 4
-     - 140 (25)
-   * - INV
-     - 72
-     - 1
-     - 71 (13)
-   * - BUF
-     - 72
-     - 0
-     - 72 (14)
-   * - AO21, OA21
-     - 72 each
-     - 2 each
-     - 70 each (12 each)
-   * - XOR2
-     - 72
-     - 0
-     - 72 (14)
-   * - AO22
-     - 72
-     - 1
-     - 71 (13)
-   * - DFF
-     - 72
-     - 0
-     - 72 (14)
-
-The clusters of the sequencer and the trim registers (two each) are unused.
-Cluster 58 has two NAND2, a BUF, an XOR2 and its flop left.
+Release 1.6 lays the grade out again, so its base layers are new and no
+spare is in use. The metal-only ECOs of releases 1.3 and 1.4 used ten spares
+of the earlier base.
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +319,27 @@ The clusters stand on an even grid over the core, 7 columns by 8 rows at a
 pitch of 17.5 by 20.0 um, with the two points that fall on macros left out.
 A second grid at half the pitch covers the placed extent of each unit of
 control logic (10th to 90th percentile of its cells), where fixes are most
-likely: the ring node gets 14 more clusters, the sequencer 2 and the trim
-registers 2; the code update lies within existing points.
+likely: in release 1.6's layout the ring node gets 10 more clusters, the
+sequencer 3 and the code update 1, and the trim registers lie within
+existing points. Registers beside the macros can still lie beyond the reach
+of every point, since the points on macros are left out, so each register
+farther than 17 um from every point gets a cluster of its own, and so does
+each one still that far from every tie cell once the design is placed again
+around the clusters (33 clusters in all).
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - clusters (grid, control logic)
-     - 72 (54, 18)
+   * - clusters (grid, control logic, beside registers)
+     - 101 (54, 14, 33)
    * - spare cells
-     - 864
+     - 1,212
    * - spare cell area
-     - 93.4 um², 0.48% of the core, 1.1% of the cell area
+     - 131.1 um², 0.67% of the core
    * - farthest register from a cluster's tie cell
-     - 19.5 um (run 019)
+     - 16.8 um (run 028)
    * - reach held by the floorplan check
      - 20.0 um
 
@@ -650,12 +610,12 @@ grade had 17.5 x 20.0 um). Half a pitch each way plus half a cluster is
 20.65 um, over the reach, so the grid alone does not guarantee it; the
 floorplan check measures it on the placed cells. Grid points on macros are
 dropped and each cluster goes to the nearest free rows, outside every halo.
-The control units add 37 clusters, 30 of them over the ring node, whose
-registers spread over about 63 x 68 um. In all 71 clusters and 852 cells
-(97.3 um², 0.62% of the core); the farthest register is 19.7 um from a
-cluster's tie cell on the placed design. The ring node's clusters stand in
-channel 1, where the placer put most of the node (``make
-compact-spare-map``).
+In release 1.6's layout the control units add 26 clusters, 19 of them over
+the ring node, whose registers spread over about 47 x 49 um, and 35 more
+stand beside registers that no point reached within 17 um. In all 95
+clusters and 1,140 cells (130.2 um², 0.83% of the core); the farthest
+register is 16.8 um from a cluster's tie cell on the placed design (run
+028). ``make compact-spare-map`` draws them.
 
 .. image:: img/spares_compact.png
    :width: 300

@@ -10,22 +10,16 @@ control ring and the south edge carries the scan ports. The abstract covers
 M1 to M9 over the whole block with one obstruction, so top-level wires reach
 the block only at its pins and pass around it.
 
-Release 1.1 is release 1.0's layout with an ECO in the ring node: three
-cells beside their loads and nine nets routed again, with ports, pins,
-outline, clock trees and every other cell as release 1.0 left them (run 015).
-The views of release 1.1 are written from that layout. The ECO adds one
-register pair from clk_word to clk_sol (core_ready to the core's
-acknowledge), so the crossing report has 2,813 pairs where release 1.0 had
-2,812. Every other figure of this note is the same in the sign-off and
-hand-off runs of release 1.1 (run 016), so it holds for both releases.
-
-Figures here come from run 013 unless another source is named. That run
-was ``make signoff`` in a clean clone of commit 1698b9f, the layout flow of
-that commit on the RTL frozen at 8d5aa93. Every sign-off check passed but
-the record check, which compares the main figures with those on record and
-failed because the setup slack was 54.5 ps better than run 008's. The
-project's checks passed on the same layout. Every timing figure rests on
-the register files' typical-only view, so all of them are estimates.
+Release 1.6 lays out every level again on release 1.5's sources with three
+port mends (run 028). Outline, pins, pin order, layers, grid and the clock
+structure are those of the earlier releases, with one clock gate added in
+the trim_clk path beside its pin. Power, IR drop and the clock figures below
+are release 1.6's. The figures at the ports and the ring hop, where no other
+source is named, come from run 013, on release 1.0's layout, and were not
+measured again on release 1.6's; the hand-off views' own timing check
+(``make release72-handoff``) gives them for the shipped layout. Every timing
+figure rests on the register files' typical-only view, so all of them are
+estimates.
 
 Pins
 ----
@@ -107,29 +101,31 @@ each). A bring-up runs as follows:
 - After rst_n rises, the sampler must deliver smp_strobe every other
   clk_word cycle. The dividers align to the first strobe, and without
   strobes the core stays in reset with CORE_READY at 0.
-- The core then releases its clk_acc and clk_sol logic, drives every trim
-  code to 128 with one trim_update pulse, and raises CORE_READY at least 64
+- The trim codes are 128 with trim_update low before rst_n rises. The core
+  then releases its clk_acc and clk_sol logic, starts trim_clk, gives one
+  trim_update pulse with the codes of 128, and raises CORE_READY at least 64
   clk_word cycles after the synchronized reset ends.
 - A ring frame can start two ring_clk cycles after ring_rst_n rises. Writes
   get status 0x04 until CORE_READY reads 1, and 0x08 until the node has seen
-  two snapshots after a ring reset (three at 80 GBd from release 1.3), so the
-  host reads STATUS first.
+  three snapshots after a ring reset or after CORE_READY returns, so the host
+  reads STATUS first.
 
 Trim outputs
 ------------
 
 trim_delay, trim_gain and trim_update leave clk_sol registers on the east
-edge, and trim_clk is clk_sol forwarded from a leaf of its tree. trim_clk is
-high for one clk_word high phase (444 ps) of its 3.556 ns period, so the
-DAC's trim registers must accept that pulse width. It stops during a core
-reset.
+edge, and trim_clk is clk_sol forwarded from a leaf of its tree through the
+trim clock gate beside the east pins. trim_clk is high for one clk_word high
+phase (444 ps) of its 3.556 ns period, so the DAC's trim registers must
+accept that pulse width. It is held low from the start of a core reset until
+the clk_sol logic leaves reset.
 
 The DAC's trim registers must load the codes at a rising trim_clk edge while
 trim_update is high, and only then. trim_update is high for one trim_clk
 cycle after each code update and once after each core reset, with every
-code at 128, and the codes hold between these pulses. After power-up the DAC
-may load one unknown set at the first trim_clk edge, before the codes of 128
-arrive (interface note, section Sampler and DAC).
+code at 128, and the codes hold between these pulses. The first trim_clk
+edge after a core reset, power-up included, finds trim_update low (interface
+note, section Sampler and DAC).
 
 The outputs are budgeted against trim_clk at its pin with an output delay of
 0 to 1.25 ns. The DAC side (wires, skew between trim_clk and the data at the
@@ -145,9 +141,8 @@ The eight nodes form one chain on ring_clk (100 MHz, asynchronous to the
 word clock). The host drives the first node's ring_in_data and
 ring_in_frame, each node's ring_out pins drive the next node's ring_in pins,
 and the last node's outputs return to the host. The first node is hop 0.
-Every node forwards each byte exactly two ring_clk cycles after it arrives,
-so a frame crosses the eight nodes in 16 cycles (160 ns) plus the top's
-wires. The frame format, hop counting and status codes are in the
+Every node forwards each byte three ring_clk cycles after it arrives, so a
+frame crosses the eight nodes in 24 cycles (240 ns) plus the top's wires. The frame format, hop counting and status codes are in the
 specification (sections Control ring and Registers), and the node's rules
 in the interface note (section Ring node).
 
@@ -178,15 +173,15 @@ run horizontally and M9 straps vertically, both 1.6 um wide, at a pitch of
 on every M8 and every M9 strap, so the lane can connect on either layer. The
 bumps land on M9. The lower layers are in *Floorplan* (section Power grid).
 
-By the Liberty views the sustained workload draws 34.4 mW at TT (run 013),
-29.3 mW of it in the ten register files at their typical Liberty power. For
-the IR analysis the specification takes 3 mW for each 128x64 bank and 1.5 mW
-for each 64x64 store. The locked sign-off limits (``[power.macro_mw]``) add
-these figures to each macro's own Liberty power instead of replacing it.
-Sign-off's power figure of 61.42 mW is therefore the workload's 34.4 mW plus
-27 mW over the ten macros, and the IR drop below was analysed at that power.
+For the IR analysis the specification takes 3 mW for each 128x64 bank and
+1.5 mW for each 64x64 store. The locked sign-off limits (``[power.macro_mw]``)
+add these figures to each macro's own Liberty power instead of replacing it,
+and they judge power and drop at SS (0.63 V, 100 C), the targets' condition.
+Sign-off's power figure of 60.65 mW for release 1.6's layout (run 028) is
+therefore the workload at SS plus 27 mW over the ten macros, 56.29 mW of it
+in the macros, and the IR drop below was analysed at that power.
 
-We analysed static IR drop at 0.70 V with the workload's activity, the
+We analysed static IR drop at SS (0.63 V) with the workload's activity, the
 macro power above and the bump model of *Layout flow* (section Bump model)
 as ideal supplies. Each rail has a 16 um bump every 50 um in x and y, VSS
 offset by half a pitch, and one more VDD/VSS pair stands over the two bank
@@ -205,12 +200,13 @@ VSS   38.072, 88.072    57.080, 107.080             10 each
 VSS   50.836            82.080, east bank column    10
 ====  ================  ==========================  ===========
 
-The worst drop in run 013 was 1.56% on VDD (10.9 mV, at the spectrum store)
-and 2.24% on VSS (15.7 mV, at the clk_word tree root in the west strip). The
-block's limit is 3% per rail, and in the chip the block's drop adds to
-the drop from the supply down to the block's M9 straps. The block therefore
-leaves the chip 1.44% (10.1 mV) on VDD and 0.76% (5.3 mV) on VSS for the
-package, the bumps and any top-level grid above the block. Where the chip's
+The worst drop in run 028 is 1.92% on VDD (12.1 mV, at the spectrum store)
+and 2.43% on VSS (15.3 mV, at a clk_word tree buffer in the west strip). The
+block's limit is 3% per rail (18.9 mV at 0.63 V), and in the chip the
+block's drop adds to the drop from the supply down to the block's M9
+straps. The block therefore leaves the chip 1.08% (6.8 mV) on VDD and 0.57%
+(3.6 mV) on VSS for the package, the bumps and any top-level grid above the
+block. Where the chip's
 bumps land elsewhere over the block, these figures no longer hold, and the
 block's IR analysis is run again with those points as its power sources.
 
@@ -390,9 +386,10 @@ west port registers, which the timing models carry:
 (*) On the router's extraction. On sign-off's extraction, in the hand-off
 crossing report, release 1.1 gives 25.6 ps and the 80 GBd grade 28.6 ps.
 
-Power and IR drop, with the register files' power scaled with their clocks
-to 3.34 mW per bank and 1.67 mW per store (30.06 mW over the ten macros,
-27 mW at 72 GBd):
+Power and IR drop at SS (0.63 V, 100 C), with the register files' power
+scaled with their clocks to 3.34 mW per bank and 1.67 mW per store
+(30.06 mW over the ten macros, 27 mW at 72 GBd), release 1.6's layouts
+(run 028):
 
 .. list-table::
    :header-rows: 1
@@ -400,18 +397,18 @@ to 3.34 mW per bank and 1.67 mW per store (30.06 mW over the ten macros,
    * - figure
      - 72 GBd
      - 80 GBd
-   * - workload at TT, Liberty views
-     - 34.4 mW
-     - 38.1 mW
    * - sign-off power (with macros)
-     - 61.42 mW
-     - 68.20 mW
+     - 60.65 mW
+     - 67.21 mW
    * - IR drop VDD
-     - 1.56% (10.9 mV)
-     - 1.73% (12.1 mV)
+     - 1.92% (12.1 mV)
+     - 2.13% (13.4 mV)
    * - IR drop VSS
-     - 2.24% (15.7 mV)
-     - 2.37% (16.6 mV)
+     - 2.43% (15.3 mV)
+     - 2.67% (16.8 mV)
+   * - left to the chip, VDD and VSS
+     - 1.08% (6.8 mV), 0.57% (3.6 mV)
+     - 0.87% (5.5 mV), 0.33% (2.1 mV)
 
 Release 1.3 lays the grade out again with 72 clusters of spare cells
 (*Fulnek-TXCAL floorplan notes*, section Spare cells) and changes the ring
@@ -473,8 +470,9 @@ on release 1.3's at 80 GBd (runs 023 and 024). For lane integration:
   core_ready to the snapshot leaves 97 ps (72 GBd) and 171 ps (80 GBd) of
   setup at SS, so the 72 GBd block's worst setup slack is now 109.5 ps.
 
-At 80 GBd the block leaves the chip 1.27% (8.9 mV) on VDD and 0.63%
-(4.4 mV) on VSS for the package, the bumps and any grid above the block.
+At 80 GBd the block leaves the chip 0.87% (5.5 mV) on VDD and 0.33%
+(2.1 mV) on VSS for the package, the bumps and any grid above the block
+(run 028, at SS).
 trim_clk is high for 400 ps of its 3.2 ns period, so the DAC's trim
 registers must accept that pulse width. A lane whose tap-to-strobe delay is
 fixed in time needs a LATENCY about 11% larger at 80 GBd (*Fulnek-TXCAL
@@ -483,12 +481,12 @@ specification*, section Speed grades).
 Compact derivative
 ------------------
 
-Release 1.5 adds a compact derivative of the 72 GBd block for lanes with
-less room beside the DAC. Its function, ports, port budgets, clocks, modes,
-resets, scan ports and register map are release 1.4's 72 GBd block, so
+The compact derivative of the 72 GBd block serves lanes with less room
+beside the DAC. Its function, ports, port budgets, clocks, modes, resets,
+scan ports and register map are the 72 GBd block's, so
 everything in this note holds for it except what this section lists. Its
 views come from ``make compact-handoff``, in ``build/compact/handoff``.
-Figures are from run 027 (sign-off and project checks of the derivative's
+Figures are from run 028 (sign-off and project checks of the derivative's
 layout); they rest on the register files' typical-only view and are
 estimates.
 
@@ -533,17 +531,17 @@ as for the block. The derivative's sign-off times the ring ports against their 5
 and finds setup and hold met at SS and FF; the hop with its real load has
 not been run.
 
-Clocks. Insertion delays and skews (project clock report, func at SS) are
-305.6 ps for clk_word, 306.8 ps for clk_acc and 304.7 ps for clk_sol, with
-13.5, 17.1 and 16.3 ps of skew, and 13.6 ps at the worst crossing pair. The
-port registers' clock spread is within 3.3 ps of the mean in every domain
-at SS (sign-off's port skew), so the port budgets of the block hold as they
-are. The worst port slacks are 4.3 ps of hold at FF in shift mode
-(tap_data[123]) and 262.9 ps of output setup at SS (ofs_code[8]).
+Clocks. Insertion delays and skews (project clock report, func at SS, run
+028) are 299.4 ps for clk_word, 306.9 ps for clk_acc and 307.1 ps for
+clk_sol, with 19.3, 33.8 and 37.2 ps of skew, and 22.5 ps at the worst
+crossing pair. Sign-off's clocks check finds the port registers near their
+mean arrival in every domain, so the port budgets of the block hold as they
+are. The worst hold slack is 11.6 ps at FF and the worst output hold 13.5 ps
+(trim_delay[24]).
 
-Power and IR. The sustained workload draws 61.6 mW at TT, 56.3 mW of it in
+Power and IR. The sustained workload draws 60.6 mW at SS, 56.3 mW of it in
 the register files at the figures that the IR analysis takes (3 mW per bank,
-1.5 mW per store), against 61.4 mW for the block: the logic is the same and
+1.5 mW per store), against 60.65 mW for the block (run 028): the logic is the same and
 the shorter wires gain little against the macros. The bump model keeps a
 16 um bump every 50 um for each rail, VSS offset by half a pitch, and one
 more pair over pair 0 of the bank columns:
@@ -559,11 +557,11 @@ VSS   45.632, 95.632              34.400, 84.400         10 each
 VSS   50.836                      59.400, bank pair 0    10
 ====  ==========================  =====================  ===========
 
-The worst static drop is 1.51% on VDD (10.5 mV, at bank 2) and 2.10% on VSS
-(14.7 mV, at a clk_word leaf buffer in the west strip), against 1.56% and
-2.24% for the block. The derivative therefore leaves the chip 1.49%
-(10.5 mV) on VDD and 0.90% (6.3 mV) on VSS for the package, the bumps and
-any grid above it. The chip's own bumps land elsewhere over a die of this
+The worst static drop at SS (0.63 V) is 1.85% on VDD (11.6 mV, at bank 2)
+and 2.38% on VSS (15.0 mV, at a clk_word leaf buffer in the west strip),
+against 1.92% and 2.43% for the block (run 028). The derivative therefore
+leaves the chip 1.15% (7.3 mV) on VDD and 0.62% (3.9 mV) on VSS for the
+package, the bumps and any grid above it. The chip's own bumps land elsewhere over a die of this
 size, so the analysis is run again with those points before tape-out, as for
 the block.
 

@@ -123,10 +123,14 @@ Sampler and DAC
 ---------------
 
 - The block aligns its dividers to the first ``smp_strobe`` after a core
-  reset. Strobes must then keep one parity of clk_word cycles. A strobe of
-  the other parity sets STROBE_PHASE and its sample is lost; a pass then waits
+  reset. The sampler must then strobe in every other clk_word cycle, keeping
+  one parity, and a missing strobe is not allowed. A strobe of the other
+  parity sets STROBE_PHASE and its sample is lost. The fine offsets of that
+  pass then no longer get 2^DEPTH samples each, and at DEPTH 0 a row can keep
+  its contents from before the pass, so the run's result is not exact; a pass then waits
   for the samples it still needs, so a sampler that changed parity stalls the
-  run until an abort or a core reset, which aligns the dividers again.
+  run until an abort, which ends it (Requests that meet), or a core reset,
+  which aligns the dividers again.
 - Without strobes the divider never aligns, the core stays in reset and
   CORE_READY reads 0.
 - The DAC must load ``trim_delay`` and ``trim_gain`` at a rising ``trim_clk``
@@ -134,18 +138,20 @@ Sampler and DAC
   exactly one ``trim_clk`` cycle after each code update, and once after each
   core reset with every code at 128, before CORE_READY rises. Between those
   pulses the codes do not change.
-- clk_sol, and so ``trim_clk``, stops while a core reset lasts. At the first
-  ``trim_clk`` edge after it the trim registers still hold their values from
-  before the reset (unknown after power-up), so the DAC can load that one
-  set; the update with codes 128 follows a few ``trim_clk`` cycles later.
+- ``trim_clk`` is low from the clk_word cycle in which ``rst_sol`` is
+  asserted, at most 3 clk_word cycles after ``rst_n`` falls, until the sol
+  logic leaves reset, about 28 clk_word cycles after ``rst_n`` rises. The trim
+  outputs hold codes 128 with ``trim_update`` low from before ``rst_n``
+  rises, so the first ``trim_clk`` edge after the reset finds ``trim_update``
+  low, and the second loads codes 128.
 - While no run is busy, ``ofs_code`` holds its last value (0 after a core
   reset).
 
 Ring node
 ---------
 
-- Every byte, idle cycles too, leaves ``ring_out_*`` exactly two ring_clk
-  cycles after it entered ``ring_in_*``. Only the hop byte of every frame, and
+- Every byte, idle cycles too, leaves ``ring_out_*`` three ring_clk cycles
+  after it entered ``ring_in_*``. Only the hop byte of every frame, and
   the data and status bytes of a frame for this node, are changed.
 - A write frame is taken whole, at its status byte, or not at all. Its status
   byte says which (specification, Control ring).
@@ -178,7 +184,11 @@ Requests that meet
      - refused with status 0x02; nothing changes
    * - abort while a run is busy
      - taken; the run ends at the next step boundary (after the current pass,
-       transform, build or solve) with ABORTED, DONE clear and no code update
+       transform, build or solve) with ABORTED, DONE clear and no code update.
+       A pass that gets no sample pair for 32 clk_acc cycles after the abort
+       reached the core is stopped there, so a stalled run ends within
+       24 clk_sol cycles (85 ns at 72 GBd) of the core taking the abort, and
+       BUSY reads clear about 110 ns later; ``ofs_code`` keeps the stopped pass's slot and fine offset
    * - abort while idle, or during the code update
      - taken; it has no effect
    * - start and abort in one frame
@@ -226,7 +236,7 @@ Requests that meet
        microsecond. A space of 3, a bank of 8 or more, or a store row of 64
        or more completes at once with data 0
    * - read of READ_TAG, READ_TAG_ROW or READ_DATA while a readback is
-       pending
+       pending, that is from the status byte that accepts its write
      - READ_TAG bit 7 reads 0; its other bits, READ_TAG_ROW and READ_DATA
        still show the previous readback (all 0 after a core reset). The
        three change together, in one snapshot, when the new row arrives
@@ -253,9 +263,13 @@ rows of this table in rare timing (run 015):
 Resets
 ------
 
-A core reset (``rst_n``) stops clk_acc and clk_sol while it lasts, returns
-every code to 128, clears every run, status bit (STROBE_PHASE included),
-configuration copy and estimate, and leaves the ring node alone. A ring reset
+A core reset (``rst_n``) stops clk_acc while it lasts and holds ``trim_clk``
+low from at most 3 clk_word cycles after ``rst_n`` falls until the sol logic
+leaves reset. It returns every code to 128 before
+``rst_n`` rises, clears every run, status bit (STROBE_PHASE included) and
+configuration copy, clears BUILD_CYCLES, SOLVE_CYCLES and SAMPLES, sets the
+estimates to d = 0 and a = 1.0 (16384) as a start does, and leaves the ring
+node alone. A ring reset
 (``ring_rst_n``) clears the frame parser, the ring outputs, the crossing state
 on the ring side and WRITE_LOST; it leaves the holding registers, the core's
 configuration and any run alone. A frame may start two ring_clk cycles after

@@ -626,9 +626,9 @@ J[d+4:d] is the fine offset of the strobe, so a mask selects only bits of J
 that change within one fine offset. Over the 2^DEPTH strobes of one offset,
 every non-zero mask gives a parity of zero mean, and two different masks give
 orthogonal parities. For DEPTH 7 and above the 64 masks used in a word are
-different and non-zero. At DEPTH 5 and 6 a few masks repeat, and at DEPTH 6
-mask(64) is zero, which leaves an error of about one gain code per 3 LSB of
-``sampler_offset``. Below DEPTH 5 the bank rows are still exact, but they are
+different and non-zero. At DEPTH 5 mask(32) and mask(64) are both zero, and
+at DEPTH 6 mask(64) is, which leaves an error of about one gain code per 3 LSB
+of ``sampler_offset``. Below DEPTH 5 the bank rows are still exact, but they are
 no longer a clean measurement of the pulse.
 
 For DEPTH 5, DWELL 0 and J = 165 the word is
@@ -657,7 +657,8 @@ We rely on two properties of the sweep, and the testbench asserts both:
   strobe cycle and F = 4 is the delay from a strobe at the pins to the change
   of ``ofs_code`` that it causes (the specification, Sweep);
 - after the slot changes in cycle c0, the fine offset at the pins is
-  floor((c - c0) / (2 x dwell)) mod 32 until the next slot change.
+  floor((c - c0) / (2 x dwell)) mod 32 for 2 (32 + 32 x 2^DEPTH) cycles, and
+  it then holds until the next slot change.
 
 The samples of a pass are therefore taken at words u = 2j + e, j = 0, 1, ...,
 with e = (L + F) mod 2 and fine offset f = floor(j / dwell) mod 32. The pass
@@ -762,12 +763,23 @@ least 5 and both step limits at 8. It requires that:
 - after every run, each code whose deviation was more than 2 codes has moved
   toward its target and does not pass it by more than 2 codes;
 - after the third run, every deviation is within plus or minus 1 code;
-- the mean of each kind of code stays within 1 code of 128;
-- with sampler_delay and sampler_gain anywhere in their ranges,
+- in runs whose corrections stay within the step limits, the mean of each
+  kind of code stays within 1 code of 128;
+- from DEPTH 7, with sampler_delay and sampler_gain anywhere in their ranges,
   sampler_offset within plus or minus 2 and the same phase errors, the codes
   after each run differ from those of the run without them by at most 1 code,
-  and PIVOT is never set.
+  and PIVOT is never set. At DEPTH 5 and 6 this holds with sampler_offset 0,
+  because the zero masks above let an offset of plus or minus 2 move a code
+  by 2 or 3 codes.
+
+The code update clamps each correction to its step limit. Where the targets
+are spread unevenly about their mean, the clamp cuts one side only, and the
+mean then moves by a quarter of the part cut off. At DEPTH 5 with both step
+limits at 8 and gain_error (-1514, -731, -1282, 1488), the gain codes after
+the first run are 136, 130, 134 and 120, a mean of 130, and the mean stays
+there in later runs.
 
 The reference model's self-test checks the first three rules on three sets
-of phase errors, and the last with the sampler parameters at both ends of
-their ranges.
+of phase errors, in which the clamp cuts little enough to keep the mean
+within 1 code, and the last at DEPTH 5 with the sampler parameters at both
+ends of their ranges on one set of phase errors.

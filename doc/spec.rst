@@ -65,6 +65,17 @@ The counter is cleared by the clk_word reset and counts from the cycle after
 it ends. It never jumps: alignment only holds it for one cycle, which skips one
 divided pulse and never makes a short one.
 
+The one exception is the core reset. Once ``rst_sol`` is asserted, the sol
+gate passes every clk_word pulse until the cycle before ``rst_word`` ends
+(Core reset), while clk_acc stays stopped. The generated clocks do not describe these edges, and
+no path is timed for them. None needs to be: every clk_sol register with a
+reset has its D input forced by ``rst_sol``, so it holds its reset value, the
+registers without a reset carry nothing that the reset keeps, the ring
+node's core side holds its state, and the store enables are reset registers,
+so a store sees at most the one write that was pending when the reset came.
+The last fast edge comes at least two clk_word cycles before the first
+clk_acc edge.
+
 Alignment to the sampler strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -76,6 +87,10 @@ clk_word reset ends, the first cycle with ``strobe_q`` high decides:
 - otherwise the counter holds its value for that one cycle, which puts the
   next strobe on ``phase[0] == 0``, and the divider is aligned from the
   following cycle.
+
+The gate enables are registered from the counter's next value. At a hold the
+divided clocks therefore still pass the edge that ends the deciding cycle,
+and they skip the next edge that the counter would give them.
 
 After alignment the counter never holds again until the next clk_word reset.
 A later ``strobe_q`` in a cycle with ``phase[0] == 1`` sets the sticky status
@@ -94,18 +109,28 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` is synchronized into clk_word (``rst_word``). While ``rst_word`` is
-asserted the divider counter is held at 0, so clk_acc and clk_sol are stopped,
-and ``rst_acc`` and ``rst_sol`` (clk_word registers) are asserted. After
-``rst_word`` ends:
+asserted the divider counter is held at 0, so clk_acc is stopped, and
+``rst_acc`` and ``rst_sol`` (clk_word registers) are asserted. Once
+``rst_sol`` is asserted, clk_sol passes every clk_word pulse until the cycle
+before ``rst_word`` ends, so the sol registers, the trim registers among
+them, take their reset values while ``rst_n`` is still low. The first divided
+clk_sol edge after the reset comes when it would without these edges. The
+ring node's core side holds its state through them and takes its reset at
+the divided edges after ``rst_word``, so its acknowledge rises no sooner
+after ``core_ready`` falls than the node's withdrawal of a request allows
+(Configuration, ring to core). ``trim_clk`` is clk_sol gated off while ``rst_sol`` is asserted, so the DAC
+sees none of those edges.
+After ``rst_word`` ends:
 
 1. the counter runs, and the first strobe aligns the divider;
 2. eight clk_word cycles after alignment ``rst_acc`` is released, at a
    clk_acc edge, after at least four clk_acc edges with it asserted;
 3. eight clk_word cycles later ``rst_sol`` is released, after at least two
    clk_sol edges with it asserted;
-4. in the first clk_sol cycle out of reset the trim registers drive their
-   reset codes and ``trim_update`` pulses for one clk_sol cycle, so the DAC
-   holds the same codes as the block;
+4. the first clk_sol edge out of reset is also the first ``trim_clk`` edge,
+   where ``trim_update`` is still low; ``trim_update`` then pulses for one
+   clk_sol cycle with the reset codes, so the DAC holds the same codes as the
+   block;
 5. ``core_ready`` (a clk_word register) rises 64 clk_word cycles after
    ``rst_word`` ended, and not before step 4.
 
@@ -117,10 +142,12 @@ Without strobes the divider never aligns, and the acc and sol logic stays in
 reset with ``core_ready`` low.
 
 The minimum ``rst_n`` low time is 8 clk_word cycles (7.1 ns): two for the
-synchronizer and the rest as margin. Everything behind ``rst_n`` is cleared by
+synchronizer, four until the first clk_sol edge with ``rst_sol`` asserted,
+and two as margin. Everything behind ``rst_n`` is cleared by
 the sequence above. A core reset clears every run, status bit, configuration
-copy and estimate in the core, and returns the trim codes to 128. It does not
-touch the ring node.
+copy in the core, clears BUILD_CYCLES, SOLVE_CYCLES and SAMPLES to 0, sets
+the estimates to d = 0 and a = 1.0 (16384) as a start does, and returns the
+trim codes to 128. It does not touch the ring node.
 
 Ring reset
 ~~~~~~~~~~
@@ -196,7 +223,9 @@ acknowledge has dropped. The snapshot repeats without pause, so the shadow is
 at most 9 ring_clk and 6 clk_sol periods old (111 ns at 72 GBd), and every
 shadow copy is one consistent set taken in one clk_sol cycle. The snapshot's BUSY bit is set while the sequencer is
 busy and also in the cycle in which the core has taken a start, so a snapshot
-that carries the start's transfer parity always shows the run. Release 1.0
+that carries the start's transfer parity always shows the run. READ_TAG bit
+7 is cleared in the same way from the cycle in which the core takes a
+readback (Readback). Release 1.0
 took the sequencer's flag alone, which rises one cycle after the start: a
 snapshot taken in that cycle let the node accept a write during the run
 (run 015). A read frame is answered from a copy of the shadow that is
@@ -236,8 +265,9 @@ Control ring
 Each lane's node has an 8-bit data input and output and a frame flag, clocked
 by ring_clk. Bytes with the frame flag high form a frame; a frame ends at the
 first cycle with the flag low. A node forwards every byte with a fixed latency
-of two ring_clk cycles, changing only the bytes described below. Idle cycles
-(flag low) are forwarded with data 0.
+of three ring_clk cycles (an input register, a byte stage and an output
+register), changing only the bytes described below. Idle cycles (flag low)
+are forwarded with data 0.
 
 Frame format: ``hop``, ``command``, ``n`` data bytes, ``status``.
 
@@ -368,10 +398,12 @@ Read-only registers (from the shadow):
        settled), 7 WRITE_LOST
    * - 0x11
      - RUNS
-     - completed runs, modulo 256
+     - runs that ended with a code update, modulo 256 (a run that ends by
+       PIVOT or by an abort is not counted)
    * - 0x12..0x18
      - CONFIG
-     - the core's copies of 0x01..0x07, in that order
+     - the values in effect, the same bytes that 0x01..0x07 read, in that
+       order
    * - 0x19
      - READ_TAG
      - READ_SPACE of the row now in READ_DATA, bit 7 set when valid
@@ -383,10 +415,13 @@ Read-only registers (from the shadow):
      - complex MAC lanes in the normal-equation unit (CMAC_COUNT)
    * - 0x1C..0x1D
      - BUILD_CYCLES
-     - clk_sol cycles of the last normal-equation build, low byte first
+     - clk_sol cycles of the last normal-equation build, from the sequencer's
+       go to its seeing done (the unit's count plus 2, 1,434 with two lanes),
+       low byte first; kept until the next build ends
    * - 0x1E..0x1F
      - SOLVE_CYCLES
-     - clk_sol cycles of the last solve, low byte first
+     - clk_sol cycles of the last solve, counted the same way (318 with two
+       lanes), low byte first; kept until the next solve ends
    * - 0x20..0x23
      - DELAY_CODE0..3
      - delay codes of DAC phases 0..3
@@ -401,12 +436,17 @@ Read-only registers (from the shadow):
      - the last run's estimates d0..d3, a0..a3, 16 bits each, low byte first
    * - 0x40..0x42
      - SAMPLES
-     - samples accumulated in the last run, low byte first
+     - samples accumulated since the last start, low byte first; 0 at a
+       start, counting during the passes
 
 DONE, PIVOT, SATURATED and ABORTED clear at a start. STROBE_PHASE clears at a
 core reset only. WRITE_LOST is a ring bit and clears at a ring reset or when
-STATUS is read. Other addresses up to 0x4F read 0 and are bad for writes;
-addresses above 0x4F are bad.
+STATUS is read. A core reset clears BUILD_CYCLES, SOLVE_CYCLES and SAMPLES
+to 0.
+
+Every address above 0x09 is bad for writes (status 0x10), the read-only
+registers included. Other addresses up to 0x4F read 0. Addresses above 0x4F
+are bad for reads too, and the data bytes of a read frame past 0x4F read 0.
 
 Sampler contract and capture
 ----------------------------
@@ -458,7 +498,11 @@ The first 32 samples of a pass are discarded (the flush), which covers L, the
 history and the sampler pipeline. The next 32 x 2^DEPTH samples are
 accumulated, each into row {p, smp_tag}, and the pass then ends. Because a
 pass spans whole sweeps of 32 x dwell strobes, every fine offset gets exactly
-2^DEPTH samples, whatever the sampler's pipeline delay. The first sample of a
+2^DEPTH samples when no sample is lost, whatever the sampler's pipeline delay.
+After the last accumulated sample the sweep drains for four clk_acc cycles
+and hands over to the next pass. The next pass's slot therefore appears
+2 (32 + 32 x 2^DEPTH) + 16 clk_word cycles after the previous one, and after
+its last step the fine offset holds until that slot change. The first sample of a
 row in a pass writes its products into the row; later ones add to it, so no
 clearing is needed. When no run is busy, the offset code holds its last value
 (0 after reset).
@@ -554,8 +598,8 @@ cycles each):
 
    * - step
      - clk_sol cycles
-   * - four passes, (32 + 32 x 32) strobes each, one strobe per 2 clk_word
-     - 2,112
+   * - four passes, (32 + 32 x 32 + 8) strobes each, one strobe per 2 clk_word
+     - 2,128
    * - transform, 32,775 clk_acc cycles
      - 16,388
    * - two builds of 1,432 and two solves of 316
@@ -574,11 +618,9 @@ The block has a second speed grade for 80 GBd lanes. It carries the same
 64-symbol word at 1.25 GHz and keeps the function, outline, pins, clock tree
 targets and port budgets of the 72 GBd grade. The port delays stay in
 picoseconds, because they come from the neighbours' clock-to-output times and
-wires, and ring_clk and scan_clk stay at 10 ns. The 80 GBd grade is built from
-release 1.1's RTL, the frozen RTL with the ECO of that release, and has its
-own sign-off limits. From release 1.3 its ring node also settles on the third
-shadow copy after a ring reset and holds its holding registers until then
-(Ring reset), a change made in the metal layers on the grade's spare cells.
+wires, and ring_clk and scan_clk stay at 10 ns. Both grades run release
+1.6's RTL, with the accumulate add written as gates at 80 GBd, and the 80 GBd
+grade has its own sign-off limits.
 
 .. list-table::
    :header-rows: 1
@@ -636,9 +678,9 @@ are rounded.
      - 56.9 ns
      - 51.2 ns
    * - one ring node
-     - 2 ring_clk cycles
-     - 20 ns
-     - 20 ns
+     - 3 ring_clk cycles
+     - 30 ns
+     - 30 ns
    * - tap word to history
      - at most 3 clk_word cycles
      - 2.67 ns
@@ -685,6 +727,10 @@ are rounded.
      - 1,748 clk_sol cycles
      - 6.2 us
      - 5.6 us
+   * - end of a stalled run, from the core taking its abort
+     - at most 24 clk_sol cycles
+     - 85 ns
+     - 77 ns
    * - busy window of release 1.0 (design review, C12)
      - ring_clk under two clk_sol periods
      - 7.1 ns
@@ -756,7 +802,7 @@ The compact derivative is the 72 GBd grade in a die at most 120 um from
 north to south and at most 17,000 um², with its own sign-off limits
 (``fulnek_txcal_compact``; the top module stays ``fulnek_txcal``). Its
 function, ports, port budgets, clocks, modes, resets and every rule of this
-specification are those of release 1.4's 72 GBd grade, and its netlist is
+specification are those of the 72 GBd grade, and its netlist is
 synthesized from that grade's sources. Only the outline, the macro places,
 the pin positions and the spare cells differ (*Floorplan*, section Compact
 derivative).
@@ -778,7 +824,12 @@ BUSY, and sets the estimates to d = 0 and a = 1. Then:
 
 A pivot below the floor ends the run after the solve with PIVOT set and no code
 update. Abort ends the run at the next step boundary (after the current pass,
-transform, build or solve) with ABORTED set and no code update. Formats,
+transform, build or solve) with ABORTED set and no code update. The sequencer
+drops its pass request two clk_sol edges after it takes the abort. A pass
+that then gets no sample pair for 32 clk_acc cycles is stopped, drained and
+ended as if complete, so a run that the sampler has stalled ends within
+22 clk_sol cycles (78 ns at 72 GBd) of the dropped request; a pass that
+still gets pairs runs to its end. Formats,
 cycle counts and the code update are in *Fulnek-TXCAL numerics*.
 
 Trim outputs
@@ -795,7 +846,11 @@ Readback
 A write of READ_SPACE or READ_ROW while idle reads one row: a bank row
 (READ_SPACE bank b, the bank's 64-bit row), a spectrum store row or a normal
 store row. The data appears in READ_DATA with READ_TAG and READ_TAG_ROW once
-the snapshot has carried it, within a microsecond.
+the snapshot has carried it, within a microsecond. The readback is pending
+from the status byte that accepts its write. Until the shadow carries that
+write's transfer parity, the node reads READ_TAG bit 7 as 0, and the core
+clears bit 7 in its snapshot from the cycle in which it takes the transfer,
+so no shadow shows the previous row as valid with the new parity.
 
 Clock trees
 -----------
@@ -845,4 +900,6 @@ u_accumulator (accumulator, with u_bank_0..7 of bank_ram), u_deconvolution
 clock_mux, sync_2ff, bank_ram (fakeregfile_128x64), store_ram
 (fakeregfile_64x64). Between units of different synchronous clocks,
 handshakes are levels: a ``*_go`` level held until the matching ``*_done``
-level rises, then dropped, after which ``*_done`` drops.
+level rises, then dropped, after which ``*_done`` drops. An abort drops
+``pass_go`` early. The sweep then ends its pass (Run sequence) and holds
+``pass_done`` for at least one clk_sol cycle, so the sequencer still sees it.
