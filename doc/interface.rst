@@ -124,13 +124,13 @@ Sampler and DAC
 
 - The block aligns its dividers to the first ``smp_strobe`` after a core
   reset. The sampler must then strobe in every other clk_word cycle, keeping
-  one parity, and a missing strobe is not allowed. A strobe of the other
-  parity sets STROBE_PHASE and its sample is lost. The fine offsets of that
-  pass then no longer get 2^DEPTH samples each, and at DEPTH 0 a row can keep
-  its contents from before the pass, so the run's result is not exact; a pass then waits
-  for the samples it still needs, so a sampler that changed parity stalls the
-  run until an abort, which ends it (Requests that meet), or a core reset,
-  which aligns the dividers again.
+  one parity, and a missing strobe is not allowed.
+- A strobe of the other parity sets STROBE_PHASE and its sample is lost. The
+  fine offsets of that pass then no longer get 2^DEPTH samples each, and at
+  DEPTH 0 a row can keep its contents from before the pass, so the run's
+  result is not exact. A pass waits for the samples it still needs, so a
+  sampler that changed parity stalls the run until an abort, which ends it
+  (Requests that meet), or a core reset, which aligns the dividers again.
 - Without strobes the divider never aligns, the core stays in reset and
   CORE_READY reads 0.
 - The DAC must load ``trim_delay`` and ``trim_gain`` at a rising ``trim_clk``
@@ -188,7 +188,8 @@ Requests that meet
        A pass that gets no sample pair for 32 clk_acc cycles after the abort
        reached the core is stopped there, so a stalled run ends within
        24 clk_sol cycles (85 ns at 72 GBd) of the core taking the abort, and
-       BUSY reads clear about 110 ns later; ``ofs_code`` keeps the stopped pass's slot and fine offset
+       BUSY reads clear about 110 ns later. ``ofs_code`` keeps the stopped
+       pass's slot and fine offset
    * - abort while idle, or during the code update
      - taken; it has no effect
    * - start and abort in one frame
@@ -265,11 +266,10 @@ Resets
 
 A core reset (``rst_n``) stops clk_acc while it lasts and holds ``trim_clk``
 low from at most 3 clk_word cycles after ``rst_n`` falls until the sol logic
-leaves reset. It returns every code to 128 before
-``rst_n`` rises, clears every run, status bit (STROBE_PHASE included) and
-configuration copy, clears BUILD_CYCLES, SOLVE_CYCLES and SAMPLES, sets the
-estimates to d = 0 and a = 1.0 (16384) as a start does, and leaves the ring
-node alone. A ring reset
+leaves reset. It returns every code to 128 before ``rst_n`` rises, clears
+every run, status bit (STROBE_PHASE included) and configuration copy, clears
+BUILD_CYCLES, SOLVE_CYCLES and SAMPLES, sets the estimates to d = 0 and
+a = 1.0 (16384) as a start does, and leaves the ring node alone. A ring reset
 (``ring_rst_n``) clears the frame parser, the ring outputs, the crossing state
 on the ring side and WRITE_LOST; it leaves the holding registers, the core's
 configuration and any run alone. A frame may start two ring_clk cycles after
