@@ -67,14 +67,14 @@ divided pulse and never makes a short one.
 
 The one exception is the core reset. Once ``rst_sol`` is asserted, the sol
 gate passes every clk_word pulse until the cycle before ``rst_word`` ends
-(Core reset), while clk_acc stays stopped. The generated clocks do not describe these edges, and
-no path is timed for them. None needs to be: every clk_sol register with a
-reset has its D input forced by ``rst_sol``, so it holds its reset value, the
-registers without a reset carry nothing that the reset keeps, the ring
-node's core side holds its state, and the store enables are reset registers,
-so a store sees at most the one write that was pending when the reset came.
-The last fast edge comes at least two clk_word cycles before the first
-clk_acc edge.
+(Core reset), while clk_acc stays stopped. The generated clocks do not
+describe these edges, and no path is timed for them. None needs to be: every
+clk_sol register with a reset has its D input forced by ``rst_sol``, so it
+holds its reset value, the registers without a reset carry nothing that the
+reset keeps, the ring node's core side holds its state, and the store enables
+are reset registers, so a store sees at most the one write that was pending
+when the reset came. The last fast edge comes at least two clk_word cycles
+before the first clk_acc edge.
 
 Alignment to the sampler strobe
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,14 +112,14 @@ Core reset
 asserted the divider counter is held at 0, so clk_acc is stopped, and
 ``rst_acc`` and ``rst_sol`` (clk_word registers) are asserted. Once
 ``rst_sol`` is asserted, clk_sol passes every clk_word pulse until the cycle
-before ``rst_word`` ends, so the sol registers, the trim registers among
-them, take their reset values while ``rst_n`` is still low. The first divided
-clk_sol edge after the reset comes when it would without these edges. The
-ring node's core side holds its state through them and takes its reset at
-the divided edges after ``rst_word``, so its acknowledge rises no sooner
-after ``core_ready`` falls than the node's withdrawal of a request allows
-(Configuration, ring to core). ``trim_clk`` is clk_sol gated off while ``rst_sol`` is asserted, so the DAC
-sees none of those edges.
+before ``rst_word`` ends, so the sol registers, the trim registers among them,
+take their reset values while ``rst_n`` is still low. The first divided
+clk_sol edge after the reset comes when it would without these edges. The ring
+node's core side holds its state through them and takes its reset at the
+divided edges after ``rst_word``, so its acknowledge rises no sooner after
+``core_ready`` falls than the node's withdrawal of a request allows
+(Configuration, ring to core). ``trim_clk`` is clk_sol gated off while
+``rst_sol`` is asserted, so the DAC sees none of those edges.
 After ``rst_word`` ends:
 
 1. the counter runs, and the first strobe aligns the divider;
@@ -499,11 +499,11 @@ history and the sampler pipeline. The next 32 x 2^DEPTH samples are
 accumulated, each into row {p, smp_tag}, and the pass then ends. Because a
 pass spans whole sweeps of 32 x dwell strobes, every fine offset gets exactly
 2^DEPTH samples when no sample is lost, whatever the sampler's pipeline delay.
-After the last accumulated sample the sweep drains for four clk_acc cycles
-and hands over to the next pass. The next pass's slot therefore appears
-2 (32 + 32 x 2^DEPTH) + 16 clk_word cycles after the previous one, and after
-its last step the fine offset holds until that slot change. The first sample of a
-row in a pass writes its products into the row; later ones add to it, so no
+After the last accumulated sample the sweep drains for four clk_acc cycles and
+hands over to the next pass. The next pass's slot therefore appears 2 (32 + 32
+x 2^DEPTH) + 16 clk_word cycles after the previous one, and after its last
+step the fine offset holds until that slot change. The first sample of a row
+in a pass writes its products into the row; later ones add to it, so no
 clearing is needed. When no run is busy, the offset code holds its last value
 (0 after reset).
 
@@ -822,15 +822,15 @@ BUSY, and sets the estimates to d = 0 and a = 1. Then:
    one clk_sol cycle with the new codes on the trim ports;
 5. RUNS increments, DONE is set and BUSY clears.
 
-A pivot below the floor ends the run after the solve with PIVOT set and no code
-update. Abort ends the run at the next step boundary (after the current pass,
-transform, build or solve) with ABORTED set and no code update. The sequencer
-drops its pass request two clk_sol edges after it takes the abort. A pass
-that then gets no sample pair for 32 clk_acc cycles is stopped, drained and
-ended as if complete, so a run that the sampler has stalled ends within
-22 clk_sol cycles (78 ns at 72 GBd) of the dropped request; a pass that
-still gets pairs runs to its end. Formats,
-cycle counts and the code update are in *Fulnek-TXCAL numerics*.
+A pivot below the floor ends the run after the solve with PIVOT set and no
+code update. Abort ends the run at the next step boundary (after the current
+pass, transform, build or solve) with ABORTED set and no code update. The
+sequencer drops its pass request two clk_sol edges after it takes the abort. A
+pass that then gets no sample pair for 32 clk_acc cycles is stopped, drained
+and ended as if complete, so a run that the sampler has stalled ends within 22
+clk_sol cycles (78 ns at 72 GBd) of the dropped request; a pass that still
+gets pairs runs to its end. Formats, cycle counts and the code update are in
+*Fulnek-TXCAL numerics*.
 
 Trim outputs
 ------------
