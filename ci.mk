@@ -67,8 +67,10 @@ endef
 .PHONY: signoff-build-72g signoff-build-80g signoff-build-compact \
   checks-72g checks-80g checks-compact proofs-72g proofs-80g
 
+# Every patched copy that a part below reads is made here first, because
+# parts that make the same copy side by side clobber each other's files.
 signoff:
-	$(MAKE) ports-src ports80-src late-bench
+	$(MAKE) ports-src ports80-src eco-src g80-src g80-eco-src handshake-src late-bench
 	@$(call side_by_side,signoff-build-72g signoff-build-80g signoff-build-compact)
 	@$(call side_by_side,signoff-release72 signoff-release80 signoff-compact \
 	  checks-72g checks-80g checks-compact proofs-72g proofs-80g)
