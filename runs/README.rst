@@ -354,3 +354,31 @@ typical-only timing view are estimates.
      - 0
      - 10,865.8 (sign-off cell area and register files)
      - 027_compact_derivative
+   * - 028, release 1.6, 72 GBd block (new run)
+     - GDS, sign-off with --record on layout, logic, decks, timing and
+       project checks, project checks; clean clone make signoff: build, bench, checks passed, sign-off running
+     - 120.5
+     - 0
+     - 11.7 (FF)
+     - 0
+     - 0
+     - 10,736.7 (sign-off cell area and register files)
+     - 028_port_mends
+   * - 028, release 1.6, 80 GBd grade (new run)
+     - as above; clean clone: the same
+     - 81.2
+     - 0
+     - 10.7 (FF, shift)
+     - 0
+     - 0
+     - 10,883.1 (sign-off cell area and register files)
+     - 028_port_mends
+   * - 028, release 1.6, compact derivative (new run)
+     - as above; clean clone: the same, netlist bench runs passed
+     - 129.6
+     - 0
+     - 11.6 (FF)
+     - 1 track (M6, global route)
+     - 0
+     - 10,895.2 (sign-off cell area and register files)
+     - 028_port_mends
