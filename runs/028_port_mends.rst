@@ -173,11 +173,14 @@ bench runs, late synchronizer runs and their self-tests, project checks and
 the derivative's netlist bench runs passed. Its two model-check parts
 stopped at once: both made release 1.1's patched copy at the same time, and
 one removed the other's files. Commit 0be44b7 makes every patched copy
-before the parts start. The model checks ran in the working tree instead.
-The clean clone's three sign-off runs were still running when this record
-was written. CI's function checks on the same commit passed (coverage 95.8%
-of lines and 92.7% of branches, mutants 27 of 30 and 19 of 20; the new
-survivor is in tb/README.rst, Mutants).
+before the parts start. In the working tree the 80 GBd model check then
+passed (reset race and ring reset tasks, every expected failure found, the
+shipped node's tasks passing); the 72 GBd one was still running. The clean
+clone's three sign-off runs were still running when this record was
+written. CI (``.ci/run``, empty HOME) passed in a clean clone of the same
+commit in 171 minutes, beside the sign-off runs, against 17 minutes alone
+for release 1.5 (coverage 95.8% of lines and 92.7% of branches, mutants 27
+of 30 and 19 of 20; the new survivor is in tb/README.rst, Mutants).
 
 Not run: the release bars (``signoff run --release``), ``make signoff`` in
 one command with the race fixed, and the hand-off views of release 1.6.
