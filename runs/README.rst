@@ -356,7 +356,7 @@ typical-only timing view are estimates.
      - 027_compact_derivative
    * - 028, release 1.6, 72 GBd block (new run)
      - GDS, sign-off with --record on layout, logic, decks, timing and
-       project checks, project checks; clean clone make signoff: build, bench, checks passed, sign-off running
+       project checks, project checks; clean clone make signoff: passed (run 029)
      - 120.5
      - 0
      - 11.7 (FF)
@@ -382,3 +382,13 @@ typical-only timing view are estimates.
      - 0
      - 10,895.2 (sign-off cell area and register files)
      - 028_port_mends
+   * - 029, release 1.6, clean clone of e956e9d (all three levels)
+     - make signoff passed, SIGNOFF PASS at every level; release bars passed
+       at 80 GBd and compact, 72 GBd stopped out of memory
+     - 120.5, 81.2, 129.6
+     - 0
+     - 11.7, 10.7, 11.6 (FF)
+     - 0, 0, 1 track (M6, global route)
+     - 0
+     - as run 028 (same DEF files)
+     - 029_release_1_6_signoff
