@@ -1,12 +1,15 @@
-# RELEASE 1.6
+# RELEASE 1.7
 # Release 1.5's sources of each grade with the port mends of eco/ports/
-# applied after them: a stalled pass ends on an abort, a readback reads as
-# pending from the status byte that accepts it, and trim_clk is held low
-# while the trim registers are in reset. Both grades are new runs of the
+# applied after them (release 1.6: a stalled pass ends on an abort, a
+# readback reads as pending from the status byte that accepts it, and
+# trim_clk is held low while the trim registers are in reset), then the
+# snapshot mend of eco/snapshot/ (release 1.7: no snapshot is loaded while
+# the core is still acting on a transfer). Both grades are new runs of the
 # block's flow on these sources, and the compact derivative is laid out from
 # the 72 GBd one (compact/compact.mk). The rules below call this Makefile
 # again with each grade's variables, as the 80 GBd grade's rules do.
-PORTS_PATCH_FILES := $(sort $(wildcard eco/ports/*.patch))
+PORTS16_PATCH_FILES := $(sort $(wildcard eco/ports/*.patch))
+PORTS_PATCH_FILES := $(PORTS16_PATCH_FILES) $(sort $(wildcard eco/snapshot/*.patch))
 
 ports_patched = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(1) | sort -u)
 ports_copy = rtl tb design.json $(filter-out rtl/% tb/% design.json,$(wildcard $(call ports_patched,$(1))))
@@ -44,6 +47,39 @@ $(PORTS80_DESIGN): $(PORTS80_SRC).hash scripts/patched_design.py constraints/ful
 .PHONY: ports-src ports80-src ports-sim
 ports-src: $(PORTS_DESIGN)
 ports80-src: $(PORTS80_DESIGN)
+
+# RELEASE 1.6 SOURCES
+# Without the snapshot mend, for the runs that must fail on release 1.6.
+PORTS16_DIR := $(BUILD)/ports16
+PORTS16_SRC := $(PORTS16_DIR)/src
+PORTS16_DESIGN := $(PORTS16_DIR)/design.json
+PORTS16_PATCHES := $(HANDSHAKE_PATCHES) $(PORTS16_PATCH_FILES)
+PORTS16_COPY := $(call ports_copy,$(PORTS16_PATCHES))
+
+ports16_design = $(call design_value,$(PORTS16_DESIGN),$(1))
+
+$(eval $(call patched_copy,$(PORTS16_SRC),$(PORTS16_PATCHES),$(PORTS16_COPY)))
+
+$(PORTS16_DESIGN): $(PORTS16_SRC).hash scripts/patched_design.py
+	python3 scripts/patched_design.py --source $(PORTS16_SRC) --output $@ $(sort $(PORTS16_COPY) $(call ports_patched,$(PORTS16_PATCHES)))
+
+PORTS16_80_DIR := $(BUILD)/ports16_80
+PORTS16_80_SRC := $(PORTS16_80_DIR)/src
+PORTS16_80_DESIGN := $(PORTS16_80_DIR)/design.json
+PORTS16_80_PATCHES := $(G80H_PATCHES) $(PORTS16_PATCH_FILES)
+PORTS16_80_COPY := $(call ports_copy,$(PORTS16_80_PATCHES))
+
+ports16_80_design = $(call design_value,$(PORTS16_80_DESIGN),$(1))
+
+$(eval $(call patched_copy,$(PORTS16_80_SRC),$(PORTS16_80_PATCHES),$(PORTS16_80_COPY)))
+
+$(PORTS16_80_DESIGN): $(PORTS16_80_SRC).hash scripts/patched_design.py constraints/fulnek_txcal_80g_func.sdc
+	python3 scripts/patched_design.py --source $(PORTS16_80_SRC) --output $@ \
+	  --period clk_word=$(G80_PERIOD_NS) --sdc constraints/fulnek_txcal_80g_func.sdc $(sort $(PORTS16_80_COPY) $(call ports_patched,$(PORTS16_80_PATCHES)))
+
+.PHONY: ports16-src ports16-80-src
+ports16-src: $(PORTS16_DESIGN)
+ports16-80-src: $(PORTS16_80_DESIGN)
 
 # GRADE VARIABLES
 R72_VARS = SYN_DIR=$(PORTS_DIR)/syn RTL_FILES="$(call ports_design,files)" SYN_LIKE= \

@@ -68,9 +68,12 @@ proof-bank-readback:
 # BUSY WINDOW
 # The ring node, both crossings and the sequencer at any clock ratio: no
 # configuration, start or readback write is accepted or taken while a run is
-# busy. The ECO's ring node is proved. The frozen one must fail, and so must
-# the ECO's with a sequencer that sets busy a cycle late.
-proof-busy-window: $(ECO_DESIGN) proof-changed-ring
+# busy. The ECO's ring node and the shipped node with its sequencer are
+# proved. The frozen node must fail, and so must the ECO's with a sequencer
+# that sets busy a cycle late, and the shipped node with such a sequencer and
+# without start_settling in its snapshot hold-off. The shipped node's rst_word
+# input is tied low, as for the ring reset checks below.
+proof-busy-window: $(ECO_DESIGN) $(PORTS_DESIGN) proof-changed-ring
 	$(MUTATE) rtl/calibration_sequencer.v calibration_sequencer calibration_sequencer \
 	  "if (start_pulse && !busy) begin\n                busy <= 1'b1;\n" "if (start_pulse && !busy) begin\n" \
 	  --output $(PROOF_CHANGED)/calibration_sequencer_step.v
@@ -78,6 +81,22 @@ proof-busy-window: $(ECO_DESIGN) proof-changed-ring
 	  "start_pending <= 1'b0;\n                        run_start <= 1'b1;" \
 	  "start_pending <= 1'b0;\n                        busy <= 1'b1;\n                        run_start <= 1'b1;" \
 	  --output $(PROOF_CHANGED)/calibration_sequencer_late.v
+	cp $(PORTS_SRC)/rtl/calibration_sequencer.v $(PROOF_CHANGED)/calibration_sequencer_release.v
+	$(MUTATE) $(PORTS_SRC)/rtl/calibration_sequencer.v calibration_sequencer calibration_sequencer \
+	  "if (start_pulse && !busy) begin\n                busy <= 1'b1;\n" "if (start_pulse && !busy) begin\n" \
+	  --output $(PROOF_CHANGED)/calibration_sequencer_release_step.v
+	$(MUTATE) $(PROOF_CHANGED)/calibration_sequencer_release_step.v calibration_sequencer calibration_sequencer \
+	  "start_pending <= 1'b0;\n                        run_start <= 1'b1;" \
+	  "start_pending <= 1'b0;\n                        busy <= 1'b1;\n                        run_start <= 1'b1;" \
+	  --output $(PROOF_CHANGED)/calibration_sequencer_release_late.v
+	$(MUTATE) $(PORTS_SRC)/rtl/control_ring.v control_ring control_ring \
+	  "    input             rst_word,\n" "" --output $(PROOF_CHANGED)/control_ring_release_word.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_release_word.v control_ring control_ring \
+	  "    wire core_reset = rst_sol & ~rst_word;" "    wire rst_word = 1'b0;\n    wire core_reset = rst_sol & ~rst_word;" \
+	  --output $(PROOF_CHANGED)/control_ring_release.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_release.v control_ring control_ring \
+	  "wire transfer_acting = start_pulse | rd_go | start_settling;" "wire transfer_acting = start_pulse | rd_go;" \
+	  --output $(PROOF_CHANGED)/control_ring_release_wrong.v
 	$(call run_proof,busy_window)
 
 # The same property against core resets at any time, in clk_word cycles, as
@@ -107,7 +126,8 @@ proof-changed-ring: $(ECO_DESIGN)
 # first copy must fail, and release 1.0 must fail with the late synchronizer
 # and pass without it. The shipped node runs the same tasks. Its core side
 # holds while rst_word lasts, where the model gives clk_sol no edge, so its
-# rst_word input is tied low here.
+# rst_word input is tied low here, and so is start_settling, since the model
+# has no sequencer.
 #
 # CORE RESETS
 # The node against core resets of the minimum length, in clk_word cycles,
@@ -129,7 +149,9 @@ proof-ring-nodes: eco-src g80-src g80-eco-src ports-src ports80-src
 	$(MUTATE) $(PORTS_SRC)/rtl/control_ring.v control_ring control_ring \
 	  "    input             rst_word,\n" "" --output $(PROOF_CHANGED)/control_ring_word.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_word.v control_ring control_ring \
-	  "    wire core_reset = rst_sol & ~rst_word;" "    wire rst_word = 1'b0;\n    wire core_reset = rst_sol & ~rst_word;" \
+	  "    input             start_settling,\n" "" --output $(PROOF_CHANGED)/control_ring_start.v
+	$(MUTATE) $(PROOF_CHANGED)/control_ring_start.v control_ring control_ring \
+	  "    wire core_reset = rst_sol & ~rst_word;" "    wire rst_word = 1'b0;\n    wire start_settling = 1'b0;\n    wire core_reset = rst_sol & ~rst_word;" \
 	  --output $(PROOF_CHANGED)/control_ring_handshake.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_80g.v control_ring control_ring \
 	  "settle_copies <= settle_copies + 2'd1;" "settle_copies <= settle_copies + 2'd2;" \
@@ -139,7 +161,7 @@ proof-ring-nodes: eco-src g80-src g80-eco-src ports-src ports80-src
 	  "wire holding_write = write_byte & handshake_idle & (address <= 8'h09);" \
 	  --output $(PROOF_CHANGED)/control_ring_80g_settle.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_handshake.v control_ring control_ring \
-	  "wire snap_load = ~snap_req & ~snap_ack_sync & core_ready;" "wire snap_load = ~snap_req & ~snap_ack_sync;" \
+	  "wire snap_load = ~snap_req & ~snap_ack_sync & core_ready & ~transfer_acting;" "wire snap_load = ~snap_req & ~snap_ack_sync & ~transfer_acting;" \
 	  --output $(PROOF_CHANGED)/control_ring_handshake_core.v
 	$(MUTATE) $(PROOF_CHANGED)/control_ring_handshake.v control_ring control_ring \
 	  "wire snap_req_seen = snap_req_sync & core_ready_sync;" "wire snap_req_seen = snap_req_sync;" \

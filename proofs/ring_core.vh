@@ -24,6 +24,9 @@
     wire        cfg_req_sync;
     wire [9:0]  hold_written;
     wire [1:0]  hold_control;
+`ifdef START_SETTLING
+    wire        start_settling;
+`endif
 
     control_ring u_ring (
         .ring_clk           (ring_clk),
@@ -35,6 +38,9 @@
         .ring_out_data      (),
         .ring_out_frame     (),
         .core_ready         (core_ready),
+`ifdef START_SETTLING
+        .start_settling     (start_settling),
+`endif
         .cfg_depth          (),
         .cfg_iterations     (cfg_iterations),
         .cfg_latency        (),
@@ -100,6 +106,9 @@
         .update_done      (update_done),
         .saturated        (saturated),
         .est_clear        (),
+`ifdef START_SETTLING
+        .start_settling   (start_settling),
+`endif
         .bank_rb_go       (),
         .bank_rb_done     (bank_rb_done),
         .bank_rb_data     (64'd0),
