@@ -70,7 +70,7 @@ endef
 # Every patched copy that a part below reads is made here first, because
 # parts that make the same copy side by side clobber each other's files.
 signoff:
-	$(MAKE) ports-src ports80-src eco-src g80-src g80-eco-src handshake-src late-bench
+	$(MAKE) ports-src ports80-src ports16-src ports16-80-src eco-src g80-src g80-eco-src handshake-src late-bench
 	@$(call side_by_side,signoff-build-72g signoff-build-80g signoff-build-compact)
 	@$(call side_by_side,signoff-release72 signoff-release80 signoff-compact \
 	  checks-72g checks-80g checks-compact proofs-72g proofs-80g)
@@ -104,11 +104,11 @@ signoff-release: $(PORTS_DESIGN) $(PORTS80_DESIGN)
 # has a proof folder of its own.
 checks-72g:
 	$(MAKE) ports-sim release72-checks proofs
-	$(MAKE) late-sim-72g late-sim-selftest-72g late-races-72g late-verilator-72g
+	$(MAKE) late-sim-72g late-sim-selftest-72g late-start-72g late-start-selftest-72g late-races-72g late-verilator-72g
 
 checks-80g:
 	$(MAKE) release80-sim release80-sim-race release80-checks PROOF_DIR=$(BUILD)/proofs80
-	$(MAKE) late-sim-80g late-sim-selftest-80g late-races-80g late-verilator-80g
+	$(MAKE) late-sim-80g late-sim-selftest-80g late-start-80g late-start-selftest-80g late-races-80g late-verilator-80g
 
 # The compact derivative runs the 72 GBd RTL, whose RTL bench runs, late
 # synchronizer runs and proofs are those of checks-72g and proofs-72g. Its

@@ -2,8 +2,9 @@
 # Bench runs with the synchronizer model of tb/late compiled in place of the
 # RTL's, so that a change at a synchronizer of the ring node can resolve one
 # destination edge late, at the rate that +late_percent gives. The core reset
-# run comes from a bench patch on release 1.3's 80 GBd bench, which also holds
-# the ring reset race, and every run here uses that one bench on every RTL.
+# run and the start status run come from a bench patch on release 1.3's 80 GBd
+# bench, which also holds the ring reset race, and every run here uses that
+# one bench on every RTL.
 LATE_DIR := $(BUILD)/late
 LATE_BENCH := $(LATE_DIR)/bench/fulnek_txcal_tb.sv
 LATE_BENCH_PATCH := tb/late/late_core_reset_bench.patch
@@ -127,6 +128,59 @@ late-races-80g: $(LATE_BENCH) $(G80_DESIGN) $(G80E_DESIGN) $(PORTS80_DESIGN)
 	@$(call late_race_runs,$(LATE_DIR)/races/g80eco,$(call late_files,$(call g80e_design,files)),1)
 	@$(call late_race_runs,$(LATE_DIR)/races/ports80,$(call late_files,$(call ports80_design,files)),1)
 
+# STARTS AFTER AN ABORTED RUN
+# The start status run on the release sources of both grades, which must pass,
+# and its self-test on release 1.6's, which must fail: its core side can load a
+# snapshot with the start's parity before the sequencer clears the end bits
+# and SAMPLES. The self-test also looks for a SAMPLES fault in the same log.
+LATE_START_SETTINGS := 30:61 30:62
+LATE_START_REPEATS := 400
+LATE_START_SELFTEST_SEED := 61
+LATE_START_SELFTEST_REPEATS := 400
+LATE_START_END_TEXT := with BUSY and an end bit set, in a read
+LATE_START_SAMPLES_TEXT := a copy with BUSY and SAMPLES .* over the .* strobes since the start
+
+# $(1) folder, $(2) RTL files, $(3) settings, $(4) repeats per run
+define late_start_runs
+mkdir -p $(1); status=0; \
+for setting in $(3); do \
+  percent=$${setting%:*}; seed=$${setting#*:}; log=$(1)/start_status_$${percent}_$${seed}.log; \
+  echo "late_start_status, $$percent% late, seed $$seed, $(4) repeats"; \
+  ( $(call run_bench_case,$$log,+test=late_start_status +seed=$$seed +late_percent=$$percent +repeats=$(4) $(LATE_SCOPE),1,$(2)) ) || status=1; \
+  grep "^late_start_status:" $$log; \
+done; exit $$status
+endef
+
+# $(1) grade, $(2) RTL files
+define late_start_selftest
+mkdir -p $(LATE_SELFTEST_DIR); status=0; \
+$(call expect_failure,start_end_$(1),$(call run_bench_case,$(LATE_SELFTEST_DIR)/start_status_$(1).log,+test=late_start_status +seed=$(LATE_START_SELFTEST_SEED) +late_percent=30 +repeats=$(LATE_START_SELFTEST_REPEATS) $(LATE_SCOPE),1,$(2)),$(LATE_START_END_TEXT)) \
+$(call expect_failure,start_samples_$(1),cat $(LATE_SELFTEST_DIR)/start_end_$(1).log && false,$(LATE_START_SAMPLES_TEXT)) \
+grep "^late_start_status:" $(LATE_SELFTEST_DIR)/start_status_$(1).log; \
+exit $$status
+endef
+
+.PHONY: late-start late-start-72g late-start-80g late-start-selftest late-start-selftest-72g late-start-selftest-80g
+late-start: late-start-72g late-start-80g
+late-start-selftest: late-start-selftest-72g late-start-selftest-80g
+
+late-start-72g late-start-80g late-start-selftest-72g late-start-selftest-80g: BENCH_FILES = $(LATE_BENCH_FILES)
+late-start-72g late-start-80g late-start-selftest-72g late-start-selftest-80g: THREADS = $(LATE_THREADS)
+late-start-selftest-72g late-start-selftest-80g: SELFTEST_DIR = $(LATE_SELFTEST_DIR)
+late-start-80g late-start-selftest-80g: WORD_PERIOD_NS = $(G80_PERIOD_NS)
+
+late-start-72g: $(LATE_BENCH) $(PORTS_DESIGN)
+	@$(call late_start_runs,$(LATE_DIR)/start/ports,$(call late_files,$(call ports_design,files)),$(LATE_START_SETTINGS),$(LATE_START_REPEATS))
+
+late-start-80g: $(LATE_BENCH) $(PORTS80_DESIGN)
+	@$(call late_start_runs,$(LATE_DIR)/start/ports80,$(call late_files,$(call ports80_design,files)),$(LATE_START_SETTINGS),$(LATE_START_REPEATS))
+
+late-start-selftest-72g: $(LATE_BENCH) $(PORTS16_DESIGN)
+	@$(call late_start_selftest,72g,$(call late_files,$(call ports16_design,files)))
+
+late-start-selftest-80g: $(LATE_BENCH) $(PORTS16_80_DESIGN)
+	@$(call late_start_selftest,80g,$(call late_files,$(call ports16_80_design,files)))
+
 # VERILATOR
 # Sign-off runs benches in Verilator, so the late runs are built there too,
 # once for each RTL. The C++ is compiled at -O0: the bench's main process is
@@ -189,13 +243,17 @@ late-verilator-80g: $(LATE_BENCH) $(G80E_DESIGN) $(PORTS80_DESIGN)
 
 # CI
 # One short run of each kind on the simulator: the core reset run on the
-# patched RTL of both grades, the self-test on release 1.3's RTL, and the ring
-# reset race on the patched 80 GBd RTL. 100 resets still read every ring_clk
-# cycle that the run must cover.
+# patched RTL of both grades, the self-test on release 1.3's RTL, the ring
+# reset race on the patched 80 GBd RTL, and the start status run on the
+# release sources with its self-test on release 1.6's. 100 resets still read
+# every ring_clk cycle that the run must cover. Release 1.6 shows both faults
+# of the start status run within its first 70 repeats at either grade with
+# seed 61, and the self-test runs 150.
 late-ci:
 	$(MAKE) late-sim-72g late-sim-80g LATE_SETTINGS=30:42 LATE_RESETS=100
 	$(MAKE) late-sim-selftest
 	$(MAKE) late-races-80g-patched LATE_RACE_SETTINGS=30:15
+	$(MAKE) late-start late-start-selftest LATE_START_SETTINGS=30:61 LATE_START_REPEATS=100 LATE_START_SELFTEST_REPEATS=150
 
 .PHONY: late-races-80g-patched
 late-races-80g-patched: BENCH_FILES = $(LATE_BENCH_FILES)
