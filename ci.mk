@@ -69,11 +69,14 @@ endef
 
 # Every patched copy that a part below reads is made here first, because
 # parts that make the same copy side by side clobber each other's files.
+# The hand-off views come last, since their check compares them with the
+# sign-off runs' reports.
 signoff:
 	$(MAKE) ports-src ports80-src ports16-src ports16-80-src eco-src g80-src g80-eco-src handshake-src late-bench
 	@$(call side_by_side,signoff-build-72g signoff-build-80g signoff-build-compact)
 	@$(call side_by_side,signoff-release72 signoff-release80 signoff-compact \
 	  checks-72g checks-80g checks-compact proofs-72g proofs-80g)
+	@$(call side_by_side,release72-handoff release80-handoff compact-handoff)
 
 # Either grade alone, one step after the other.
 signoff-72g: signoff-build-72g
