@@ -27,7 +27,10 @@ starting utilization) (run 027). C38 to C41 came from a review of release
 1.6's three port mends, worked from the specification and the patches alone,
 with simulations of its own of aborts, readbacks and core resets in every
 divider phase, with the core_ready synchronizer on time and a cycle late
-(run 028). Each row gives the
+(run 028). C42 to C45 came from a review of release 1.7's snapshot mend,
+worked from the specification and the patch alone, with model checks of
+the busy window and simulations of its own of starts and readbacks
+(run 030). Each row gives the
 failing case, its severity, the fix or the reason for none, and the bench run
 (by its plusargs), monitor rule, model self-test, proof, check or run record
 that covers it. A cell says so where a case is covered only in part.
@@ -263,12 +266,14 @@ that covers it. A cell says so where a case is covered only in part.
        7.1 ns; a synchronizer that resolves a cycle late reaches it at
        10 ns
      - high
-     - ECO of release 1.1: the snapshot's BUSY is ``busy | start_pulse``
-       (specification, Snapshot)
+     - ECO of release 1.1: the snapshot's BUSY is ``busy | start_pulse``.
+       From release 1.7 the core loads no snapshot while a start is at work
+       (specification, Snapshot; C42)
      - ``+test=ring_races +ring_ns=2 +seed=15``, busy window part (42 of
        300 starts took a write on release 1.0, none on 1.1), and ``make
        proof-busy-window`` (no violation in 120 steps at any clock ratio
-       from power-up; fails on release 1.0 and on a sequencer that sets busy
+       from power-up on release 1.1's node and on release 1.7's node with
+       its sequencer; fails on release 1.0 and on a sequencer that sets busy
        a cycle late). Partly: the check is bounded, and a ring reset that
        cuts a start can still let a write through on the 72 GBd grade and on
        the 80 GBd base (C17, closed at 80 GBd by release 1.3)
@@ -630,3 +635,39 @@ that covers it. A cell says so where a case is covered only in part.
        the last fast edge comes two clk_word cycles or more before the first
        clk_acc edge
      - review simulation of the edges at the minimum reset; no timed check
+   * - C42
+     - release 1.7 drops ``busy | start_pulse``, which C12 names as its fix,
+       and the busy window check ran only on release 1.1's node. A
+       sequencer that sets busy a cycle late passes on release 1.7's node,
+       so the check's must-fail case no longer shows that it holds there
+     - medium
+     - the busy window check runs release 1.7's node with its own
+       sequencer, and must fail on that node without ``start_settling`` in
+       its hold-off with a sequencer that sets busy a cycle late
+     - ``make proof-busy-window`` (tasks release and release_wrong)
+   * - C43
+     - the age bound across a start read as 9 clk_sol periods (32 ns) for
+       122 ns, and with a readback of a store row in the start's frame the
+       first load with the new parity comes 10 clk_sol edges after the
+       take, for which no bound was given
+     - low
+     - text corrected: 9 ring_clk and 9 clk_sol periods across a start
+       (122 ns), 9 and 15 with a store readback in its frame (143 ns)
+       (specification, Snapshot and Speed grades)
+     - review simulation of starts with readbacks of every space
+   * - C44
+     - the new text said that every snapshot with the start's parity shows
+       the start's effects, which later snapshots of the run do not (SAMPLES
+       counts, DONE sets), and the interface row had no end
+     - low
+     - text corrected: no snapshot with the start's parity shows the state
+       from before it (specification, Run sequence and Snapshot; interface,
+       Requests that meet)
+     - ``+test=late_start_status``
+   * - C45
+     - a readback of a row that does not exist sets READ_TAG with bit 7 at
+       the next edge, so the text that the core waits until bit 7 is clear
+       was false for it
+     - low
+     - text corrected (specification, Snapshot and Readback)
+     - ``+test=ring``, readback part

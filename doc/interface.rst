@@ -192,6 +192,12 @@ Requests that meet
        pass's slot and fine offset
    * - abort while idle, or during the code update
      - taken; it has no effect
+   * - read after a start, from the status byte that accepts it
+     - the frame shows either the state before the start (BUSY clear, the
+       last run's DONE, PIVOT, SATURATED and ABORTED, estimates and SAMPLES)
+       or the run's own state, never a mix. A frame that shows the start's
+       BUSY shows those four bits clear, estimates from d = 0 and a = 1 on,
+       and SAMPLES counted from 0
    * - start and abort in one frame
      - start is refused if busy; if idle, abort has no run to end and the
        run starts

@@ -219,17 +219,26 @@ readback row and estimates). It then raises
 ``snap_req``; the ring side copies the whole set into its shadow registers
 when it sees the synchronized request, and acknowledges. The core drops the
 request on the synchronized acknowledge and loads the next snapshot once the
-acknowledge has dropped. The snapshot repeats without pause, so the shadow is
-at most 9 ring_clk and 6 clk_sol periods old (111 ns at 72 GBd), and every
-shadow copy is one consistent set taken in one clk_sol cycle. The snapshot's BUSY bit is set while the sequencer is
-busy and also in the cycle in which the core has taken a start, so a snapshot
-that carries the start's transfer parity always shows the run. READ_TAG bit
-7 is cleared in the same way from the cycle in which the core takes a
-readback (Readback). Release 1.0
-took the sequencer's flag alone, which rises one cycle after the start: a
-snapshot taken in that cycle let the node accept a write during the run
-(run 015). A read frame is answered from a copy of the shadow that is
-frozen at its command byte.
+acknowledge has dropped. The snapshot repeats without pause, and every shadow
+copy is one consistent set taken in one clk_sol cycle.
+
+The snapshot carries the transfer parity, which the core toggles at the edge
+at which it takes a transfer. The configuration copies change at that edge,
+but a start and a readback act over later edges. At the next edge the
+sequencer takes a start, sets BUSY and clears DONE, PIVOT, SATURATED and
+ABORTED, and a readback clears READ_TAG bit 7 (or, for a row that does not
+exist, completes at once). Two edges after that, or once a readback written
+in the same frame has finished, the start sets the estimates to d = 0 and
+a = 1 and clears SAMPLES. The core loads no snapshot from the cycle in which
+it takes a start or a readback until all of this is done, so no snapshot
+that carries the parity of a start or a readback shows any of the state from
+before it.
+
+The shadow is therefore at most 9 ring_clk and 6 clk_sol periods old
+(111 ns at 72 GBd), at most 9 ring_clk and 9 clk_sol periods (122 ns) across
+a start, and at most 9 ring_clk and 15 clk_sol periods (143 ns) across a
+start with a store readback in the same frame. A read frame is answered from
+a copy of the shadow that is frozen at its command byte.
 
 A core reset cuts the handshake on the core side only, so both sides follow
 ``core_ready`` around it:
@@ -716,9 +725,10 @@ are rounded.
      - 889 ps, 3556 ps, 10 ns
      - 800 ps, 3200 ps, 10 ns
    * - shadow age between read frames
-     - at most 9 ring_clk and 6 clk_sol periods
-     - 111 ns
-     - 109 ns
+     - at most 9 ring_clk and 6 clk_sol periods; 9 ring_clk and 9 clk_sol
+       periods across a start, 15 with a store readback in its frame
+     - 111 ns, 122 ns, 143 ns
+     - 109 ns, 119 ns, 138 ns
    * - run at DEPTH 5 and ITERATIONS 2
      - about 22,000 clk_sol cycles
      - about 78 us
@@ -787,7 +797,7 @@ pulse. The DAC keeps its 1.25 ns of the trim path, so the block's share
 shrinks by 356 ps. At the west ports the block's share shrinks by 89 ps, and
 the sampler inputs leave it 310 ps.
 
-The bound on the shadow's age falls by 2 ns, from 111 ns to 109 ns.
+The bounds on the shadow's age fall by 2 to 5 ns, to 109 ns, 119 ns and 138 ns.
 
 No synchronizer MTBF is specified for either grade. At 80 GBd the ``rst_n``
 synchronizer loses 89 ps of resolution time and the clk_sol synchronizers
@@ -811,7 +821,9 @@ Run sequence
 ------------
 
 A start (when idle and ready) clears DONE, PIVOT, SATURATED and ABORTED, sets
-BUSY, and sets the estimates to d = 0 and a = 1. Then:
+BUSY, sets the estimates to d = 0 and a = 1, and clears SAMPLES. No
+snapshot that carries the start's transfer parity shows the state from
+before these (Snapshot). Then:
 
 1. four passes, p = 0..3;
 2. the transform;
@@ -849,8 +861,9 @@ store row. The data appears in READ_DATA with READ_TAG and READ_TAG_ROW once
 the snapshot has carried it, within a microsecond. The readback is pending
 from the status byte that accepts its write. Until the shadow carries that
 write's transfer parity, the node reads READ_TAG bit 7 as 0, and the core
-clears bit 7 in its snapshot from the cycle in which it takes the transfer,
-so no shadow shows the previous row as valid with the new parity.
+loads no snapshot with that parity until bit 7 is clear or READ_TAG shows
+the new request (Snapshot), so no shadow shows the previous row as valid
+with the new parity.
 
 Clock trees
 -----------
