@@ -257,11 +257,30 @@ one trim_update pulse.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the final
-database, runs the hand-off check on them and writes ``manifest.txt`` only
-when that check passes. The manifest names every file and the commit it was
-written from, and integrators take the set of the signed-off commit
-(*Layout flow*, section Hand-off views).
+Each shipped layout has its own target, which writes the views from that
+layout's final database, runs the hand-off check on them against that
+layout's sign-off report, and writes ``manifest.txt`` only when the check
+passes. ``make signoff`` runs all three after its sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - target
+     - folder
+   * - 72 GBd block
+     - ``make release72-handoff``
+     - ``build/ports/handoff``
+   * - 80 GBd grade
+     - ``make release80-handoff``
+     - ``build/ports80/handoff``
+   * - compact derivative
+     - ``make compact-handoff``
+     - ``build/compact/handoff``
+
+The manifest names every file and the commit it was written from, and
+integrators take the set of the signed-off commit (*Layout flow*, section
+Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +354,8 @@ The 80 GBd grade is the same block with clk_word at 800 ps, clk_acc at
 1.6 ns and clk_sol at 3.2 ns. Outline, pins and their places, layers,
 grid, bumps, scan chains, port budgets and everything else in this note
 are those of the 72 GBd grade; its own views come from ``make
-g80-handoff``, in ``build/g80eco/handoff``, from the layout of the grade's
-metal-only ECO of release 1.3. The tables below are release 1.2's figures
+release80-handoff``, in ``build/ports80/handoff``, from the grade's release
+layout. The tables below are release 1.2's figures
 (run 017, repeated exactly by the clean-clone run 018) beside release 1.1's
 (run 016); release 1.3's layout follows them. They rest on the register
 files' typical-only view, so they are estimates.
