@@ -75,20 +75,20 @@ fulnek_txcal_compact,bench_cmac_lanes,2
 fulnek_txcal_compact,bench_normal_build_cycles,1434
 fulnek_txcal_compact,bench_samples_accumulated,12288
 fulnek_txcal_compact,bench_samples_dropped,0
-fulnek_txcal_compact,cell_area_um2,8179.88
+fulnek_txcal_compact,cell_area_um2,8226.31
 fulnek_txcal_compact,core_area_um2,15677.3
 fulnek_txcal_compact,die_area_um2,16782.2
 fulnek_txcal_compact,excepted_endpoints,934
 fulnek_txcal_compact,exceptions,20
-fulnek_txcal_compact,hold_slack_ns,0.011584
+fulnek_txcal_compact,hold_slack_ns,0.010571
 fulnek_txcal_compact,max_delays_ns,19.4444
 fulnek_txcal_compact,normal_build_lane_cycles,2868
 fulnek_txcal_compact,period_ns,0.888889
-fulnek_txcal_compact,power_mw,60.6046
-fulnek_txcal_compact,setup_slack_ns,0.129619
-fulnek_txcal_compact,synth_cells,45777
-fulnek_txcal_compact,timed_endpoints,36909
-fulnek_txcal_compact,wire_length_um,298384
+fulnek_txcal_compact,power_mw,60.7012
+fulnek_txcal_compact,setup_slack_ns,0.066343
+fulnek_txcal_compact,synth_cells,45744
+fulnek_txcal_compact,timed_endpoints,36913
+fulnek_txcal_compact,wire_length_um,308477
 fulnek_txcal_eco,bench_cmac_lanes,2
 fulnek_txcal_eco,bench_normal_build_cycles,1434
 fulnek_txcal_eco,bench_samples_accumulated,12288
