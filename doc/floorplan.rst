@@ -291,8 +291,8 @@ grade has none. The mix follows the fixes that the block has needed: release
 1.1's ECO took a NAND2, a NOR2 and an OR2 in the ring node, and the ring reset
 fix of release 1.3 takes a NOR2, an inverter and an AO21 there.
 
-Release 1.6 lays the grade out again, so its base layers are new and no
-spare is in use. The metal-only ECOs of releases 1.3 and 1.4 used ten spares
+Releases 1.6 and 1.7 lay the grade out again, so its base layers are new
+and no spare is in use. The metal-only ECOs of releases 1.3 and 1.4 used ten spares
 of the earlier base.
 
 .. list-table::
@@ -319,13 +319,12 @@ The clusters stand on an even grid over the core, 7 columns by 8 rows at a
 pitch of 17.5 by 20.0 um, with the two points that fall on macros left out.
 A second grid at half the pitch covers the placed extent of each unit of
 control logic (10th to 90th percentile of its cells), where fixes are most
-likely: in release 1.6's layout the ring node gets 10 more clusters, the
-sequencer 3 and the code update 1, and the trim registers lie within
-existing points. Registers beside the macros can still lie beyond the reach
+likely: in release 1.7's layout the ring node gets 12 more clusters, the
+sequencer 6, the code update 1 and the trim registers 1. Registers beside the macros can still lie beyond the reach
 of every point, since the points on macros are left out, so each register
 farther than 17 um from every point gets a cluster of its own, and so does
 each one still that far from every tie cell once the design is placed again
-around the clusters (33 clusters in all).
+around the clusters (32 clusters in all).
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +332,13 @@ around the clusters (33 clusters in all).
    * - quantity
      - value
    * - clusters (grid, control logic, beside registers)
-     - 101 (54, 14, 33)
+     - 106 (54, 20, 32)
    * - spare cells
-     - 1,212
+     - 1,272
    * - spare cell area
-     - 131.1 um², 0.67% of the core
+     - 137.5 um², 0.70% of the core
    * - farthest register from a cluster's tie cell
-     - 16.8 um (run 028)
+     - 15.4 um (run 030)
    * - reach held by the floorplan check
      - 20.0 um
 
@@ -610,12 +609,12 @@ grade had 17.5 x 20.0 um). Half a pitch each way plus half a cluster is
 20.65 um, over the reach, so the grid alone does not guarantee it; the
 floorplan check measures it on the placed cells. Grid points on macros are
 dropped and each cluster goes to the nearest free rows, outside every halo.
-In release 1.6's layout the control units add 26 clusters, 19 of them over
-the ring node, whose registers spread over about 47 x 49 um, and 35 more
-stand beside registers that no point reached within 17 um. In all 95
-clusters and 1,140 cells (130.2 um², 0.83% of the core); the farthest
-register is 16.8 um from a cluster's tie cell on the placed design (run
-028). ``make compact-spare-map`` draws them.
+In release 1.7's layout the control units add 23 clusters, 14 of them over
+the sequencer, whose registers spread over about 40 x 51 um, and 8 over the
+ring node, and 36 more stand beside registers that no point reached within
+17 um. In all 93 clusters and 1,116 cells (127.5 um², 0.81% of the core);
+the farthest register is 16.8 um from a cluster's tie cell on the placed
+design (run 030). ``make compact-spare-map`` draws them.
 
 .. image:: img/spares_compact.png
    :width: 300

@@ -10,15 +10,15 @@ control ring and the south edge carries the scan ports. The abstract covers
 M1 to M9 over the whole block with one obstruction, so top-level wires reach
 the block only at its pins and pass around it.
 
-Release 1.6 lays out every level again on release 1.5's sources with three
-port mends (run 028). Outline, pins, pin order, layers, grid and the clock
-structure are those of the earlier releases, with one clock gate added in
-the trim_clk path beside its pin. Power, IR drop and the clock figures below
-are release 1.6's. The figures at the ports and the ring hop, where no other
-source is named, come from run 013, on release 1.0's layout, and were not
-measured again on release 1.6's; the hand-off views' own timing check
-(``make release72-handoff``) gives them for the shipped layout. Every timing
-figure rests on the register files' typical-only view, so all of them are
+Release 1.7 lays out every level again on release 1.6's sources with the
+snapshot mend (run 030). Outline, pins, pin order, layers, grid and the
+clock structure are those of release 1.6, whose trim_clk path has one clock
+gate beside its pin. Power, IR drop and the clock figures below are release
+1.7's. The figures at the ports and the ring hop, where no other source is
+named, come from run 013, on release 1.0's layout, and were not measured
+again on release 1.7's; the hand-off views' own timing check (``make
+release72-handoff``) gives them for the shipped layout. Every timing figure
+rests on the register files' typical-only view, so all of them are
 estimates.
 
 Pins
@@ -177,7 +177,7 @@ For the IR analysis the specification takes 3 mW for each 128x64 bank and
 1.5 mW for each 64x64 store. The locked sign-off limits (``[power.macro_mw]``)
 add these figures to each macro's own Liberty power instead of replacing it,
 and they judge power and drop at SS (0.63 V, 100 C), the targets' condition.
-Sign-off's power figure of 60.65 mW for release 1.6's layout (run 028) is
+Sign-off's power figure of 60.60 mW for release 1.7's layout (run 030) is
 therefore the workload at SS plus 27 mW over the ten macros, 56.29 mW of it
 in the macros, and the IR drop below was analysed at that power.
 
@@ -200,12 +200,12 @@ VSS   38.072, 88.072    57.080, 107.080             10 each
 VSS   50.836            82.080, east bank column    10
 ====  ================  ==========================  ===========
 
-The worst drop in run 028 is 1.92% on VDD (12.1 mV, at the spectrum store)
-and 2.43% on VSS (15.3 mV, at a clk_word tree buffer in the west strip). The
+The worst drop in run 030 is 1.93% on VDD (12.1 mV, at the spectrum store)
+and 2.51% on VSS (15.8 mV, at a correlator register in the west strip). The
 block's limit is 3% per rail (18.9 mV at 0.63 V), and in the chip the
 block's drop adds to the drop from the supply down to the block's M9
-straps. The block therefore leaves the chip 1.08% (6.8 mV) on VDD and 0.57%
-(3.6 mV) on VSS for the package, the bumps and any top-level grid above the
+straps. The block therefore leaves the chip 1.07% (6.8 mV) on VDD and 0.49%
+(3.1 mV) on VSS for the package, the bumps and any top-level grid above the
 block. Where the chip's
 bumps land elsewhere over the block, these figures no longer hold, and the
 block's IR analysis is run again with those points as its power sources.
@@ -281,6 +281,11 @@ passes. ``make signoff`` runs all three after its sign-off runs.
 The manifest names every file and the commit it was written from, and
 integrators take the set of the signed-off commit (*Layout flow*, section
 Hand-off views).
+
+Run 030 wrote and checked the views of the three release 1.7 layouts. Their
+timing equals sign-off's to 0.001 ps in every mode and corner, and the
+crossing reports give 20.3 ps (72 GBd), 28.2 ps (80 GBd) and 18.2 ps
+(compact) as the worst pair skew.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +412,8 @@ crossing report, release 1.1 gives 25.6 ps and the 80 GBd grade 28.6 ps.
 
 Power and IR drop at SS (0.63 V, 100 C), with the register files' power
 scaled with their clocks to 3.34 mW per bank and 1.67 mW per store
-(30.06 mW over the ten macros, 27 mW at 72 GBd), release 1.6's layouts
-(run 028):
+(30.06 mW over the ten macros, 27 mW at 72 GBd), release 1.7's layouts
+(run 030):
 
 .. list-table::
    :header-rows: 1
@@ -417,17 +422,17 @@ scaled with their clocks to 3.34 mW per bank and 1.67 mW per store
      - 72 GBd
      - 80 GBd
    * - sign-off power (with macros)
-     - 60.65 mW
-     - 67.21 mW
+     - 60.60 mW
+     - 67.27 mW
    * - IR drop VDD
-     - 1.92% (12.1 mV)
+     - 1.93% (12.1 mV)
      - 2.13% (13.4 mV)
    * - IR drop VSS
-     - 2.43% (15.3 mV)
-     - 2.67% (16.8 mV)
+     - 2.51% (15.8 mV)
+     - 2.77% (17.5 mV)
    * - left to the chip, VDD and VSS
-     - 1.08% (6.8 mV), 0.57% (3.6 mV)
-     - 0.87% (5.5 mV), 0.33% (2.1 mV)
+     - 1.07% (6.8 mV), 0.49% (3.1 mV)
+     - 0.87% (5.5 mV), 0.23% (1.4 mV)
 
 Release 1.3 lays the grade out again with 72 clusters of spare cells
 (*Fulnek-TXCAL floorplan notes*, section Spare cells) and changes the ring
@@ -551,16 +556,16 @@ and finds setup and hold met at SS and FF; the hop with its real load has
 not been run.
 
 Clocks. Insertion delays and skews (project clock report, func at SS, run
-028) are 299.4 ps for clk_word, 306.9 ps for clk_acc and 307.1 ps for
-clk_sol, with 19.3, 33.8 and 37.2 ps of skew, and 22.5 ps at the worst
+030) are 305.5 ps for clk_word, 313.9 ps for clk_acc and 305.6 ps for
+clk_sol, with 18.6, 31.9 and 26.1 ps of skew, and 16.1 ps at the worst
 crossing pair. Sign-off's clocks check finds the port registers near their
 mean arrival in every domain, so the port budgets of the block hold as they
-are. The worst hold slack is 11.6 ps at FF and the worst output hold 13.5 ps
-(trim_delay[24]).
+are. The worst hold slack is 10.6 ps at FF in shift mode (a tap_data input) and
+the worst output hold 18.4 ps (trim_delay[24]).
 
-Power and IR. The sustained workload draws 60.6 mW at SS, 56.3 mW of it in
+Power and IR. The sustained workload draws 60.7 mW at SS, 56.3 mW of it in
 the register files at the figures that the IR analysis takes (3 mW per bank,
-1.5 mW per store), against 60.65 mW for the block (run 028): the logic is the same and
+1.5 mW per store), against 60.6 mW for the block (run 030): the logic is the same and
 the shorter wires gain little against the macros. The bump model keeps a
 16 um bump every 50 um for each rail, VSS offset by half a pitch, and one
 more pair over pair 0 of the bank columns:
@@ -576,10 +581,10 @@ VSS   45.632, 95.632              34.400, 84.400         10 each
 VSS   50.836                      59.400, bank pair 0    10
 ====  ==========================  =====================  ===========
 
-The worst static drop at SS (0.63 V) is 1.85% on VDD (11.6 mV, at bank 2)
-and 2.38% on VSS (15.0 mV, at a clk_word leaf buffer in the west strip),
-against 1.92% and 2.43% for the block (run 028). The derivative therefore
-leaves the chip 1.15% (7.3 mV) on VDD and 0.62% (3.9 mV) on VSS for the
+The worst static drop at SS (0.63 V) is 1.85% on VDD (11.7 mV, at bank 2)
+and 2.51% on VSS (15.8 mV, at a clk_word leaf buffer in the west strip),
+against 1.93% and 2.51% for the block (run 030). The derivative therefore
+leaves the chip 1.15% (7.2 mV) on VDD and 0.49% (3.1 mV) on VSS for the
 package, the bumps and any grid above it. The chip's own bumps land elsewhere over a die of this
 size, so the analysis is run again with those points before tape-out, as for
 the block.

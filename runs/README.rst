@@ -392,3 +392,31 @@ typical-only timing view are estimates.
      - 0
      - as run 028 (same DEF files)
      - 029_release_1_6_signoff
+   * - 030, release 1.7, 72 GBd block (new run, clean clone of 3d0c4ec)
+     - GDS, make signoff: SIGNOFF PASS; hand-off views checked
+     - 118.9
+     - 0
+     - 12.3 (FF)
+     - 0
+     - 0
+     - 10,709.0 (sign-off cell area and register files)
+     - 030_start_snapshot
+   * - 030, release 1.7, 80 GBd grade (new run, same clone)
+     - GDS, make signoff: SIGNOFF PASS; hand-off views checked
+     - 65.3
+     - 0
+     - 12.6 (FF)
+     - 0
+     - 0
+     - 10,871.1 (sign-off cell area and register files)
+     - 030_start_snapshot
+   * - 030, release 1.7, compact derivative (new run, same clone)
+     - GDS, make signoff: 28 of 29, record failed on release 1.6's rows;
+       rows renewed with --record, record then passed; hand-off views checked
+     - 66.3
+     - 0
+     - 10.6 (FF, shift)
+     - 0
+     - 0
+     - 10,886.5 (sign-off cell area and register files)
+     - 030_start_snapshot
