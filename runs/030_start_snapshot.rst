@@ -99,7 +99,7 @@ Layouts
 Each shipped layout is a new run of the flow on the release sources (``make
 release72 release80 compact``, about ten minutes for the three side by side
 with four threads each).
-eqcheck proves each synthesized netlist equal to its patched RTL and each
+The equivalence checker proves each synthesized netlist equal to its patched RTL and each
 routed netlist equal to its synthesized one. The flow's own timing on the
 extracted SPEF::
 
