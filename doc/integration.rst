@@ -282,8 +282,9 @@ The manifest names every file and the commit it was written from, and
 integrators take the set of the signed-off commit (*Layout flow*, section
 Hand-off views).
 
-Run 030 wrote and checked the views of the three release 1.7 layouts. Their
-timing equals sign-off's to 0.001 ps in every mode and corner, and the
+Run 030 wrote and checked the views of the three release 1.7 layouts, and
+the hand-off stage of run 031's ``make signoff`` wrote and checked them
+again from a clean clone with the same results. Their timing equals sign-off's to 0.001 ps in every mode and corner, and the
 crossing reports give 20.3 ps (72 GBd), 28.2 ps (80 GBd) and 18.2 ps
 (compact) as the worst pair skew.
 

@@ -420,3 +420,13 @@ typical-only timing view are estimates.
      - 0
      - 10,886.5 (sign-off cell area and register files)
      - 030_start_snapshot
+   * - 031, release 1.7, clean clone of 02056db (all three levels)
+     - make signoff passed, SIGNOFF PASS at every level, hand-off views
+       checked; release bars passed at 80 GBd and compact
+     - 118.9, 65.3, 66.3
+     - 0
+     - 12.3, 12.6, 10.6 (FF)
+     - 0, 0, 0
+     - 0
+     - as run 030 (same sign-off figures)
+     - 031_release_1_7_signoff
