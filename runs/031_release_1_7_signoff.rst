@@ -72,10 +72,15 @@ SIGNOFF PASS with 29 checks and the record check at 20 of 20. The 72 GBd
 block passed the release bars in run 030, on a layout with the same
 figures.
 
+CI
+--
+
+CI (``.ci/run``, empty HOME) passed in another clean clone of commit
+02056db after ``make signoff`` had ended (54 minutes, coverage 95.8% of
+lines and 92.7% of branches, mutants passed).
+
 Not run
 -------
 
-- CI was not run again on commit 02056db; it passed on 3d0c4ec in run 030,
-  and the commits since hold the derivative's renewed record and documents.
 - ESTIMATE in a start after a run that got past pass 0 (tb/README.rst,
   Known weaknesses).
